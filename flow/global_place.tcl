@@ -132,6 +132,10 @@ set placement_options {}
 if {$place_routability} {
   lappend placement_options -routability_driven
 }
+if {$place_timing} {
+  set_dont_use $repair_dont_use
+  lappend placement_options -timing_driven
+}
 global_placement -density $place_density {*}$placement_options
 elapsed "global placement"
 

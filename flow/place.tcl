@@ -12,10 +12,21 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set reports $flow_dir/reports
 
 # TIMING REPAIR
+set started [clock seconds]
+proc elapsed {step} {
+  puts [format "place: %s after %.1f min" $step [expr {([clock seconds] - $::started) / 60.0}]]
+}
+set_dont_use $repair_dont_use
 estimate_parasitics -placement
 buffer_ports
 repair_design
+elapsed "design repair"
 detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $repair_setup_margin
+elapsed "timing repair"
+detailed_placement
+elapsed "detailed placement"
 check_placement -verbose
 foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $reports/power_grid_$net.rpt

@@ -37,7 +37,10 @@ set synth_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 s
 set synth_units {abf_input_stage abf_snapshot_buffer abf_core abf_factor_store abf_boundary_unit
   abf_internal_unit abf_combiner abf_sequencer abf_tracker abf_ring abf_config_sync}
 set synth_wrappers {abf_sync abf_reset_sync abf_clock_gate abf_sram_256x64 abf_sram_256x48}
+# Copies that the RTL makes for fanout stay apart, or flat optimization merges them again
+set synth_replicas {abf_array_register abf_array_saturate}
 set abc_script [setting ABC_SCRIPT builtin]   ;# Yosys's own script, or a file such as flow/abc.script
+set abc_delay [setting ABC_DELAY 0]            ;# delay target in ps, 0 for none
 set abc_driver sg13g2_buf_4
 set abc_load_ff 10
 set tie_high {sg13g2_tiehi L_HI}
@@ -85,7 +88,11 @@ set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 set place_density [setting PLACE_DENSITY 0.60]
 set place_routability [setting PLACE_ROUTABILITY 0]   ;# 1 doubles the stage's time
+set place_timing [setting PLACE_TIMING 1]
+set repair_dont_use {sg13g2_buf_1}   ;# the weakest buffer strings slow fanout trees
+set repair_setup_margin [setting REPAIR_SETUP_MARGIN 0.1]
 set place_threads [setting PLACE_THREADS $threads]
 set scan_chains 9
 set sync_first_stages {*.meta}      ;# first stage of abf_sync and abf_reset_sync
 set term_registers {*.storage*.term_*}   ;# stored-term flops of both units, reported apart
+

@@ -33,7 +33,7 @@ hierarchy -check -top $top
 # so that cells can be counted per unit and flops in a unit take the names of their own
 # registers. Everything else is flattened into its unit, because mapping each of the many
 # small arithmetic modules on its own costs ABC a run apiece.
-foreach unit [concat $synth_units $synth_wrappers] {
+foreach unit [concat $synth_units $synth_wrappers $synth_replicas] {
   setattr -mod -set keep_hierarchy 1 "$unit\$*"
 }
 flatten
@@ -63,11 +63,14 @@ set liberty_args {}
 foreach lib $slow_libs {
   lappend liberty_args -liberty $lib
 }
-if {$abc_script eq "builtin"} {
-  abc -liberty $cell_lib {*}$dont_use -constr $constraints
-} else {
-  abc -script $abc_script -liberty $cell_lib {*}$dont_use -constr $constraints
+set abc_args [list -liberty $cell_lib {*}$dont_use -constr $constraints]
+if {$abc_delay > 0} {
+  lappend abc_args -D $abc_delay
 }
+if {$abc_script ne "builtin"} {
+  lappend abc_args -script $abc_script
+}
+abc {*}$abc_args
 setundef -zero
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low

@@ -14,6 +14,12 @@ SCAN_TWINS = {
     "sg13g2_dfrbp_2": "sg13g2_sdfrbp_2",
 }
 
+# Modules kept apart in synthesis only so that their copies survive, counted with their unit
+FOLDED = {
+    "abf_array_register": "abf_internal_unit",
+    "abf_array_saturate": "abf_internal_unit",
+}
+
 
 def liberty_areas(path):
     text = open(path).read()
@@ -74,7 +80,7 @@ def main():
     total_area = collections.Counter()
     for name, module in stat["modules"].items():
         path = name.lstrip("\\").split("$", 1)
-        base = path[0]
+        base = FOLDED.get(path[0], path[0])
         scope = path[1].split(".") if len(path) > 1 else ["abf"]
         for cell, count in module.get("num_cells_by_type", {}).items():
             if cell.startswith("$") or cell.startswith("\\abf") or cell.startswith("abf"):
