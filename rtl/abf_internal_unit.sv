@@ -43,7 +43,6 @@ module abf_internal_unit
 );
 
   localparam int TERMS = TERMS_PER_UNIT;
-  localparam int SELECTS = TERMS + 1;             // the last select reads load_term
   localparam int LANES = 2 * TERM_W;
   localparam int LANE_GROUP = 8;
   localparam int REPLICAS = LANES / LANE_GROUP;
@@ -56,7 +55,7 @@ module abf_internal_unit
   logic [4:1]     valid_stage;
   logic           weight_stage [1:4];
   logic           load_stage [1:3];
-  logic [5:0]     index_stage [1:3];
+  logic [5:0]     index_stage [1:4];
   logic [2:0]     row_stage [1:4];
   logic [2:0]     column_stage [1:4];
   logic [CORE_SLOT_W-1:0] slot_stage [1:4];
@@ -91,6 +90,7 @@ module abf_internal_unit
       load_stage[s] <= load_stage[s-1];
       index_stage[s] <= index_stage[s-1];
     end
+    index_stage[4] <= index_stage[3];
   end
 
   // INCREMENT
@@ -110,22 +110,25 @@ module abf_internal_unit
   );
 
   // SELECT DECODE
-  // Decoded one cycle ahead of the update. Each copy of the read select feeds one group of
-  // eight bit lanes, so that no select flop drives more than eight mux inputs.
-  logic [SELECTS-1:0] read_decode;
-  logic [SELECTS-1:0] read_select [REPLICAS];
-  logic [TERMS-1:0]   write_enable;
-  logic               forget_enable;
-  logic [1:0]         shift_select;
-  logic               update_valid;
+  // The stored term is read a cycle ahead of its update, with the select decoded a cycle
+  // before that. Each copy of the read select feeds one group of eight bit lanes, so that
+  // no select flop drives more than eight mux inputs.
+  logic [TERMS-1:0] read_decode;
+  logic [TERMS-1:0] read_select [REPLICAS];
+  logic [TERMS-1:0] write_enable;
+  logic             forget_enable;
+  logic [1:0]       shift_select;
+  logic             update_valid;
+  logic             update_load;
+  logic             update_forward;
 
   always_comb begin
-    for (int t = 0; t < SELECTS; t++)
-      read_decode[t] = valid_stage[3] && (t == TERMS ? load_stage[3] : !load_stage[3] && index_stage[3] == 6'(t));
+    for (int t = 0; t < TERMS; t++)
+      read_decode[t] = valid_stage[2] && !load_stage[2] && index_stage[2] == 6'(t);
   end
 
   for (genvar r = 0; r < REPLICAS; r++) begin : select_copy
-    abf_array_register #(.WIDTH(SELECTS)) select_register (
+    abf_array_register #(.WIDTH(TERMS)) select_register (
       .clk(clk),
       .rst_n(rst_n),
       .d(read_decode),
@@ -133,16 +136,22 @@ module abf_internal_unit
     );
   end
 
+  // A term written by the update just ahead is taken from that update's result, since the
+  // early read still saw the old value.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_enable <= '0;
       forget_enable <= 1'b0;
       update_valid <= 1'b0;
+      update_load <= 1'b0;
+      update_forward <= 1'b0;
     end else begin
       for (int t = 0; t < TERMS; t++)
         write_enable[t] <= valid_stage[3] && index_stage[3] == 6'(t);
       forget_enable <= valid_stage[3] && !weight_stage[3];
       update_valid <= valid_stage[3];
+      update_load <= valid_stage[3] && load_stage[3];
+      update_forward <= valid_stage[3] && !load_stage[3] && update_valid && index_stage[3] == index_stage[4];
     end
   end
 
@@ -177,18 +186,42 @@ module abf_internal_unit
     assign stored_imag[t] = term_imag;
   end
 
-  // READ SELECT
+  // EARLY READ
+  logic [TERM_W-1:0] early_real;
+  logic [TERM_W-1:0] early_imag;
+  logic [TERM_W-1:0] held_real;
+  logic [TERM_W-1:0] held_imag;
+
+  always_comb begin
+    for (int b = 0; b < TERM_W; b++) begin
+      early_real[b] = 1'b0;
+      early_imag[b] = 1'b0;
+      for (int t = 0; t < TERMS; t++) begin
+        early_real[b] = early_real[b] | (read_select[b / LANE_GROUP][t] & stored_real[t][b]);
+        early_imag[b] = early_imag[b] | (read_select[(b + TERM_W) / LANE_GROUP][t] & stored_imag[t][b]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    held_real <= early_real;
+    held_imag <= early_imag;
+  end
+
+  // OPERAND
   logic [TERM_W-1:0] read_real;
   logic [TERM_W-1:0] read_imag;
 
   always_comb begin
-    for (int b = 0; b < TERM_W; b++) begin
-      read_real[b] = read_select[b / LANE_GROUP][TERMS] & load_real[b];
-      read_imag[b] = read_select[(b + TERM_W) / LANE_GROUP][TERMS] & load_imag[b];
-      for (int t = 0; t < TERMS; t++) begin
-        read_real[b] = read_real[b] | (read_select[b / LANE_GROUP][t] & stored_real[t][b]);
-        read_imag[b] = read_imag[b] | (read_select[(b + TERM_W) / LANE_GROUP][t] & stored_imag[t][b]);
-      end
+    if (update_load) begin
+      read_real = load_real;
+      read_imag = load_imag;
+    end else if (update_forward) begin
+      read_real = last_real;
+      read_imag = last_imag;
+    end else begin
+      read_real = held_real;
+      read_imag = held_imag;
     end
   end
 

@@ -27,3 +27,8 @@ reason = "P is 1, so this branch is taken at every call. Each of its arms return
 module = "abf_sequencer"
 text = ["assign snapshot = entry[15:12] == 4'd0 ?"]
 reason = "Every internal operation belongs to an issued snapshot, with age + 1 between 1 and 8 in both schedule tables, so the committed snapshot is never selected here."
+
+[[coverage.exclude]]
+module = "abf_internal_unit"
+text = ["end else if (update_forward) begin"]
+reason = "The forward serves an update of the term that the update just ahead wrote. Both schedule tables of the sequencer give consecutive slots of a unit different terms, so no run reaches it. It stays so that the term loop closes in one cycle whatever the table."
