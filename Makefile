@@ -11,6 +11,7 @@ all: place
 -include model/model.mk
 -include tb/tb.mk
 -include flow/flow.mk
+-include tb/scan.mk
 
 test:
 	bash .ci/run

@@ -207,6 +207,12 @@ foreach side {scan_in scan_out} {
   $kept disconnect
   $moved connect $kept_net
   $kept connect $moved_net
+  # Each net takes its new port's name, or a written netlist ties the port to the wrong net
+  set moved_name [$moved_net getName]
+  set kept_name [$kept_net getName]
+  $moved_net rename ${moved_name}_swap
+  $kept_net rename $moved_name
+  $moved_net rename $kept_name
 }
 
 # SYNCHRONIZER STAGES
