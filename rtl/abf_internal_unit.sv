@@ -47,7 +47,7 @@ module abf_internal_unit
   localparam int LANE_GROUP = 8;
   localparam int REPLICAS = LANES / LANE_GROUP;
   localparam int SUM_W = TERM_W + 2;
-  localparam int TERM_GROUP = 12;                 // term registers fed by one copy of the saturation
+  localparam int TERM_GROUP = 6;                  // term registers fed by one copy of the saturation
   localparam int GROUPS = (TERMS + TERM_GROUP - 1) / TERM_GROUP;
 
   // TOKEN PIPELINE
@@ -116,11 +116,7 @@ module abf_internal_unit
   logic [TERMS-1:0] read_decode;
   logic [TERMS-1:0] read_select [REPLICAS];
   logic [TERMS-1:0] write_enable;
-  logic             forget_enable;
-  logic [1:0]       shift_select;
   logic             update_valid;
-  logic             update_load;
-  logic             update_forward;
 
   always_comb begin
     for (int t = 0; t < TERMS; t++)
@@ -136,27 +132,40 @@ module abf_internal_unit
     );
   end
 
-  // A term written by the update just ahead is taken from that update's result, since the
-  // early read still saw the old value.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_enable <= '0;
-      forget_enable <= 1'b0;
       update_valid <= 1'b0;
-      update_load <= 1'b0;
-      update_forward <= 1'b0;
     end else begin
       for (int t = 0; t < TERMS; t++)
         write_enable[t] <= valid_stage[3] && index_stage[3] == 6'(t);
-      forget_enable <= valid_stage[3] && !weight_stage[3];
       update_valid <= valid_stage[3];
-      update_load <= valid_stage[3] && load_stage[3];
-      update_forward <= valid_stage[3] && !load_stage[3] && update_valid && index_stage[3] == index_stage[4];
     end
   end
 
-  always_ff @(posedge clk) begin
-    shift_select <= forget_shift;
+  // OPERAND CONTROL
+  // Copied for each group of eight bit lanes, like the read select. A term written by the
+  // update just ahead is taken from that update's result, since the early read saw the old value.
+  localparam int CONTROL_LOAD = 4;
+  localparam int CONTROL_FORWARD = 3;
+  localparam int CONTROL_FORGET = 2;
+
+  logic [4:0] control_next;
+  logic [4:0] operand_control [REPLICAS];
+
+  assign control_next[CONTROL_LOAD] = valid_stage[3] && load_stage[3];
+  assign control_next[CONTROL_FORWARD] = valid_stage[3] && !load_stage[3] && update_valid
+                                         && index_stage[3] == index_stage[4];
+  assign control_next[CONTROL_FORGET] = valid_stage[3] && !weight_stage[3];
+  assign control_next[1:0] = forget_shift;
+
+  for (genvar r = 0; r < REPLICAS; r++) begin : control_copy
+    abf_array_register #(.WIDTH(5)) control_register (
+      .clk(clk),
+      .rst_n(rst_n),
+      .d(control_next),
+      .q(operand_control[r])
+    );
   end
 
   // TERM STORAGE
@@ -209,34 +218,50 @@ module abf_internal_unit
   end
 
   // OPERAND
+  logic [LANES-1:0] load_lanes;
+  logic [LANES-1:0] last_lanes;
+  logic [LANES-1:0] held_lanes;
+  logic [LANES-1:0] operand;
   logic [TERM_W-1:0] read_real;
   logic [TERM_W-1:0] read_imag;
 
+  assign load_lanes = {load_imag, load_real};
+  assign last_lanes = {last_imag, last_real};
+  assign held_lanes = {held_imag, held_real};
+
   always_comb begin
-    if (update_load) begin
-      read_real = load_real;
-      read_imag = load_imag;
-    end else if (update_forward) begin
-      read_real = last_real;
-      read_imag = last_imag;
-    end else begin
-      read_real = held_real;
-      read_imag = held_imag;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (operand_control[lane / LANE_GROUP][CONTROL_LOAD])
+        operand[lane] = load_lanes[lane];
+      else if (operand_control[lane / LANE_GROUP][CONTROL_FORWARD])
+        operand[lane] = last_lanes[lane];
+      else
+        operand[lane] = held_lanes[lane];
     end
   end
+
+  assign read_real = operand[TERM_W-1:0];
+  assign read_imag = operand[LANES-1:TERM_W];
 
   // UPDATE LOOP
   // T' = sat_24(T + ~F(T) + c + E), with the forgetting shift picked by one mux level,
   // a 3:2 compressor ahead of one prefix adder and the overflow formed beside the sum.
-  function automatic logic [TERM_W-1:0] forgetting(input logic [TERM_W-1:0] term, input logic [1:0] select, input logic enable);
-    logic [TERM_W-1:0] shifted;
-    case (select)
-      2'd0: shifted = TERM_W'($signed(term) >>> 4);
-      2'd1: shifted = TERM_W'($signed(term) >>> 5);
-      2'd2: shifted = TERM_W'($signed(term) >>> 6);
-      default: shifted = TERM_W'($signed(term) >>> 8);
-    endcase
-    return ~(shifted & {TERM_W{enable}});
+  // Each bit lane takes its shift and enable from its own copy of the control
+  function automatic logic [TERM_W-1:0] forgetting(input logic [TERM_W-1:0] term, input int first_lane);
+    logic [TERM_W-1:0] forgotten;
+    logic [4:0] control;
+    int source;
+    for (int b = 0; b < TERM_W; b++) begin
+      control = operand_control[(first_lane + b) / LANE_GROUP];
+      case (control[1:0])
+        2'd0: source = b + 4;
+        2'd1: source = b + 5;
+        2'd2: source = b + 6;
+        default: source = b + 8;
+      endcase
+      forgotten[b] = ~(term[source > TERM_W - 1 ? TERM_W - 1 : source] & control[CONTROL_FORGET]);
+    end
+    return forgotten;
   endfunction
 
   logic              carry_in_real;
@@ -258,14 +283,14 @@ module abf_internal_unit
     logic [SUM_W-1:0] forget_ext;
     logic [SUM_W-1:0] increment_ext;
     term_ext = SUM_W'($signed(read_real));
-    forget_ext = SUM_W'($signed(forgetting(read_real, shift_select, forget_enable)));
+    forget_ext = SUM_W'($signed(forgetting(read_real, 0)));
     increment_ext = SUM_W'($signed(increment_real));
     compress_sum_real = term_ext ^ forget_ext ^ increment_ext;
     compress_carry_real = {(term_ext[SUM_W-2:0] & forget_ext[SUM_W-2:0])
                            | (term_ext[SUM_W-2:0] & increment_ext[SUM_W-2:0])
                            | (forget_ext[SUM_W-2:0] & increment_ext[SUM_W-2:0]), 1'b0};
     term_ext = SUM_W'($signed(read_imag));
-    forget_ext = SUM_W'($signed(forgetting(read_imag, shift_select, forget_enable)));
+    forget_ext = SUM_W'($signed(forgetting(read_imag, TERM_W)));
     increment_ext = SUM_W'($signed(increment_imag));
     compress_sum_imag = term_ext ^ forget_ext ^ increment_ext;
     compress_carry_imag = {(term_ext[SUM_W-2:0] & forget_ext[SUM_W-2:0])

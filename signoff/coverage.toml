@@ -30,5 +30,5 @@ reason = "Every internal operation belongs to an issued snapshot, with age + 1 b
 
 [[coverage.exclude]]
 module = "abf_internal_unit"
-text = ["end else if (update_forward) begin"]
+text = ["else if (operand_control[lane / LANE_GROUP][CONTROL_FORWARD])"]
 reason = "The forward serves an update of the term that the update just ahead wrote. Both schedule tables of the sequencer give consecutive slots of a unit different terms, so no run reaches it. It stays so that the term loop closes in one cycle whatever the table."
