@@ -12,6 +12,9 @@
     "rtl/abf_array_register.sv",
     "rtl/abf_array_rotation.sv",
     "rtl/abf_array_row.sv",
+    "rtl/abf_array_booth_code.sv",
+    "rtl/abf_array_booth_tree.sv",
+    "rtl/abf_array_divider_stage.sv",
     "rtl/abf_beam_fifo.sv",
     "rtl/abf_boundary_unit.sv",
     "rtl/abf_clock_gate.sv",

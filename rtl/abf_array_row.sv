@@ -1,7 +1,9 @@
 // Row recursion of the boundary unit around its diagonal terms: Q, E, reciprocal, C, L, Pq and G.
 module abf_array_row
   import abf_pkg::*;
-(
+#(
+  parameter bit DIAGONAL_SUM = 1'b0               // the reciprocal takes diagonal_sum
+) (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
@@ -14,14 +16,20 @@ module abf_array_row
   input  logic              load_valid,
   input  logic [2:0]        load_row,
   input  logic [TERM_W-1:0] load_value,           // sampled three cycles after load_valid
-  // diagonal operation, decoded one cycle ahead
+  // diagonal operation, decoded two cycles and one cycle ahead
+  output logic              diagonal_early_valid,
+  output logic              diagonal_early_load,
+  output logic [2:0]        diagonal_early_row,
   output logic              diagonal_next_valid,
   output logic              diagonal_next_load,
   output logic [2:0]        diagonal_next_row,
   output logic [TERM_W-1:0] diagonal_increment,   // E_i, or the loaded value
   input  logic              diagonal_valid,
   input  logic [2:0]        diagonal_row,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [TERM_W-1:0] diagonal_new,         // D_i' in the operation cycle
+  input  logic [TERM_W+1:0] diagonal_sum,         // the same before saturation
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [TERM_W-1:0] diagonal_scaled,      // D_i - (D_i >> k)
   // read ports, one per internal unit
   input  logic [P-1:0][2:0]  q_row,
@@ -39,6 +47,17 @@ module abf_array_row
 );
 
   localparam logic [16:0] L_ONE = 17'd32768;
+  localparam int DIGITS = 9;                      // Booth digits of a 17-bit multiplier
+  localparam int CODE_W = 3 * DIGITS;
+  localparam int UNIT_A_W = 34;                   // Q at bits 31:15, E at bits 33:14
+  localparam int UNIT_B_W = 33;                   // Pq and L at bits 31:15, G at bits 32:15
+
+  // UNIT B SLOTS
+  // With P = 1, L_(i+1) takes unit B's tree at T_i + 11 and G waits a cycle, at T_i + 12.
+  // Both slot sets stay clear of the Pq trees of all rows in flight.
+  localparam int GAIN_LOAD = P == 1 ? 12 : 11;
+  localparam int GAIN_PUSH = GAIN_LOAD + 2;
+  localparam int LAST_STAGE = GAIN_PUSH;
 
   // G FILE DEPTHS
   // A row's gain waits from its row operation to its weight update, which for the early
@@ -54,19 +73,19 @@ module abf_array_row
 
   // ROW PIPELINE
   // Stage s is the cycle T_i + s - 1 of the row started at T_i - 1.
-  logic [12:1] valid_stage;
-  logic [2:0]  row_stage [1:13];
+  logic [LAST_STAGE:1] valid_stage;
+  logic [2:0]          row_stage [1:LAST_STAGE];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       valid_stage <= '0;
     else
-      valid_stage <= {valid_stage[11:1], row_valid};
+      valid_stage <= {valid_stage[LAST_STAGE-1:1], row_valid};
   end
 
   always_ff @(posedge clk) begin
     row_stage[1] <= row_index;
-    for (int s = 2; s <= 13; s++)
+    for (int s = 2; s <= LAST_STAGE; s++)
       row_stage[s] <= row_stage[s-1];
   end
 
@@ -98,63 +117,100 @@ module abf_array_row
   logic [4:0]        exponent_file [8];
 
   // UNIT A: Q AT T_i, THEN E AT T_i + 1
-  logic [16:0] unit_a_multiplicand [2];
-  logic [16:0] unit_a_multiplier [2];
-  logic [33:0] unit_a_product [2];
-  logic [16:0] unit_b_multiplicand [2];
-  logic [16:0] unit_b_multiplier [2];
-  logic [33:0] unit_b_product [2];
-  logic [16:0] likelihood_next;
-  logic [16:0] likelihood_product;
-  logic [16:0] q_next_real;
-  logic [16:0] q_next_imag;
+  // The row sample arrives late in its cycle, so it is taken as the multiplicand and the
+  // multiplier's Booth digits are formed a cycle ahead. The imaginary lane negates its
+  // product, which gives Q_i's conjugate and E_i's subtraction.
+  logic [16:0]       unit_a_operand [2];
+  logic [CODE_W-1:0] unit_a_code [2];
+  logic [UNIT_A_W-1:0] unit_a_sum [2];
+  logic [UNIT_A_W-1:0] unit_a_carry [2];
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0]       unit_a_product [2];          // Q is bits 31:15
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [CODE_W-1:0] sample_code [2];
+  logic [CODE_W-1:0] likelihood_code;
+  logic [16:0]       likelihood_next;
+  logic [16:0]       likelihood_product;
+  logic [16:0]       q_next_real;
+  logic [16:0]       q_next_imag;
 
   for (genvar lane = 0; lane < 2; lane++) begin : unit_a
-    abf_array_lane lane_multiplier (
-      .a(unit_a_multiplicand[lane]),
-      .b(unit_a_multiplier[lane]),
-      .product(unit_a_product[lane])
+    abf_array_booth_tree #(
+      .A_WIDTH(17),
+      .DIGITS(DIGITS),
+      .SUBTRACT(lane == 1),
+      .WIDTH(UNIT_A_W)
+    ) tree (
+      .a(unit_a_operand[lane]),
+      .digit(unit_a_code[lane]),
+      .sum(unit_a_sum[lane]),
+      .carry(unit_a_carry[lane])
+    );
+
+    abf_array_prefix_adder #(.WIDTH(32)) adder (
+      .a(unit_a_sum[lane][31:0]),
+      .b(unit_a_carry[lane][31:0]),
+      .carry_in(1'b0),
+      .sum(unit_a_product[lane])
+    );
+
+    abf_array_booth_code #(.B_WIDTH(17)) sample_recode (
+      .b(unit_a_operand[lane]),
+      .digit(sample_code[lane])
     );
   end
 
-  for (genvar lane = 0; lane < 2; lane++) begin : unit_b
-    abf_array_lane lane_multiplier (
-      .a(unit_b_multiplicand[lane]),
-      .b(unit_b_multiplier[lane]),
-      .product(unit_b_product[lane])
-    );
-  end
+  abf_array_booth_code #(.B_WIDTH(17)) likelihood_recode (
+    .b(likelihood_next),
+    .digit(likelihood_code)
+  );
 
-  // The imaginary lane multiplies by -X_i, which gives Q_i's conjugate and E_i's subtraction
   assign q_next_real = unit_a_product[0][31:15];
   assign q_next_imag = unit_a_product[1][31:15];
   assign likelihood_next = row_index == 3'd0 ? L_ONE : likelihood_product;
 
   always_ff @(posedge clk) begin
     if (row_valid) begin
-      unit_a_multiplicand[0] <= likelihood_next;
-      unit_a_multiplicand[1] <= likelihood_next;
-      unit_a_multiplier[0] <= 17'($signed(row_sample_real));
-      unit_a_multiplier[1] <= -17'($signed(row_sample_imag));
+      unit_a_operand[0] <= 17'($signed(row_sample_real));
+      unit_a_operand[1] <= 17'($signed(row_sample_imag));
+      unit_a_code[0] <= likelihood_code;
+      unit_a_code[1] <= likelihood_code;
     end else if (valid_stage[1]) begin
-      unit_a_multiplicand[0] <= q_next_real;
-      unit_a_multiplicand[1] <= q_next_imag;
+      unit_a_operand[0] <= q_next_real;
+      unit_a_operand[1] <= q_next_imag;
+      unit_a_code[0] <= sample_code[0];
+      unit_a_code[1] <= sample_code[1];
     end
   end
 
   // E_i = (Qr * Xr - Qi * Xi) >> 14
-  logic [34:0] energy_real;
-  logic [34:0] energy_imag;
+  // Both products are merged in carry-save form at T_i + 1 and added at T_i + 2. The sum
+  // stays within 34 bits, so bit 33 is its sign.
+  logic [UNIT_A_W-1:0] energy_sum;
+  logic [UNIT_A_W-1:0] energy_carry;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [34:0] energy_sum;                        // bits below 2^14 are dropped
+  logic [UNIT_A_W-1:0] energy;                     // bits below 2^14 are dropped
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk) begin
-    energy_real <= 35'($signed(unit_a_product[0]));
-    energy_imag <= 35'($signed(unit_a_product[1]));
+    logic [UNIT_A_W-1:0] partial_sum;
+    logic [UNIT_A_W-1:0] partial_carry;
+    partial_sum = unit_a_sum[0] ^ unit_a_carry[0] ^ unit_a_sum[1];
+    partial_carry = {(unit_a_sum[0][UNIT_A_W-2:0] & unit_a_carry[0][UNIT_A_W-2:0])
+                     | (unit_a_sum[0][UNIT_A_W-2:0] & unit_a_sum[1][UNIT_A_W-2:0])
+                     | (unit_a_carry[0][UNIT_A_W-2:0] & unit_a_sum[1][UNIT_A_W-2:0]), 1'b0};
+    energy_sum <= partial_sum ^ partial_carry ^ unit_a_carry[1];
+    energy_carry <= {(partial_sum[UNIT_A_W-2:0] & partial_carry[UNIT_A_W-2:0])
+                     | (partial_sum[UNIT_A_W-2:0] & unit_a_carry[1][UNIT_A_W-2:0])
+                     | (partial_carry[UNIT_A_W-2:0] & unit_a_carry[1][UNIT_A_W-2:0]), 1'b0};
   end
 
-  assign energy_sum = energy_real + energy_imag;
+  abf_array_prefix_adder #(.WIDTH(UNIT_A_W)) energy_adder (
+    .a(energy_sum),
+    .b(energy_carry),
+    .carry_in(1'b0),
+    .sum(energy)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -162,62 +218,78 @@ module abf_array_row
     else if (load_stage[3])
       diagonal_increment <= load_value;
     else
-      diagonal_increment <= TERM_W'($signed(energy_sum[34:14]));
+      diagonal_increment <= TERM_W'($signed(energy[UNIT_A_W-1:14]));
   end
 
+  assign diagonal_early_valid = valid_stage[2] || load_stage[2];
+  assign diagonal_early_load = load_stage[2];
+  assign diagonal_early_row = load_stage[2] ? load_row_stage[2] : row_stage[2];
   assign diagonal_next_valid = valid_stage[3] || load_stage[3];
   assign diagonal_next_load = load_stage[3];
   assign diagonal_next_row = load_stage[3] ? load_row_stage[3] : row_stage[3];
 
   // RECIPROCAL OF THE NEW DIAGONAL
-  // The tag carries the row and D_i - (D_i >> k) for C_i.
+  // The tag carries the row and D_i - (D_i >> k) for C_i. The reciprocal saturates the sum
+  // itself, so a boundary unit that passes its sum keeps the saturation off its term loop.
+  logic [TERM_W+1:0] reciprocal_input;
   logic [26:0]       reciprocal_tag;
   logic              reciprocal_done;
   logic [MANT_W-1:0] reciprocal_mantissa;
+  logic [26:0]       reciprocal_digits;
+  logic              reciprocal_borrow;
   logic [4:0]        reciprocal_exponent;
+
+  if (DIAGONAL_SUM) begin : sum_input
+    assign reciprocal_input = diagonal_sum;
+  end else begin : term_input
+    assign reciprocal_input = (TERM_W + 2)'($signed(diagonal_new));
+  end
 
   abf_array_reciprocal #(.TAG_W(27)) reciprocal (
     .clk(clk),
     .rst_n(rst_n),
     .start(diagonal_valid),
-    .diagonal(diagonal_new),
+    .diagonal_sum(reciprocal_input),
     .tag({diagonal_row, diagonal_scaled}),
     .done(reciprocal_done),
     .done_tag(reciprocal_tag),
     .mantissa(reciprocal_mantissa),
+    .quotient_digits(reciprocal_digits),
+    .borrow(reciprocal_borrow),
     .exponent(reciprocal_exponent)
   );
 
-
   // C_i = ((D_i - (D_i >> k)) * M_n) >> (1 + e_n)
+  // M_n comes as a quotient and a late borrow, which subtracts D_i - (D_i >> k) once more
+  // through a row added after the tree. The final add and the shift share T_i + 10, so
+  // that C_i is ready for L_(i+1)'s tree.
   logic [40:0] ratio_sum;
   logic [40:0] ratio_carry;
+  logic [40:0] ratio_borrow;
   logic [40:0] ratio_sum_reg;
   logic [40:0] ratio_carry_reg;
   logic [40:0] ratio_product;
-  logic [40:0] ratio_product_reg;
-  logic [4:0]  ratio_exponent [2];
+  logic [4:0]  ratio_exponent;
   logic [16:0] ratio;
 
-  abf_array_product_sum #(
+  abf_array_booth_tree #(
     .A_WIDTH(TERM_W),
-    .B_WIDTH(17),
-    .COUNT(1),
-    .SUBTRACT(1'b0),
+    .DIGITS(DIGITS),
     .WIDTH(41)
   ) ratio_tree (
     .a(reciprocal_tag[TERM_W-1:0]),
-    .b({1'b0, reciprocal_mantissa}),
+    .digit(reciprocal_digits),
     .sum(ratio_sum),
     .carry(ratio_carry)
   );
 
+  assign ratio_borrow = ~41'($signed(reciprocal_tag[TERM_W-1:0])) & {41{reciprocal_borrow}};
+
   always_ff @(posedge clk) begin
-    ratio_sum_reg <= ratio_sum;
-    ratio_carry_reg <= ratio_carry;
-    ratio_exponent[0] <= reciprocal_exponent;
-    ratio_exponent[1] <= ratio_exponent[0];
-    ratio_product_reg <= ratio_product;
+    ratio_sum_reg <= ratio_sum ^ ratio_carry ^ ratio_borrow;
+    ratio_carry_reg <= {(ratio_sum[39:0] & ratio_carry[39:0]) | (ratio_sum[39:0] & ratio_borrow[39:0])
+                        | (ratio_carry[39:0] & ratio_borrow[39:0]), reciprocal_borrow};
+    ratio_exponent <= reciprocal_exponent;
   end
 
   abf_array_prefix_adder #(.WIDTH(41)) ratio_adder (
@@ -227,56 +299,136 @@ module abf_array_row
     .sum(ratio_product)
   );
 
-  assign ratio = 17'(ratio_product_reg >> (ratio_exponent[1] + 5'd1));
+  assign ratio = 17'(ratio_product >> (ratio_exponent + 5'd1));
 
-  // UNIT B: Pq AT T_i, G AT T_i + 11, L_(i+1) AT T_i + 12
-  // Each lane has its own copy of the shared multiplier operand, for its fanout. With
-  // P > 1 the rows come too close for one pair, and L_(i+1) takes a lane of its own.
-  logic [4:0]  gain_shift_operand;
-  logic [4:0]  rotation_shift_operand;
+  // UNIT B: Pq AT T_i, L_(i+1) AT T_i + 11, G AFTER IT
+  // Each product is registered before it is used. Pq is written one cycle after T_i, which
+  // is still four cycles ahead of its first read.
+  logic [16:0]        unit_b_operand [2];
+  logic [CODE_W-1:0]  unit_b_code [2];
+  logic [16:0]        unit_b_multiplier;
+  logic [CODE_W-1:0]  unit_b_next_code;
+  logic [17:0]        unit_b_result [2];          // product bits 32:15
+  logic [4:0]         gain_shift_operand;
+  logic [4:0]         rotation_shift_operand;
+
+  always_comb begin
+    if (row_valid)
+      unit_b_multiplier = {1'b0, mantissa_file[row_index]};
+    else if (valid_stage[GAIN_LOAD])
+      unit_b_multiplier = {1'b0, mantissa_file[row_stage[GAIN_LOAD]]};
+    else
+      unit_b_multiplier = likelihood_file[row_stage[11]];
+  end
+
+  abf_array_booth_code #(.B_WIDTH(17)) unit_b_recode (
+    .b(unit_b_multiplier),
+    .digit(unit_b_next_code)
+  );
 
   always_ff @(posedge clk) begin
     if (row_valid) begin
-      unit_b_multiplicand[0] <= 17'($signed(row_sample_real));
-      unit_b_multiplicand[1] <= 17'($signed(row_sample_imag));
-      unit_b_multiplier[0] <= {1'b0, mantissa_file[row_index]};
-      unit_b_multiplier[1] <= {1'b0, mantissa_file[row_index]};
+      unit_b_operand[0] <= 17'($signed(row_sample_real));
+      unit_b_operand[1] <= 17'($signed(row_sample_imag));
+      unit_b_code[0] <= unit_b_next_code;
+      unit_b_code[1] <= unit_b_next_code;
       rotation_shift_operand <= exponent_file[row_index] + 5'd1;
-    end else if (valid_stage[11]) begin
-      unit_b_multiplicand[0] <= q_real_file[row_stage[11]];
-      unit_b_multiplicand[1] <= q_imag_file[row_stage[11]];
-      unit_b_multiplier[0] <= {1'b0, mantissa_file[row_stage[11]]};
-      unit_b_multiplier[1] <= {1'b0, mantissa_file[row_stage[11]]};
-      gain_shift_operand <= exponent_file[row_stage[11]] - 5'd1;
-    end else if (P == 1 && valid_stage[12]) begin
-      unit_b_multiplicand[0] <= likelihood_file[row_stage[12]];
-      unit_b_multiplier[0] <= ratio;
+    end else if (valid_stage[GAIN_LOAD]) begin
+      unit_b_operand[0] <= q_real_file[row_stage[GAIN_LOAD]];
+      unit_b_operand[1] <= q_imag_file[row_stage[GAIN_LOAD]];
+      unit_b_code[0] <= unit_b_next_code;
+      unit_b_code[1] <= unit_b_next_code;
+      gain_shift_operand <= exponent_file[row_stage[GAIN_LOAD]] - 5'd1;
+    end else if (P == 1 && valid_stage[11]) begin
+      unit_b_operand[0] <= ratio;
+      unit_b_code[0] <= unit_b_next_code;
     end
   end
 
-  if (P == 1) begin : likelihood_shared
-    assign likelihood_product = unit_b_product[0][31:15];
-  end else begin : likelihood_lane
-    logic [16:0] likelihood_operand;
-    logic [16:0] ratio_operand;
+  for (genvar lane = 0; lane < 2; lane++) begin : unit_b
+    logic [UNIT_B_W-1:0] sum;
+    logic [UNIT_B_W-1:0] carry;
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [33:0] product;                         // L_(i+1) is bits 31:15
+    logic [UNIT_B_W-1:0] product;                 // bits below 2^15 are dropped
     /* verilator lint_on UNUSEDSIGNAL */
 
-    always_ff @(posedge clk) begin
-      if (valid_stage[12]) begin
-        likelihood_operand <= likelihood_file[row_stage[12]];
-        ratio_operand <= ratio;
-      end
-    end
-
-    abf_array_lane lane_multiplier (
-      .a(likelihood_operand),
-      .b(ratio_operand),
-      .product(product)
+    abf_array_booth_tree #(
+      .A_WIDTH(17),
+      .DIGITS(DIGITS),
+      .WIDTH(UNIT_B_W)
+    ) tree (
+      .a(unit_b_operand[lane]),
+      .digit(unit_b_code[lane]),
+      .sum(sum),
+      .carry(carry)
     );
 
-    assign likelihood_product = product[31:15];
+    abf_array_prefix_adder #(.WIDTH(UNIT_B_W)) adder (
+      .a(sum),
+      .b(carry),
+      .carry_in(1'b0),
+      .sum(product)
+    );
+
+    always_ff @(posedge clk) begin
+      unit_b_result[lane] <= product[32:15];
+    end
+  end
+
+  // Row 1 starts three cycles after L_1 is formed, by which time unit B has moved on to G,
+  // so the product is also held.
+  if (P == 1) begin : likelihood_shared
+    logic [16:0] likelihood_held;
+
+    always_ff @(posedge clk) begin
+      if (valid_stage[13])
+        likelihood_held <= unit_b_result[0][16:0];
+    end
+
+    assign likelihood_product = valid_stage[13] ? unit_b_result[0][16:0] : likelihood_held;
+  end else begin : likelihood_lane
+    logic [16:0]         ratio_operand;
+    logic [CODE_W-1:0]   likelihood_operand;
+    logic [CODE_W-1:0]   likelihood_next_code;
+    logic [UNIT_B_W-1:0] sum;
+    logic [UNIT_B_W-1:0] carry;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [UNIT_B_W-1:0] product;                 // L_(i+1) is bits 31:15
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [16:0]         result;
+
+    abf_array_booth_code #(.B_WIDTH(17)) recode (
+      .b(likelihood_file[row_stage[11]]),
+      .digit(likelihood_next_code)
+    );
+
+    always_ff @(posedge clk) begin
+      if (valid_stage[11]) begin
+        ratio_operand <= ratio;
+        likelihood_operand <= likelihood_next_code;
+      end
+      result <= product[31:15];
+    end
+
+    abf_array_booth_tree #(
+      .A_WIDTH(17),
+      .DIGITS(DIGITS),
+      .WIDTH(UNIT_B_W)
+    ) tree (
+      .a(ratio_operand),
+      .digit(likelihood_operand),
+      .sum(sum),
+      .carry(carry)
+    );
+
+    abf_array_prefix_adder #(.WIDTH(UNIT_B_W)) adder (
+      .a(sum),
+      .b(carry),
+      .carry_in(1'b0),
+      .sum(product)
+    );
+
+    assign likelihood_product = result;
   end
 
   // FILE WRITES
@@ -301,8 +453,8 @@ module abf_array_row
     abf_array_gated_register #(.WIDTH(39)) rotation_entry (
       .clk(clk),
       .scan_en(scan_en),
-      .enable(valid_stage[1] && row_stage[1] == 3'(r)),
-      .d({unit_b_product[0][31:15], unit_b_product[1][31:15], rotation_shift_operand}),
+      .enable(valid_stage[2] && row_stage[2] == 3'(r)),
+      .d({unit_b_result[0][16:0], unit_b_result[1][16:0], rotation_shift_operand}),
       .q({rotation_real_file[r], rotation_imag_file[r], rotation_shift_file[r]})
     );
 
@@ -328,7 +480,7 @@ module abf_array_row
 
   // G FILE
   // One queue per row, written by the row operation and read by the row's weight update.
-
+  // The push comes two cycles after G's operands, well ahead of the first weight update.
   for (genvar r = 0; r < 8; r++) begin : gain_queue
     localparam int DEPTH = gain_depth(r);
     localparam int POINTER_W = DEPTH > 2 ? 2 : 1;
@@ -338,7 +490,7 @@ module abf_array_row
     logic        push;
     logic        pop;
 
-    assign push = valid_stage[12] && row_stage[12] == 3'(r);
+    assign push = valid_stage[GAIN_PUSH] && row_stage[GAIN_PUSH] == 3'(r);
     always_comb begin
       pop = 1'b0;
       for (int unit = 0; unit < P; unit++)
@@ -362,13 +514,12 @@ module abf_array_row
         .clk(clk),
         .scan_en(scan_en),
         .enable(push && write_pointer == POINTER_W'(e)),
-        .d({unit_b_product[0][32:15], unit_b_product[1][32:15], gain_shift_operand}),
+        .d({unit_b_result[0], unit_b_result[1], gain_shift_operand}),
         .q(entry[e])
       );
     end
 
     assign gain_head[r] = entry[read_pointer];
   end
-
 
 endmodule
