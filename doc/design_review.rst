@@ -58,8 +58,8 @@ First review
    * - R9
      - P = 1 at slow-corner delays: the plain term loop is about 7.0 ns of the 7.272 ns period, and a 4-bit shift field makes it 7.29 ns.
      - serious
-     - Replicated one-hot selects, a 2-bit shift field (one mux4), a 3:2 compressor ahead of one prefix adder, buffered saturation select, bit-sliced placement, and P = 2 in reserve. 0.15 ns is kept for the late change.
-     - placed timing of the loop paths in runs/first_placement.rst, where the loop still misses by over 6 ns (open); signoff timing (not run yet)
+     - Replicated one-hot selects, a 2-bit shift field (one mux4), a 3:2 compressor ahead of one prefix adder, buffered saturation select, and P = 2 in reserve. The stored term is read a cycle ahead of its update, so the read mux is outside the loop (specification, term loop). 0.15 ns is kept for the late change.
+     - placed timing of the loop paths in runs/placement_timing.rst: -0.53 ns on the internal unit's loop and -0.93 ns on the boundary unit's diagonal loop in run place-10 (open); trace compare against the plain loop units; signoff timing (not run yet)
    * - R10
      - A_DIN hold of 1.05 ns at the slow corner against a 0.64 ns clock offset and 0.34 ns clock to output leaves -0.12 ns on 528 inputs.
      - minor
@@ -79,7 +79,7 @@ First review
      - The locked ``cells = 60000`` lets 90,000 synthesized cells pass the size check.
      - minor
      - No change. The locked figure is a ceiling at twice the estimate because synthesis settings alone move the count by half. The 30,000 target is held by the placed-cell count and P, and reported with its run.
-     - placed-cell count in runs/
+     - placed-cell count in runs/runs.csv: 63,725 synthesized and 75,566 placed with 11,197 buffers in run place-10, off the plan and listed in signoff/pending
    * - R14
      - 9,792 = 272 x 36 admits 38.25/P cycles per update.
      - minor

@@ -271,6 +271,13 @@ Units
      - serial ring on ``ring_clk``, shadow registers, crossings into ``clk``
      - 72-bit ring
 
+Term loop
+^^^^^^^^^
+
+Each internal unit updates one stored term per cycle, and a term written in one cycle may be read by the next update, so the update is a one-cycle loop. We keep the 36-way read mux out of that loop. The term is read a cycle ahead of its update into a holding register, and the update takes its operand from the holding register, from the factor store's load port at the first update of a sub-band, or from the value written in the cycle before when both updates name the same term. The loop is then the 3:1 operand mux, the forgetting shift (one mux4), a 3:2 compressor, one prefix adder with an explicit carry-in, and the saturation. Both schedule tables give consecutive slots of a unit different terms, so the forward is not used at P = 1 or P = 2, but it keeps the loop correct for any table.
+
+The read select, the operand select, the forgetting shift and its enable are each copied once for every eight bit lanes, and the saturation is copied once for every six term registers, so that no control flop or saturation output drives more than about eight loads. These copies are kept apart in synthesis, since flat optimization would merge them again. The boundary unit's diagonal loop is built the same way.
+
 Wrappers keep kit cells out of the functional RTL: ``abf_sram_256x64`` and ``abf_sram_256x48`` (BIST inputs tied off, ``A_DLY`` tied to 1, bit mask all ones), ``abf_clock_gate`` (the kit's scan clock gate, test enable on ``scan_en``), ``abf_sync`` (two-flop synchronizer) and ``abf_reset_sync`` (asynchronous assert, synchronized release, bypassed by ``scan_mode``).
 
 Schedule

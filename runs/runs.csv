@@ -10,3 +10,7 @@ base-4,RTL,detailed placement,-6.84,-19262.7,-0.394,gpl 1.22,,1501157,85110,ABC 
 base-5,RTL,detailed placement,-7.24,-19184.7,-0.407,,,1500364,85030,routability mode off; place 5.0 min
 base-6,RTL snapshot (61084 cells),detailed placement,-8.19,-19346.7,-0.487,,,1447372,81761,final: routability off; repair in its own session; synchronizer chain fix; 8 threads; flow 7.0 min
 base-7,live RTL (61103 cells),detailed placement,-6.72,-19913.0,-0.467,,,1449394,81795,committed scripts on the live RTL; 8 threads; flow 8.3 min
+place-8,RTL of 1837341 with kept copies (61580 cells),detailed placement,-1.46,-2542.7,-0.385,,,1527670,85850,timing-driven placement; buf_1 left out of repair; timing repair in the place stage (15 min); 4 threads
+place-9,RTL of 31b1751 (61709 cells),detailed placement,-2.05,-1564.1,-0.359,,,1533921,86102,early term read; term loop -0.77; legalization after repair lost 0.7 ns on a rebuffer chain; 4 threads; flow 34 min
+place-10,RTL with the boundary unit's change in progress (63725 cells),detailed placement,-1.41,-344.7,-0.395,,,1552711,86763,copied operand controls; boundary Booth digits and carry-save stage; 8 threads; flow 43 min (timing repair 31)
+place-11,RTL of 85feae2 (63737 cells),detailed placement,-0.64,-513.5,-0.452,,,1547516,86635,boundary unit's change complete; chained rebuffers removed after timing repair (252); term loop -0.44; placed utilization 56.3%; 8 threads; flow 32.5 min
