@@ -65,3 +65,4 @@ flow-clean:
 ifneq ($(flow_default_goal),)
 .DEFAULT_GOAL := $(flow_default_goal)
 endif
+-include flow/backend.mk

@@ -96,3 +96,30 @@ set scan_chains 9
 set sync_first_stages {*.meta}      ;# first stage of abf_sync and abf_reset_sync
 set term_registers {*.storage*.term_*}   ;# stored-term flops of both units, reported apart
 
+# CLOCK TREE
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8                ;# the kit's fanout limit
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set trim_tolerance 0.1                ;# ns a trimmed branch may lead the register mean
+set sram_clock_lead 0.9               ;# ns ahead of the register mean, slow corner
+set sram_clock_buffer sg13g2_buf_8
+set cts_setup_repair [setting CTS_SETUP_REPAIR 1]   ;# 0 leaves setup to the placement
+set setup_repair_tns [setting SETUP_REPAIR_TNS 20]
+set hold_margin 0.1
+set repair_threads [setting REPAIR_THREADS 8]
+
+# ROUTING
+set route_threads [setting ROUTE_THREADS 8]
+set layer_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1}
+set congestion_iterations [setting GRT_ITERATIONS 100]
+set allow_congestion [setting GRT_ALLOW_CONGESTION 0]
+set route_hold_repair [setting GRT_HOLD_REPAIR 0]
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30                 ;# percent below the kit's ratio
+set antenna_rounds 5
+
+# FINISHING
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rcx_rules $platform_dir/rcx_patterns.rules

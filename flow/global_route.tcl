@@ -1,0 +1,100 @@
+source [file dirname [info script]]/views.tcl
+
+read_views
+read_db $flow_dir/cts.odb
+set ::clock_tree_built 1
+read_constraints [setting SDC_FILE constraints/abf_func.sdc]
+set_layer_rules
+set_thread_count $route_threads
+set_dont_use [lsearch -all -inline -not -exact $synth_dont_use $antenna_diode]
+
+set reports $flow_dir/reports
+set started [clock seconds]
+proc elapsed {step} {
+  puts [format "global_route: %s after %.1f min" $step [expr {([clock seconds] - $::started) / 60.0}]]
+}
+
+# TRACKS
+# The floorplan gives Metal1 to Metal5 the platform's tracks and then the cell grid's on top,
+# so each layer carries two interleaved sets. Only the cell grid's set is kept: 0.48 um in x
+# and 0.42 um in y.
+set block [ord::get_db_block]
+foreach grid [$block getTrackGrids] {
+  if {[[$grid getTechLayer] getName] in {Metal1 Metal2 Metal3 Metal4 Metal5}} {
+    odb::dbTrackGrid_destroy $grid
+  }
+}
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch $site_width -y_offset 0 -y_pitch 0.42
+}
+
+# LAYER ADJUSTMENTS
+# Metal2 carries most pin access, so the global router keeps it lightly loaded, which takes
+# far more time off detailed routing than it costs in wire length.
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# GLOBAL ROUTE
+# An overflow stops the stage here, since congestion is judged at this point and not patched
+# later. GRT_ALLOW_CONGESTION=1 lets a trial run go on to detailed routing with the overflow
+# on record.
+proc overflow_in {report} {
+  set total 0
+  if {[file exists $report]} {
+    foreach {match count} [regexp -all -inline {overflow:(\d+)} [read [open $report]]] {
+      incr total $count
+    }
+  }
+  return $total
+}
+file delete $reports/congestion.rpt
+set route_options [list -congestion_iterations $congestion_iterations -congestion_report_file $reports/congestion.rpt -verbose]
+if {$allow_congestion} {
+  lappend route_options -allow_congestion
+}
+if {[catch {global_route {*}$route_options} message]} {
+  write_db $flow_dir/global_route_failed.odb
+  puts stderr "global_route: $message"
+  puts stderr "global_route: overflow [overflow_in $reports/congestion.rpt], congested edges in $reports/congestion.rpt"
+  exit 1
+}
+set overflow [overflow_in $reports/congestion.rpt]
+elapsed "global route, overflow $overflow"
+
+# HOLD REPAIR
+# Off by default, because the incremental route after it took over 20 minutes with the
+# channel mouths congested. The tree stage repairs hold with margin instead.
+if {$route_hold_repair} {
+  estimate_parasitics -global_routing
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion_hold.rpt
+  elapsed "hold repair"
+}
+
+# ANTENNAS
+# The kit's SRAM LEFs give every input an ANTENNAGATEAREA, so the checker already sees the
+# macro pins and no diode is put beside them by hand.
+repair_antennas $antenna_diode -iterations $antenna_rounds -ratio_margin $antenna_margin \
+  {*}[expr {$allow_congestion ? "-allow_congestion" : ""}]
+check_placement -verbose
+elapsed "antenna repair"
+
+# REPORTS
+estimate_parasitics -global_routing
+set stream [open $reports/global_route_summary.txt w]
+puts $stream "overflow $overflow"
+foreach corner {slow fast} {
+  puts $stream [format "setup_wns_%s_ns %.3f" $corner [worst_slack -max -corner $corner]]
+  puts $stream [format "setup_tns_%s_ns %.3f" $corner [total_negative_slack -max -corner $corner]]
+  puts $stream [format "hold_wns_%s_ns %.3f" $corner [worst_slack -min -corner $corner]]
+  puts $stream [format "hold_tns_%s_ns %.3f" $corner [total_negative_slack -min -corner $corner]]
+}
+close $stream
+puts [read [open $reports/global_route_summary.txt]]
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $reports/global_route_worst.rpt
+
+write_db $flow_dir/global_route.odb
+elapsed "done"
