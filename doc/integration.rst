@@ -6,7 +6,7 @@ These notes are for the chip team that places ``abf``. The port contract is the 
 Views
 -----
 
-The hand-off views of each revision will be written into ``build/views/<revision>/`` by the make target ``views``. The flow reaches global placement so far, so none of them is built yet. The hand-off holds:
+The hand-off views of each revision will be written into ``build/views/<revision>/`` by the make target ``views``. The flow's clock tree, routing and GDS stages are written but have not yet finished a run, so none of them is built yet. The hand-off holds:
 
 .. list-table::
    :header-rows: 1
