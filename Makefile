@@ -29,7 +29,7 @@ xcheck-reset-fault:
 	patch -d $(BUILD)/xcheck_fault -p1 < tests/faults/xcheck_lost_reset.patch
 	if bash scripts/xcheck_reset.sh $(BUILD)/xcheck_fault/rtl > $(BUILD)/xcheck_fault/xcheck.log 2>&1; then \
 	  cat $(BUILD)/xcheck_fault/xcheck.log; echo "reset X-check passed with a lost reset"; exit 1; fi
-	grep "XCHECK FAIL" $(BUILD)/xcheck_fault/xcheck.log
+	grep "XCHECK FAIL: .*unknown control output" $(BUILD)/xcheck_fault/xcheck.log
 
 # FLOW CHECKS
 PLACED_DB ?= $(BUILD)/flow/place.odb

@@ -77,7 +77,15 @@ module abf_array_divider_stage (
   // NEXT STAGE'S FIRST DIGIT
   // It is selected for each of the five second digits while the second digit is selected,
   // and the second digit picks one, so that the next stage starts from a registered digit.
-  localparam logic [2:0] CANDIDATE [5] = '{3'd2, 3'd1, 3'd0, 3'b111, 3'b110};
+  function automatic logic [2:0] candidate_digit(input int k);
+    case (k)
+      0: return 3'd2;
+      1: return 3'd1;
+      2: return 3'd0;
+      3: return 3'b111;
+      default: return 3'b110;
+    endcase
+  endfunction
 
   logic [2:0] candidate [5];
 
@@ -88,7 +96,7 @@ module abf_array_divider_stage (
     logic [19:0] trial_carry;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign trial = multiple(CANDIDATE[k], divisor);
+    assign trial = multiple(candidate_digit(k), divisor);
     assign trial_sum = shifted_sum ^ shifted_carry ^ trial;
     assign trial_carry = {(shifted_sum[18:0] & shifted_carry[18:0])
                           | (shifted_sum[18:0] & trial[18:0])
