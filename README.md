@@ -8,7 +8,7 @@ The picture is run place-11 after detailed placement (runs/placement_timing.rst)
 
 ## Status
 
-The block is **not signed off**, and the RTL is not frozen. The RTL, its reference model and testbench are complete at P = 1. The flow reaches detailed placement in CI, and its clock tree, routing, fill and GDS stages exist (flow/backend.mk) but have not yet finished a run on the current RTL, so the full sign-off run has not been made. Figures below come from run place-11, a placement of the RTL of commit `85feae2`, and from the function checks on that RTL, unless a row names another run (runs/runs.csv, runs/placement_timing.rst).
+The block is **not signed off**, and the RTL is not frozen. The RTL, its reference model and testbench are complete at P = 1. The flow reaches detailed placement in CI, and its clock tree, routing, fill and GDS stages exist (flow/backend.mk) but have not yet finished a run on the current RTL, so the full sign-off run has not been made. Figures below come from run place-11, a placement of the RTL of commit `85feae2` (whose logic the later commits leave unchanged), and from the function checks on that RTL, unless a row names another run (runs/runs.csv, runs/placement_timing.rst).
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
