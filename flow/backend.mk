@@ -55,6 +55,6 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.stamp
 signoff: $(FLOW_DIR)/final.gds
 	status=0; \
 	python3 scripts/check_floorplan.py $(FLOW_DIR)/final.odb || status=1; \
-	$(MAKE) scan-shift SCAN_DB=$(FLOW_DIR)/final.odb SCAN_DIR=$(BUILD)/scan/final || status=1; \
+	python3 scripts/scan_shift.py --db $(FLOW_DIR)/final.odb --simulator verilator --out $(BUILD)/scan/final || status=1; \
 	signoff run signoff/abf.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) -D flow=$(FLOW_DIR) || status=1; \
 	exit $$status

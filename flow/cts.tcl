@@ -231,7 +231,8 @@ foreach {inst root} $srams {
   set pin [$inst findITerm A_CLK]
   set box [$pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {[$inst getOrient] eq "R0" ? [$box yMin] - 4 * $dbu : [$box yMax] + 4 * $dbu}]
+  set gap [expr {round($receiver_gap * $dbu)}]
+  set y [expr {[$inst getOrient] eq "R0" ? [$box yMin] - $gap : [$box yMax] + $gap}]
   set driver [odb::dbInst_create $block $driver_master "sram_clock_driver_$index"]
   set receiver [odb::dbInst_create $block $receiver_master "sram_clock_receiver_$index"]
   $receiver setLocation $x $y

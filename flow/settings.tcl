@@ -105,6 +105,7 @@ set cts_buffer_distance 100
 set trim_tolerance 0.1                ;# ns a trimmed branch may lead the register mean
 set sram_clock_lead 0.9               ;# ns ahead of the register mean, slow corner
 set sram_clock_buffer sg13g2_buf_8
+set receiver_gap 9.0                  ;# um from the pin edge, clear of the row next to the SRAM
 set cts_setup_repair [setting CTS_SETUP_REPAIR 1]   ;# 0 leaves setup to the placement
 set setup_repair_tns [setting SETUP_REPAIR_TNS 20]
 set hold_margin 0.1

@@ -14,3 +14,4 @@ place-8,RTL of 1837341 with kept copies (61580 cells),detailed placement,-1.46,-
 place-9,RTL of 31b1751 (61709 cells),detailed placement,-2.05,-1564.1,-0.359,,,1533921,86102,early term read; term loop -0.77; legalization after repair lost 0.7 ns on a rebuffer chain; 4 threads; flow 34 min
 place-10,RTL with the boundary unit's change in progress (63725 cells),detailed placement,-1.41,-344.7,-0.395,,,1552711,86763,copied operand controls; boundary Booth digits and carry-save stage; 8 threads; flow 43 min (timing repair 31)
 place-11,RTL of 85feae2 (63737 cells),detailed placement,-0.64,-513.5,-0.452,,,1547516,86635,boundary unit's change complete; chained rebuffers removed after timing repair (252); term loop -0.44; placed utilization 56.3%; 8 threads; flow 32.5 min
+backend-1,placement of base-7 (81761 cells),global route (detailed route stopped),-9.38,-26578.3,-0.089,117,20949,1641528,88826,router violations after 3 passes; tree with SRAM offset 0.87 to 0.95 ns; no setup repair after the tree; adjustments 0.3/0.2/0.1/0.1 and 30 iterations; hold -0.036 ns fast at global route; cts 9 min; global route 11 min; detailed route stopped after 95 min
