@@ -5,7 +5,7 @@ read_db $flow_dir/cts.odb
 set ::clock_tree_built 1
 read_constraints [setting SDC_FILE constraints/abf_func.sdc]
 set_layer_rules
-set_thread_count $route_threads
+set_thread_count $grt_threads
 set_dont_use [lsearch -all -inline -not -exact $synth_dont_use $antenna_diode]
 
 set reports $flow_dir/reports
@@ -130,6 +130,16 @@ foreach corner {slow fast} {
   puts $stream [format "hold_wns_%s_ns %.3f" $corner [worst_slack -min -corner $corner]]
   puts $stream [format "hold_tns_%s_ns %.3f" $corner [total_negative_slack -min -corner $corner]]
 }
+# The term loop's endpoints on their own, as at the tree stage
+set term_ends {}
+foreach cell [get_cells $term_registers] {
+  lappend term_ends {*}[get_pins -quiet [get_full_name $cell]/D]
+}
+if {![llength $term_ends]} {
+  error "global_route: no term-loop endpoint matches $term_registers"
+}
+puts $stream [format "term_setup_wns_slow_ns %.3f" [tcl::mathfunc::min {*}[lmap pin $term_ends {get_property $pin slack_max}]]]
+puts $stream [format "term_hold_wns_ns %.3f" [tcl::mathfunc::min {*}[lmap pin $term_ends {get_property $pin slack_min}]]]
 close $stream
 puts [read [open $reports/global_route_summary.txt]]
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $reports/global_route_worst.rpt

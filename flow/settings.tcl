@@ -118,12 +118,19 @@ set repair_threads [setting REPAIR_THREADS 8]
 
 # ROUTING
 set route_threads [setting ROUTE_THREADS 8]
+# Global routing and its repairs on 6 threads: at 8 the incremental route after setup repair
+# ended congested in run full-3, at 6 the same database routed with no overflow (trials
+# route-1 and route-2). The router's result depends on the thread count, so it is pinned.
+set grt_threads [setting GRT_THREADS 6]
 set layer_adjustments [setting GRT_ADJUSTMENTS {Metal2 0.55 Metal3 0.4 Metal4 0.15 Metal5 0.15}]
 set congestion_iterations [setting GRT_ITERATIONS 30]
 set allow_congestion [setting GRT_ALLOW_CONGESTION 0]
 set route_repair [setting GRT_REPAIR 1]         ;# design and timing repair on global routes
 set route_slew_margin 10              ;# percent, the SRAM inputs' 0.6 ns limit binds
-set route_cap_margin 10
+# percent; run full-2 passed this repair at 10% (270 fF on global-route wires) and extracted
+# 345.9 fF on the worst capture net, so the estimate ran at least 28% low there; 25% aims
+# such nets at 225 fF, under 300 fF with the same error
+set route_cap_margin 25
 set route_setup_margin 0.05
 set route_end_iteration [setting ROUTE_END_ITER 0]        ;# 0 for the router's own limit
 set route_allow_violations [setting ROUTE_ALLOW_VIOLATIONS 0]
