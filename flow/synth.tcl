@@ -47,9 +47,43 @@ memory_map
 
 # GENERIC SYNTHESIS
 synth -top $top -noabc
+
+# REGISTER NAMES
+# Each flop is tagged with the name of its register while it still drives that register's wire.
+# opt_clean -purge leaves a net the alias that sorts first (term_write_place[4] for
+# unit_stream[0].place_stage[4][4]), which the RTL may give to no register or to another one.
+set flop_modules [lsort -unique [lmap line [split [string trim [tee -q -s result.string select -list t:*DFF*]] \n] {
+  lindex [split $line /] 0
+}]]
+foreach module $flop_modules {
+  set path ""
+  if {[set at [string first "\$$top." $module]] >= 0} {
+    set path [string range $module [expr {$at + [string length $top] + 2}] end].
+  }
+  set lines [split [tee -q -s result.string dump $module/t:*DFF* {%co1:+[Q]}] \n]
+  set wires {}
+  foreach line $lines {
+    if {[regexp {^\s*wire (.*) \\(\S+)$} $line -> options wire]} {
+      dict set wires $wire [dict merge {width 1 offset 0 upto 0} [string map {upto {upto 1} signed {signed 1}} $options]]
+    }
+  }
+  foreach line $lines {
+    regexp {^\s*cell \S+ (\S+)$} $line -> cell
+    if {[regexp {^\s*connect \\Q \\(\S+)(?: \[(\d+)\])?$} $line -> wire bit]} {
+      set name $wire
+      if {$bit ne ""} {
+        dict with wires $wire {
+          append name \[[expr {$upto ? $offset + $width - 1 - $bit : $offset + $bit}]\]
+        }
+      }
+      rtlil::set_attr -string $module $cell register $path$name
+    }
+  }
+}
 opt_clean -purge
 
-# Flops take the names of the registers they hold.
+# Mapping sees the net names of earlier runs, since ABC's result depends on them. The flops
+# take their registers' names after mapping.
 splitnets
 yosys rename -wire -move-to-cell t:*DFF*
 
@@ -83,70 +117,34 @@ hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 tee -q -o $reports/synth_stat.txt stat {*}$liberty_args -top $top
 tee -q -o $reports/synth_stat.json stat -json {*}$liberty_args -top $top
 
-# REGISTER NAMES ACROSS WRAPPERS
-# A flop in a replica, or one that drives a wrapper input, is renamed after the net it drives
-# when that name sorts first, which is the name the flattened RTL gives it (read_select for the
-# select_register copies, gate.enable for write_enable). Synchronizer inputs are left alone
-# because the crossing rules cite them by name.
-set flops t:sg13g2_dfrbpq_1
-foreach replica $synth_replicas {
-  setattr -set replica_flop 1 "$replica\$*/$flops"
-}
-foreach wrapper {abf_clock_gate abf_sram_256x64 abf_sram_256x48} {
-  setattr -set wrapper_input 1 "$wrapper\$*/i:*"
-}
-foreach wrapper [concat $synth_wrappers $synth_replicas] {
-  setattr -mod -unset keep_hierarchy "$wrapper\$*"
-}
-flatten
-opt_clean -purge
-splitnets
-select -set named w:* w:*$* %d x:* %d
-select -set drivers @named a:wrapper_input %i {%ci1:+[Q]} $flops %i
-select -set candidates @named {%ci1:+[Q]} $flops %i a:replica_flop %i @drivers %u
-
-set names $flow_dir/flop_names.txt
-tee -q -o $names select -list @candidates
-set stream [open $names]
-set modules [lsort -unique [lmap line [split [string trim [read $stream]] \n] {lindex [split $line /] 0}]]
-close $stream
-if {![llength $modules]} {
-  error "no flop drives a wrapper input or sits in a replica"
-}
-foreach module $modules {
-  tee -q -o $names dump @candidates $module %i
-  set stream [open $names]
-  set renames {}
-  set cells 0
-  set outputs 0
-  foreach line [split [read $stream] \n] {
-    if {[regexp {^\s*cell \S+ (\S+)} $line -> cell]} {
-      incr cells
-    } elseif {[regexp {^\s*connect \\Q (\S+)$} $line -> net]} {
-      incr outputs
-      if {[string compare $net $cell] < 0} {
-        lappend renames $cell $net
-      }
-    }
-  }
-  close $stream
-  if {$cells == 0 || $cells != $outputs} {
-    error "$module: read $outputs flop outputs for $cells flops in the dump"
-  }
-  yosys cd $module
-  foreach {cell net} $renames {
-    yosys rename $net $net\$q
-    yosys rename $cell $net
-  }
-  yosys cd ..
-}
-file delete $names
-
 # FLAT NETLIST
 setattr -mod -unset keep_hierarchy *
 flatten
 opt_clean -purge
 splitnets
+
+# Flops take the names of the registers they hold. A net that already has such a name gives it
+# up, since Verilog keeps instances and nets in one scope.
+set renames {}
+foreach line [split [tee -q -s result.string dump $top/a:register] \n] {
+  regexp {^\s*attribute \\register "(.*)"$} $line -> register
+  if {[regexp {^\s*cell \S+ \\?(\S+)$} $line -> cell] && $cell ne $register} {
+    dict set renames $cell $register
+  }
+}
+set taken {}
+foreach line [split [string trim [tee -q -s result.string select -list $top/w:*]] \n] {
+  dict set taken [string range $line [string length $top/] end] 1
+}
+yosys cd $top
+dict for {cell register} $renames {
+  if {[dict exists $taken $register]} {
+    yosys rename $register $register\$q
+  }
+  yosys rename $cell $register
+}
+yosys cd ..
+
 check -assert -mapped
 tee -q -o $reports/synth_flat_stat.json stat -json {*}$liberty_args
 write_verilog -noattr -noexpr -nohex -nodec $flow_dir/synth.v
