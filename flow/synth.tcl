@@ -132,13 +132,19 @@ foreach line [split [tee -q -s result.string dump $top/a:register] \n] {
     dict set renames $cell $register
   }
 }
-set taken {}
+set nets {}
 foreach line [split [string trim [tee -q -s result.string select -list $top/w:*]] \n] {
-  dict set taken [string range $line [string length $top/] end] 1
+  dict set nets [string range $line [string length $top/] end] 1
 }
+set ports [lmap line [split [string trim [tee -q -s result.string select -list $top/x:*]] \n] {
+  string range $line [string length $top/] end
+}]
 yosys cd $top
 dict for {cell register} $renames {
-  if {[dict exists $taken $register]} {
+  if {$register in $ports} {
+    error "$cell holds the register $register, which is also a port"
+  }
+  if {[dict exists $nets $register]} {
     yosys rename $register $register\$q
   }
   yosys rename $cell $register
