@@ -63,11 +63,21 @@ module abf_array_row
   // A row's gain waits from its row operation to its weight update, which for the early
   // rows spans several later snapshots of the wavefront.
   function automatic int gain_depth(input int row);
+    if (P == 1)
+      case (row)
+        0: return 4;
+        1, 2: return 3;
+        7: return 1;
+        default: return 2;
+      endcase
     case (row)
-      0: return 4;
-      1, 2: return 3;
-      7: return 1;
-      default: return 2;
+      0: return 7;
+      1, 2: return 6;
+      3: return 5;
+      4: return 4;
+      5: return 3;
+      6: return 2;
+      default: return 1;
     endcase
   endfunction
 
@@ -395,7 +405,7 @@ module abf_array_row
     /* verilator lint_off UNUSEDSIGNAL */
     logic [UNIT_B_W-1:0] product;                 // L_(i+1) is bits 31:15
     /* verilator lint_on UNUSEDSIGNAL */
-    logic [16:0]         result;
+    logic [16:0]         likelihood_held [8];
 
     abf_array_booth_code #(.B_WIDTH(17)) recode (
       .b(likelihood_file[row_stage[11]]),
@@ -407,7 +417,6 @@ module abf_array_row
         ratio_operand <= ratio;
         likelihood_operand <= likelihood_next_code;
       end
-      result <= product[31:15];
     end
 
     abf_array_booth_tree #(
@@ -428,7 +437,21 @@ module abf_array_row
       .sum(product)
     );
 
-    assign likelihood_product = result;
+    // The lane serves a row every two cycles, but row i + 1 starts three cycles after
+    // L_(i+1) is formed, so each product is held per row until that start.
+    assign likelihood_held[0] = '0;
+
+    for (genvar r = 1; r < 8; r++) begin : likelihood_entry
+      abf_array_gated_register #(.WIDTH(17)) held_entry (
+        .clk(clk),
+        .scan_en(scan_en),
+        .enable(valid_stage[12] && row_stage[12] == 3'(r - 1)),
+        .d(product[31:15]),
+        .q(likelihood_held[r])
+      );
+    end
+
+    assign likelihood_product = likelihood_held[row_index];
   end
 
   // FILE WRITES
@@ -483,7 +506,7 @@ module abf_array_row
   // The push comes two cycles after G's operands, well ahead of the first weight update.
   for (genvar r = 0; r < 8; r++) begin : gain_queue
     localparam int DEPTH = gain_depth(r);
-    localparam int POINTER_W = DEPTH > 2 ? 2 : 1;
+    localparam int POINTER_W = DEPTH > 4 ? 3 : DEPTH > 2 ? 2 : 1;
     logic [40:0]          entry [DEPTH];
     logic [POINTER_W-1:0] write_pointer;
     logic [POINTER_W-1:0] read_pointer;

@@ -45,53 +45,102 @@ module abf_factor_store
 
   // TERM PLACEMENT
   // {macro, word} of each term (36 + i is D_i). The macro of a term is chosen so that no
-  // macro is read and written in the same cycle anywhere in the overlapped swap.
+  // macro is read and written in the same cycle anywhere in the overlapped swap. With P = 2
+  // only the reads are kept apart, and a write that meets a read waits a cycle.
   function automatic logic [5:0] place(input logic [5:0] term);
+    if (P == 1) begin
+      case (term)
+        6'd0: return {2'd1, 4'd0};
+        6'd1: return {2'd2, 4'd0};
+        6'd2: return {2'd0, 4'd0};
+        6'd3: return {2'd0, 4'd1};
+        6'd4: return {2'd0, 4'd2};
+        6'd5: return {2'd0, 4'd3};
+        6'd6: return {2'd1, 4'd1};
+        6'd7: return {2'd0, 4'd4};
+        6'd8: return {2'd2, 4'd1};
+        6'd9: return {2'd2, 4'd2};
+        6'd10: return {2'd1, 4'd2};
+        6'd11: return {2'd1, 4'd3};
+        6'd12: return {2'd1, 4'd4};
+        6'd13: return {2'd1, 4'd5};
+        6'd14: return {2'd2, 4'd3};
+        6'd15: return {2'd0, 4'd5};
+        6'd16: return {2'd2, 4'd4};
+        6'd17: return {2'd1, 4'd6};
+        6'd18: return {2'd2, 4'd5};
+        6'd19: return {2'd1, 4'd7};
+        6'd20: return {2'd2, 4'd6};
+        6'd21: return {2'd2, 4'd7};
+        6'd22: return {2'd2, 4'd8};
+        6'd23: return {2'd2, 4'd9};
+        6'd24: return {2'd0, 4'd6};
+        6'd25: return {2'd1, 4'd8};
+        6'd26: return {2'd2, 4'd10};
+        6'd27: return {2'd0, 4'd7};
+        6'd28: return {2'd1, 4'd9};
+        6'd29: return {2'd2, 4'd11};
+        6'd30: return {2'd0, 4'd8};
+        6'd31: return {2'd0, 4'd9};
+        6'd32: return {2'd0, 4'd10};
+        6'd33: return {2'd1, 4'd10};
+        6'd34: return {2'd1, 4'd11};
+        6'd35: return {2'd2, 4'd12};
+        6'd36: return {2'd1, 4'd12};
+        6'd37: return {2'd2, 4'd13};
+        6'd38: return {2'd0, 4'd11};
+        6'd39: return {2'd1, 4'd13};
+        6'd40: return {2'd0, 4'd12};
+        6'd41: return {2'd1, 4'd14};
+        6'd42: return {2'd0, 4'd13};
+        default: return {2'd2, 4'd14};
+      endcase
+    end
     case (term)
-      6'd0: return {2'd1, 4'd0};
+      6'd0: return {2'd0, 4'd0};
       6'd1: return {2'd2, 4'd0};
-      6'd2: return {2'd0, 4'd0};
+      6'd2: return {2'd1, 4'd0};
       6'd3: return {2'd0, 4'd1};
       6'd4: return {2'd0, 4'd2};
-      6'd5: return {2'd0, 4'd3};
-      6'd6: return {2'd1, 4'd1};
-      6'd7: return {2'd0, 4'd4};
-      6'd8: return {2'd2, 4'd1};
-      6'd9: return {2'd2, 4'd2};
-      6'd10: return {2'd1, 4'd2};
+      6'd5: return {2'd1, 4'd1};
+      6'd6: return {2'd2, 4'd1};
+      6'd7: return {2'd1, 4'd2};
+      6'd8: return {2'd2, 4'd2};
+      6'd9: return {2'd0, 4'd3};
+      6'd10: return {2'd2, 4'd3};
       6'd11: return {2'd1, 4'd3};
       6'd12: return {2'd1, 4'd4};
       6'd13: return {2'd1, 4'd5};
-      6'd14: return {2'd2, 4'd3};
-      6'd15: return {2'd0, 4'd5};
-      6'd16: return {2'd2, 4'd4};
-      6'd17: return {2'd1, 4'd6};
-      6'd18: return {2'd2, 4'd5};
+      6'd14: return {2'd2, 4'd4};
+      6'd15: return {2'd0, 4'd4};
+      6'd16: return {2'd2, 4'd5};
+      6'd17: return {2'd0, 4'd5};
+      6'd18: return {2'd1, 4'd6};
       6'd19: return {2'd1, 4'd7};
       6'd20: return {2'd2, 4'd6};
-      6'd21: return {2'd2, 4'd7};
-      6'd22: return {2'd2, 4'd8};
-      6'd23: return {2'd2, 4'd9};
-      6'd24: return {2'd0, 4'd6};
-      6'd25: return {2'd1, 4'd8};
-      6'd26: return {2'd2, 4'd10};
-      6'd27: return {2'd0, 4'd7};
-      6'd28: return {2'd1, 4'd9};
-      6'd29: return {2'd2, 4'd11};
-      6'd30: return {2'd0, 4'd8};
-      6'd31: return {2'd0, 4'd9};
-      6'd32: return {2'd0, 4'd10};
-      6'd33: return {2'd1, 4'd10};
-      6'd34: return {2'd1, 4'd11};
-      6'd35: return {2'd2, 4'd12};
-      6'd36: return {2'd1, 4'd12};
-      6'd37: return {2'd2, 4'd13};
+      6'd21: return {2'd1, 4'd8};
+      6'd22: return {2'd0, 4'd6};
+      6'd23: return {2'd0, 4'd7};
+      6'd24: return {2'd1, 4'd9};
+      6'd25: return {2'd2, 4'd7};
+      6'd26: return {2'd2, 4'd8};
+      6'd27: return {2'd1, 4'd10};
+      6'd28: return {2'd0, 4'd8};
+      6'd29: return {2'd2, 4'd9};
+      6'd30: return {2'd1, 4'd11};
+      6'd31: return {2'd2, 4'd10};
+      6'd32: return {2'd0, 4'd9};
+      6'd33: return {2'd1, 4'd12};
+      6'd34: return {2'd1, 4'd13};
+      6'd35: return {2'd2, 4'd11};
+      6'd36: return {2'd0, 4'd10};
+      6'd37: return {2'd2, 4'd12};
       6'd38: return {2'd0, 4'd11};
-      6'd39: return {2'd1, 4'd13};
-      6'd40: return {2'd0, 4'd12};
-      6'd41: return {2'd1, 4'd14};
-      6'd42: return {2'd0, 4'd13};
-      default: return {2'd2, 4'd14};
+      6'd39: return {2'd0, 4'd12};
+      6'd40: return {2'd2, 4'd13};
+      6'd41: return {2'd0, 4'd13};
+      6'd42: return {2'd2, 4'd14};
+      default: return {2'd0, 4'd14};
     endcase
   endfunction
 
@@ -332,37 +381,131 @@ module abf_factor_store
       term_word[m] = {last_real[data_unit[m]], last_imag[data_unit[m]]};
   end
 
+  // MACRO PORTS
+  logic [MACROS-1:0] port_enable;
+  logic [MACROS-1:0] port_write;
+  logic [7:0]        port_address [MACROS];
+  logic [WORD_W-1:0] port_data [MACROS];
+  logic [MACROS-1:0] port_capture;
+  logic [MACROS-1:0] held_overflow;
+
+  if (P == 1) begin : direct_port
+    always_comb begin
+      for (int m = 0; m < MACROS; m++) begin
+        port_address[m] = address[m];
+        port_data[m] = diagonal_data[m] ? diagonal_word : term_word[m];
+      end
+    end
+
+    assign port_enable = enable;
+    assign port_write = write;
+    assign port_capture = capture_enable;
+    assign held_overflow = '0;
+  end else begin : held_port
+    // With two units a write-back can meet a read of the next sub-band on its macro. Reads
+    // keep their cycle, so such a write waits in the macro's held entry for the next cycle
+    // without a read, which the placement leaves free.
+    logic [MACROS-1:0] read_enable;
+    logic [MACROS-1:0] read_done;
+    logic [7:0]        read_address [MACROS];
+    logic [MACROS-1:0] write_enable;
+    logic [MACROS-1:0] write_diagonal;
+    logic [1:0]        write_unit [MACROS];
+    logic [7:0]        write_address [MACROS];
+    logic [WORD_W-1:0] write_word [MACROS];
+    logic [MACROS-1:0] held_valid;
+    logic [7:0]        held_address [MACROS];
+    logic [WORD_W-1:0] held_data [MACROS];
+    logic [MACROS-1:0] read_request;
+
+    always_comb begin
+      read_request = diagonal_read;
+      for (int unit = 0; unit < P; unit++)
+        read_request = read_request | term_read[unit] | weight_read[unit];
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_enable <= '0;
+        read_done <= '0;
+        write_enable <= '0;
+        held_valid <= '0;
+      end else begin
+        read_enable <= read_request;
+        read_done <= read_enable;
+        write_enable <= write_request;
+        held_valid <= (read_enable & (held_valid | write_enable)) | (~read_enable & held_valid & write_enable);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int m = 0; m < MACROS; m++) begin
+        read_address[m] <= {diagonal_load_subband, diagonal_place[3:0]};
+        write_diagonal[m] <= diagonal_write[m];
+        write_unit[m] <= '0;
+        write_address[m] <= {write_subband_stage[4], write_place_stage[4][3:0]};
+        for (int unit = 0; unit < P; unit++) begin
+          if (term_write[unit][m]) begin
+            write_address[m] <= {term_write_subband[unit], term_write_place[unit][3:0]};
+            write_unit[m] <= 2'(unit);
+          end
+          if (weight_read[unit][m])
+            read_address[m] <= {weight_subband, weight_place_now[unit][3:0]};
+          if (term_read[unit][m])
+            read_address[m] <= {term_subband[unit], term_place_now[unit][3:0]};
+        end
+        if (write_enable[m] && (read_enable[m] || held_valid[m])) begin
+          held_address[m] <= write_address[m];
+          held_data[m] <= write_word[m];
+        end
+      end
+    end
+
+    always_comb begin
+      for (int m = 0; m < MACROS; m++) begin
+        write_word[m] = write_diagonal[m] ? diagonal_word : {last_real[write_unit[m]], last_imag[write_unit[m]]};
+        port_address[m] = read_enable[m] ? read_address[m] : held_valid[m] ? held_address[m] : write_address[m];
+        port_data[m] = held_valid[m] ? held_data[m] : write_word[m];
+      end
+    end
+
+    assign port_enable = read_enable | write_enable | held_valid;
+    assign port_write = ~read_enable & (write_enable | held_valid);
+    assign port_capture = read_done;
+    assign held_overflow = read_enable & write_enable & held_valid;
+  end
+
   abf_sram_256x48 factor_0 (
     .clk(clk),
-    .enable(enable[0]),
-    .write(write[0]),
-    .address(address[0]),
-    .write_data(diagonal_data[0] ? diagonal_word : term_word[0]),
+    .enable(port_enable[0]),
+    .write(port_write[0]),
+    .address(port_address[0]),
+    .write_data(port_data[0]),
     .read_data(read_data[0])
   );
 
   abf_sram_256x48 factor_1 (
     .clk(clk),
-    .enable(enable[1]),
-    .write(write[1]),
-    .address(address[1]),
-    .write_data(diagonal_data[1] ? diagonal_word : term_word[1]),
+    .enable(port_enable[1]),
+    .write(port_write[1]),
+    .address(port_address[1]),
+    .write_data(port_data[1]),
     .read_data(read_data[1])
   );
 
   abf_sram_256x48 factor_2 (
     .clk(clk),
-    .enable(enable[2]),
-    .write(write[2]),
-    .address(address[2]),
-    .write_data(diagonal_data[2] ? diagonal_word : term_word[2]),
+    .enable(port_enable[2]),
+    .write(port_write[2]),
+    .address(port_address[2]),
+    .write_data(port_data[2]),
     .read_data(read_data[2])
   );
 
   // The capture takes the macro output with no logic in between
   always_ff @(posedge clk) begin
     for (int m = 0; m < MACROS; m++)
-      if (capture_enable[m])
+      if (port_capture[m])
         capture[m] <= read_data[m];
   end
 
@@ -384,19 +527,25 @@ module abf_factor_store
   assign load_diagonal = diagonal_init_stage[3] ? DIAG_INIT : capture[diagonal_place_stage[3][5:4]][WORD_W-1:TERM_W];
 
   // PORT INVARIANT
-  // The schedule never gives a macro two accesses in one cycle.
+  // The schedule never gives a macro two accesses in one cycle. With P = 2 it never gives a
+  // macro two reads or two writes, and a held write always finds its free cycle.
   logic [MACROS-1:0] clash;
 
   always_comb begin
     for (int m = 0; m < MACROS; m++) begin
-      int accesses;
-      accesses = int'(diagonal_read[m]) + int'(diagonal_write[m]);
-      for (int unit = 0; unit < P; unit++)
-        accesses = accesses + int'(term_read[unit][m]) + int'(term_write[unit][m]) + int'(weight_read[unit][m]);
-      clash[m] = accesses > 1;
+      int reads;
+      int writes;
+      reads = int'(diagonal_read[m]);
+      writes = int'(diagonal_write[m]);
+      for (int unit = 0; unit < P; unit++) begin
+        reads = reads + int'(term_read[unit][m]) + int'(weight_read[unit][m]);
+        writes = writes + int'(term_write[unit][m]);
+      end
+      clash[m] = P == 1 ? reads + writes > 1 : reads > 1 || writes > 1;
     end
   end
 
   assert property (@(posedge clk) clash == '0);
+  assert property (@(posedge clk) held_overflow == '0);
 
 endmodule

@@ -220,12 +220,12 @@ module abf_sequencer
     case (slot)
       6'd6:  return {1'b1, 4'd0, 3'd0};
       6'd2:  return {1'b1, 4'd1, 3'd1};
-      6'd0:  return {1'b1, 4'd2, 3'd2};
-      6'd16: return {1'b1, 4'd2, 3'd3};
-      6'd14: return {1'b1, 4'd3, 3'd4};
-      6'd12: return {1'b1, 4'd4, 3'd5};
-      6'd10: return {1'b1, 4'd5, 3'd6};
-      6'd8:  return {1'b1, 4'd6, 3'd7};
+      6'd12: return {1'b1, 4'd1, 3'd2};
+      6'd8:  return {1'b1, 4'd2, 3'd3};
+      6'd0:  return {1'b1, 4'd3, 3'd4};
+      6'd4:  return {1'b1, 4'd4, 3'd5};
+      6'd16: return {1'b1, 4'd4, 3'd6};
+      6'd15: return {1'b1, 4'd5, 3'd7};
       default: return '0;
     endcase
   endfunction
@@ -285,10 +285,26 @@ module abf_sequencer
   logic        commit;
 
   // With P > 1 the first snapshot of a sub-band follows an idle period, so that the
-  // factor store keeps the read and write spacing of P = 1.
+  // factor store keeps the read and write spacing of P = 1. Its macros then take the reads
+  // of one snapshot and the writes of one other at a time, so a snapshot that swaps waits
+  // while another that reads, or another that writes, is still in the wavefront. Only
+  // sub-bands of fewer than nine snapshots meet this wait.
+  logic reading;
+  logic writing;
+
+  always_comb begin
+    reading = 1'b0;
+    writing = 1'b0;
+    for (int a = 0; a < AGES; a++) begin
+      reading = reading || (history[a].valid && history[a].first);
+      writing = writing || (history[a].valid && history[a].last);
+    end
+  end
+
   assign issue = slot == LAST_SLOT && committed.valid
                && !(committed.block_first && trk_rotate_request)
-               && !(P > 1 && committed.first && history[0].valid);
+               && !(P > 1 && committed.first && history[0].valid)
+               && !(P > 1 && ((committed.first && reading) || (committed.last && writing)));
   assign issue_slot = next_array_slot;
 
   // A block's first snapshot is scaled with the configuration that it brings in. The

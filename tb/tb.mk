@@ -26,3 +26,19 @@ trace-compare-fault:
 
 xcheck-reset:
 	bash scripts/xcheck_reset.sh
+
+# P = 2 VARIANT
+# A copy of rtl/ with the package set to two internal units; the shipped package stays at P = 1
+TB_P2 = $(BUILD)/p2
+
+.PHONY: bench-p2
+
+bench-p2:
+	rm -rf $(TB_P2)
+	mkdir -p $(TB_P2)/tests
+	cp -r rtl design.json $(TB_P2)/
+	sed -i 's/localparam int P = 1;/localparam int P = 2;/' $(TB_P2)/rtl/abf_pkg.sv
+	grep -q 'localparam int P = 2;' $(TB_P2)/rtl/abf_pkg.sv
+	ln -s $(CURDIR)/tb $(TB_P2)/tb
+	ln -s $(CURDIR)/tests/cases $(TB_P2)/tests/cases
+	cd $(TB_P2) && $(TB_BENCH) run --variant p2
