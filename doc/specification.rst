@@ -648,7 +648,11 @@ The factor swap has no cycle of its own. The first update of a sub-band reads ea
      - 26 (n-2)
      - 3 (n-2)
 
-For ``P = 2`` the period is 18 cycles and the rows start at ``T = 0, 14, 30, 46, 62, 78, 94, 110``, so that the boundary operations of the eight rows fall in distinct slots. ``L_(i+1)`` then takes a multiplier lane of its own, the combiner has two lanes, and each internal unit holds 18 terms, with the two weights of each product pair in different units. A sub-band change inserts one idle period, so that the factor store's reads and writes keep the ``P = 1`` spacing. The ``P = 2`` RTL elaborates, and its simulation is still open.
+For ``P = 2`` the period is 18 cycles and the rows start at ``T = 0, 14, 30, 46, 62, 78, 94, 110``, so that the boundary operations of the eight rows fall in distinct slots. ``L_(i+1)`` then takes a multiplier lane of its own, which serves a row every two cycles, so each product is held per row until the next row starts. The combiner has two lanes, each internal unit holds 18 terms, with the two weights of each product pair in different units, and the gains wait in queues of up to seven entries. Diagonals are loaded in free boundary slots: D0 at slot 10 (``n+1``), D1 at 6 (``n``), D2 at 16 (``n``), D3 at 12 (``n-1``), D4 at 4 (``n-2``), D5 at 8 (``n-3``), D6 at 2 (``n-4``) and D7 at 1 (``n-5``).
+
+A sub-band change inserts one idle period. Both units still read the new sub-band's terms and write back the old one's in the same slots, which can ask for four accesses in one cycle, so no placement keeps every read and write of the three macros apart. The factor store therefore keeps only the reads apart by its placement and holds a write that meets a read for the next cycle, which the placement leaves free. A snapshot that swaps waits while another snapshot that reads the factor store, or another that writes it, is still in the wavefront. Only sub-bands of fewer than eight snapshots meet this wait.
+
+``make bench-p2`` runs the testbench on a copy of the RTL with ``P = 2``. Every beam sample and phase word that it checks matches the model, and the ``backpressure`` run passes. The other eleven runs fail the loop-step latency in the first block's last pilot sub-band, because the carrier tracker is still sized for the 36-cycle period: it forms one rotation in about 24 cycles and takes two cycles per iteration of the vectoring CORDIC. The array then waits for Cos and Sin (``update_cycles`` 24.3 in the workload run rather than 18), and the loop steps, one in about 36 cycles, fall behind the beam samples.
 
 .. list-table:: Operations per slot, P = 2
    :header-rows: 1

@@ -284,11 +284,10 @@ module abf_sequencer
   logic        drained;
   logic        commit;
 
-  // With P > 1 the first snapshot of a sub-band follows an idle period, so that the
-  // factor store keeps the read and write spacing of P = 1. Its macros then take the reads
-  // of one snapshot and the writes of one other at a time, so a snapshot that swaps waits
-  // while another that reads, or another that writes, is still in the wavefront. Only
-  // sub-bands of fewer than nine snapshots meet this wait.
+  // With P > 1 the first snapshot of a sub-band follows an idle period. The factor store
+  // then serves the reads of one snapshot and the writes of one other at a time, so a
+  // snapshot that swaps waits while another that reads, or another that writes, is still
+  // in the wavefront. Only sub-bands of fewer than eight snapshots meet this wait.
   logic reading;
   logic writing;
 
