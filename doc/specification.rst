@@ -648,7 +648,7 @@ The factor swap has no cycle of its own. The first update of a sub-band reads ea
      - 26 (n-2)
      - 3 (n-2)
 
-For ``P = 2`` the period is 18 cycles and the rows start at ``T = 0, 14, 30, 46, 62, 78, 94, 110``, so that the boundary operations of the eight rows fall in distinct slots. ``L_(i+1)`` then takes a multiplier lane of its own, which serves a row every two cycles, so each product is held per row until the next row starts. The combiner has two lanes, each internal unit holds 18 terms, with the two weights of each product pair in different units, and the gains wait in queues of up to seven entries. Diagonals are loaded in free boundary slots: D0 at slot 10 (``n+1``), D1 at 6 (``n``), D2 at 16 (``n``), D3 at 12 (``n-1``), D4 at 4 (``n-2``), D5 at 8 (``n-3``), D6 at 2 (``n-4``) and D7 at 1 (``n-5``).
+For ``P = 2`` the period is 18 cycles and the rows start at ``T = 0, 14, 30, 46, 62, 78, 94, 110``, so that the boundary operations of the eight rows fall in distinct slots. ``L_(i+1)`` then takes a multiplier lane of its own, which serves a row every two cycles, so each product is held per row until the next row starts. The combiner has two lanes, each internal unit holds 18 terms, with the two weights of each product pair in different units, and the gains wait in queues of up to seven entries. Diagonals are loaded in free boundary slots, none next to a boundary operation of the same row: D0 at slot 10 (``n+1``), D1 at 6 (``n``), D2 at 8 (``n``), D3 at 1 (``n-2``), D4 at 0 (``n-2``), D5 at 16 (``n-3``), D6 at 4 (``n-4``) and D7 at 2 (``n-5``).
 
 A sub-band change inserts one idle period. Both units still read the new sub-band's terms and write back the old one's in the same slots, which can ask for four accesses in one cycle, so no placement keeps every read and write of the three macros apart. The factor store therefore keeps only the reads apart by its placement and holds a write that meets a read for the next cycle, which the placement leaves free. A snapshot that swaps waits while another snapshot that reads the factor store, or another that writes it, is still in the wavefront. Only sub-bands of fewer than eight snapshots meet this wait.
 

@@ -220,12 +220,12 @@ module abf_sequencer
     case (slot)
       6'd6:  return {1'b1, 4'd0, 3'd0};
       6'd2:  return {1'b1, 4'd1, 3'd1};
-      6'd12: return {1'b1, 4'd1, 3'd2};
-      6'd8:  return {1'b1, 4'd2, 3'd3};
-      6'd0:  return {1'b1, 4'd3, 3'd4};
-      6'd4:  return {1'b1, 4'd4, 3'd5};
-      6'd16: return {1'b1, 4'd4, 3'd6};
-      6'd15: return {1'b1, 4'd5, 3'd7};
+      6'd4:  return {1'b1, 4'd1, 3'd2};
+      6'd15: return {1'b1, 4'd2, 3'd3};
+      6'd14: return {1'b1, 4'd2, 3'd4};
+      6'd12: return {1'b1, 4'd4, 3'd5};
+      6'd0:  return {1'b1, 4'd5, 3'd6};
+      6'd16: return {1'b1, 4'd5, 3'd7};
       default: return '0;
     endcase
   endfunction
