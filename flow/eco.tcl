@@ -1,7 +1,10 @@
 source [file dirname [info script]]/views.tcl
 
 read_views
-read_def $flow_dir/route.def
+# The routed database and not its DEF: read from DEF, the design has no route guides, so the
+# incremental route lays every net again (889,726 violations after the first pass on run
+# full-4). From the database an incremental route with no change ends with none.
+read_db $flow_dir/route.odb
 set ::clock_tree_built 1
 read_constraints [setting SDC_FILE constraints/abf_func.sdc]
 set_layer_rules
@@ -108,61 +111,6 @@ dict for {name names} $nets_of {
   }
 }
 puts "eco: $changed cells new, resized or moved, $removed removed, $touched nets to route again"
-
-# WIRES THE ROUTER CANNOT READ BACK
-# The router's reader joins a bend whose next point carries a wire extension into one diagonal
-# segment and stops on it (DRT-1010), at port and SRAM pins in runs full-1 and full-2. Such
-# nets lose their wires here and are routed again with the rest.
-proc unreadable_wire {wire} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set points {}
-  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
-                  $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
-      set points {}
-      continue
-    }
-    if {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
-      set points [lrange $points end end]
-      continue
-    }
-    if {$op == $odb::dbWireDecoder_POINT} {
-      set point [$decoder getPoint]
-      set extended 0
-    } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
-      set point [lrange [$decoder getPoint_ext] 0 1]
-      set extended 1
-    } else {
-      continue
-    }
-    if {[llength $points] && $point eq [lindex $points end]} {
-      continue
-    }
-    lappend points $point
-    set points [lrange $points end-2 end]
-    lassign [lindex $points end-1] x0 y0
-    lassign $point x1 y1
-    if {[llength $points] >= 2 && $x0 != $x1 && $y0 != $y1} {
-      return 1
-    }
-    if {$extended && [llength $points] == 3} {
-      lassign [lindex $points 0] xa ya
-      if {($xa == $x0) != ($x0 == $x1)} {
-        return 1
-      }
-    }
-  }
-  return 0
-}
-set unreadable 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL" && [unreadable_wire [$net getWire]]} {
-    reroute $net
-    incr unreadable
-  }
-}
-puts "eco: $unreadable nets with wires the router cannot read back, routed again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 set route_options [list -output_drc $reports/eco_drc.rpt -verbose 1]
 if {$route_end_iteration > 0} {
@@ -177,7 +125,6 @@ extract_parasitics -ext_model_file $rcx_rules
 write_spef $flow_dir/eco_after.spef
 read_spef $flow_dir/eco_after.spef
 slacks $stream after
-puts $stream "unreadable_wires $unreadable"
 puts $stream "drc_violations $violations"
 close $stream
 puts [read [open $reports/eco_summary.txt]]
