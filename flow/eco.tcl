@@ -20,10 +20,26 @@ proc elapsed {step} {
 
 # PARASITICS
 # The repair works on extracted wires, as sign-off does, and not on the router's estimate.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $flow_dir/eco_before.spef
-read_spef $flow_dir/eco_before.spef
+# Extraction runs in a session of its own, because it rewrites the routed wires in its own
+# order, and the router then reads bends at SRAM and port pins as diagonal segments and stops
+# (DRT-1010 on 54 nets of run full-4 after an extraction in the same session).
+set flow_scripts [file normalize [file dirname [info script]]]
+proc extract {database spef} {
+  set script $::flow_dir/eco_extract.tcl
+  set stream [open $script w]
+  puts $stream [join [list \
+    "source $::flow_scripts/views.tcl" \
+    read_views \
+    "read_db $database" \
+    set_layer_rules \
+    "define_process_corner -ext_model_index 0 X" \
+    "extract_parasitics -ext_model_file $::rcx_rules" \
+    "write_spef $spef"] \n]
+  close $stream
+  exec openroad -no_init -exit $script >@ stdout 2>@ stderr
+  read_spef $spef
+}
+extract $flow_dir/route.odb $flow_dir/eco_before.spef
 proc slacks {stream tag} {
   foreach corner {slow fast} {
     puts $stream [format "%s_setup_wns_%s_ns %.3f" $tag $corner [worst_slack -max -corner $corner]]
@@ -121,18 +137,16 @@ elapsed "incremental route"
 
 # RESULT
 set violations [drt::detailed_route_num_drvs]
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $flow_dir/eco_after.spef
-read_spef $flow_dir/eco_after.spef
+set result [expr {$violations && !$route_allow_violations ? "eco_failed" : "eco"}]
+write_db $flow_dir/$result.odb
+extract $flow_dir/$result.odb $flow_dir/eco_after.spef
 slacks $stream after
 puts $stream "drc_violations $violations"
 close $stream
 puts [read [open $reports/eco_summary.txt]]
 
-if {$violations && !$route_allow_violations} {
-  write_db $flow_dir/eco_failed.odb
+if {$result eq "eco_failed"} {
   puts stderr "eco: $violations routing violations left, see $reports/eco_drc.rpt"
   exit 1
 }
-write_db $flow_dir/eco.odb
 elapsed "done"
