@@ -19,27 +19,34 @@ proc elapsed {step} {
 }
 
 # PARASITICS
-# The repair works on extracted wires, as sign-off does, and not on the router's estimate.
-# Extraction runs in a session of its own, because it rewrites the routed wires in its own
-# order, and the router then reads bends at SRAM and port pins as diagonal segments and stops
-# (DRT-1010 on 54 nets of run full-4 after an extraction in the same session).
+# The repair works on the parasitics that sign-off reads: the kit's OpenRCX rules, with the
+# capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one. On run full-4 the
+# platform's rules at nominal read setup +0.152 ns where sign-off read -0.132 ns; these read
+# -0.132 ns. Each extraction runs in a session of its own, because it rewrites the routed
+# wires in its own order, and the router then reads bends at SRAM and port pins as diagonal
+# segments and stops (DRT-1010 on 54 nets of full-4 after an extraction in the same session).
+set kit_rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set corner_rc_factors {slow 1.12 fast 0.88}
 set flow_scripts [file normalize [file dirname [info script]]]
-proc extract {database spef} {
-  set script $::flow_dir/eco_extract.tcl
-  set stream [open $script w]
-  puts $stream [join [list \
-    "source $::flow_scripts/views.tcl" \
-    read_views \
-    "read_db $database" \
-    set_layer_rules \
-    "define_process_corner -ext_model_index 0 X" \
-    "extract_parasitics -ext_model_file $::rcx_rules" \
-    "write_spef $spef"] \n]
-  close $stream
-  exec openroad -no_init -exit $script >@ stdout 2>@ stderr
-  read_spef $spef
+proc extract {database tag} {
+  dict for {corner factor} $::corner_rc_factors {
+    set spef $::flow_dir/${tag}_$corner.spef
+    set script $::flow_dir/${tag}_$corner.tcl
+    set stream [open $script w]
+    puts $stream [join [list \
+      "source $::flow_scripts/views.tcl" \
+      read_views \
+      "read_db $database" \
+      "define_process_corner -ext_model_index 0 X" \
+      "extract_parasitics -ext_model_file $::kit_rcx_rules" \
+      "adjust_rc -cc_factor $factor -gndc_factor $factor" \
+      "write_spef $spef"] \n]
+    close $stream
+    exec openroad -no_init -exit $script >@ stdout 2>@ stderr
+    read_spef -corner $corner $spef
+  }
 }
-extract $flow_dir/route.odb $flow_dir/eco_before.spef
+extract $flow_dir/route.odb eco_before
 proc slacks {stream tag} {
   foreach corner {slow fast} {
     puts $stream [format "%s_setup_wns_%s_ns %.3f" $tag $corner [worst_slack -max -corner $corner]]
@@ -139,7 +146,7 @@ elapsed "incremental route"
 set violations [drt::detailed_route_num_drvs]
 set result [expr {$violations && !$route_allow_violations ? "eco_failed" : "eco"}]
 write_db $flow_dir/$result.odb
-extract $flow_dir/$result.odb $flow_dir/eco_after.spef
+extract $flow_dir/$result.odb eco_after
 slacks $stream after
 puts $stream "drc_violations $violations"
 close $stream
