@@ -51,7 +51,4 @@ if {$violations || $antennas} {
   puts stderr "detail_route: $violations routing violations and $antennas antenna violations kept for a trial run"
 }
 write_db $flow_dir/route.odb
-# The ECO starts from the DEF: read from the database, the router's own jogs at macro and port
-# pins stop an incremental detailed route with DRT-1010.
-write_def $flow_dir/route.def
 elapsed "done"

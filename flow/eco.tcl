@@ -142,18 +142,32 @@ if {$route_end_iteration > 0} {
 detailed_route {*}$route_options
 elapsed "incremental route"
 
+# ANTENNAS
+# Rerouted nets can break a ratio again (one net on Metal3 in trial eco-4), so the routing
+# stage's rounds of diodes and rerouting follow.
+set round 0
+while {[check_antennas -report_file $reports/eco_antennas.rpt] && $round < $antenna_rounds} {
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin
+  detailed_route {*}$route_options
+  incr round
+  elapsed "antenna round $round"
+}
+
 # RESULT
 set violations [drt::detailed_route_num_drvs]
-set result [expr {$violations && !$route_allow_violations ? "eco_failed" : "eco"}]
+set antennas [ant::antenna_violation_count]
+set result [expr {($violations || $antennas) && !$route_allow_violations ? "eco_failed" : "eco"}]
 write_db $flow_dir/$result.odb
 extract $flow_dir/$result.odb eco_after
 slacks $stream after
 puts $stream "drc_violations $violations"
+puts $stream "antenna_violations $antennas"
+puts $stream "antenna_rounds $round"
 close $stream
 puts [read [open $reports/eco_summary.txt]]
 
 if {$result eq "eco_failed"} {
-  puts stderr "eco: $violations routing violations left, see $reports/eco_drc.rpt"
+  puts stderr "eco: $violations routing and $antennas antenna violations left, see $reports/eco_drc.rpt"
   exit 1
 }
 elapsed "done"
