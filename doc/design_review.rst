@@ -142,9 +142,24 @@ Second review
      - The tree builder joins the operand-control copies that launch the term loop and the gated term flops only at the core gate, and clocked the copies 0.3 ns after the term flops, so the loop that kept +0.49 ns with ideal clocks failed sign-off by 0.19 ns (run full-2) against the 0.15 ns it must keep for the late change.
      - serious
      - The 30 control flops, whose own inputs have 3.8 ns to spare, get buffers of their own hung 0.45 ns ahead of the register mean.
-     - trial tree-1 (loop +0.165 ns at the tree); no routed run yet
+     - run full-4: the loop at +0.011 ns in sign-off (from -0.194 ns), so it no longer fails, but it keeps less than 0.15 ns (S11)
    * - S10
      - Chain ends and capture flops of half A in the east arm arrived up to 0.68 ns after the register mean, and sign-off holds registers on port paths within 0.5 ns (0.603 ns in run full-2).
      - moderate
      - The tree stage moves a leaf whose port registers arrive more than 0.3 ns late to an earlier tap and reports the spread.
-     - trial tree-1 (at most +0.224 ns); no routed run yet
+     - run full-4: port skew 0.230 ns in sign-off
+   * - S11
+     - The term loop keeps +0.011 ns in sign-off (run full-4) against the 0.15 ns that the late change needs. Its paths start at the held and last values, the control copies and the factor store's load register, and the last values also close the loop on themselves, so clock skew cannot give the margin.
+     - serious
+     - None yet. The margin needs a shorter loop in the RTL or placement that keeps the loop's registers together, and either needs a new run.
+     - run full-4 (signoff/pending, term-loop-slack)
+   * - S12
+     - An ECO on the routed database stopped with DRT-1010 on wires at SRAM and port pins whenever the same session had extracted the database, and read from the DEF it lost its route guides and routed every net again.
+     - serious
+     - The ECO reads the routed database and extracts in sessions of its own, on the kit's rules scaled per corner as sign-off does.
+     - trials eco-1 to eco-4 on run full-4 (record "Fourth full pass and the ECO on its routed database")
+   * - S13
+     - Synthesis named each flop after the alias of its net that ``opt_clean -purge`` keeps, so the RTL check could not pair 120 registers and left 462 next states unproved.
+     - moderate
+     - Flops are tagged with their registers before the purge and renamed after flattening, with the same gates.
+     - RTL check on the synthesized netlist of commit ``1906f79`` and on full-4's placement so renamed; no routed run yet

@@ -806,6 +806,8 @@ RTL freeze
 
 The RTL is frozen at commit ``24da64e``, the last to change rtl/ or design.json. Its logic is that of ``85feae2``; the later commit rewrote a divider table as a constant function for Icarus, and a Yosys SAT miter shows the module unchanged. A later RTL change needs a reason from a report, a review or a failing test, and names it.
 
+Commits ``c3a5a31`` and ``28aa3bd`` changed the array row, the factor store and the sequencer for the ``P = 2`` configuration, whose simulation failed. Every change sits behind ``P``, and a Yosys equivalence check of the three modules before and after shows ``P = 1`` unchanged.
+
 The outline is fixed from the synthesized netlist at 52% starting utilization of the L core:
 
 .. list-table::

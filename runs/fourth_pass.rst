@@ -1,7 +1,7 @@
 Fourth full pass and the ECO on its routed database
 ===================================================
 
-Run full-4 took the frozen RTL (``24da64e``) through the synthesis of ``f957734`` and the back end of commit ``e602a6e``: the tree changes of ``3c8ecda`` (term-loop launch buffers, port registers pulled to earlier taps), global routing on 6 threads of its own, and a capacitance margin of 25% in the design repair on global routes. It ran from a clean build folder with ``make signoff ECO=0`` (8 threads for placement, the tree, repair and detailed routing, 6 for global routing, ``-j 4`` for sign-off). Trial eco-3 then ran the ECO stage of commit ``d2a7e87`` on its routed database. Timing figures are at the slow corner unless named otherwise.
+Run full-4 took the frozen RTL (``24da64e``) through the synthesis of ``f957734`` and the back end of commit ``e602a6e``: the tree changes of ``3c8ecda`` (term-loop launch buffers, port registers pulled to earlier taps), global routing on 6 threads of its own, and a capacitance margin of 25% in the design repair on global routes. It ran from a clean build folder with ``make signoff ECO=0`` (8 threads for placement, the tree, repair and detailed routing, 6 for global routing, ``-j 4`` for sign-off). Trials eco-1 to eco-4 then ran the ECO stage on its routed database, the last with commit ``c58fe6a`` and a whole sign-off. Timing figures are at the slow corner unless named otherwise.
 
 Stages
 ------
@@ -69,3 +69,41 @@ The ECO stage used to read the routed DEF, because the routed database had stopp
 The only difference from the probe was the extraction at the start of the stage, which rewrites the routed wires in its own order (the finish stage already writes its database before extracting for the same reason). Commit ``d2a7e87`` runs each extraction of the ECO in a session of its own and writes the result before it is extracted.
 
 The strip of wires with a bend before an extended point (commit ``1e6dacc``, after a reader fault described for the router) flagged 1,919 nets on full-4, and eco-1 routed them again from the DEF. Since the database without extraction read clean, the strip was taken out again.
+
+The next ECO from the database (eco-3) routed clean, but it repaired nothing. Its extraction, with the platform's rules at nominal, read setup +0.152 ns where sign-off read -0.132 ns, because sign-off extracts with the kit's OpenRCX rules and scales the capacitance by 1.12 at the slow corner and 0.88 at the fast one. Extracted that way, full-4's database reads -0.132 ns, as in sign-off. Commit ``c58fe6a`` makes the ECO extract so for each corner.
+
+.. list-table:: ECO trials on full-4's routed database (8 threads)
+   :header-rows: 1
+
+   * - trial
+     - ECO stage
+     - result
+   * - eco-1
+     - reads the DEF, strips 1,919 nets with bent, extended wires
+     - 889,726 violations after the first pass, stopped
+   * - probe
+     - reads the database, no change, incremental route
+     - 0 violations after the first pass
+   * - eco-2
+     - reads the database, extraction in the same session
+     - DRT-1010 on 54 nets
+   * - eco-3
+     - extraction in its own session, platform rules at nominal
+     - 22 cells changed, routed clean in 4 passes (20 min); setup unchanged at +0.152 ns by its own extraction
+   * - eco-4
+     - sign-off's extraction, per corner
+     - setup -0.132 to +0.059 ns by 10 resizes, 2 capacitance misses by 1 buffer, hold +0.009 to +0.050 ns (fast) by 16 buffers; routed clean in 4 passes (316, 32, 25, 0 violations), 21 minutes; after the route -0.027 ns (TNS -0.029 ns) and hold +0.050 ns (fast)
+
+The route moved the setup slack by 0.086 ns, so a second round is needed. It has not run yet.
+
+Sign-off after the ECO
+----------------------
+
+``signoff run --record`` on eco-4's finished database took 50 minutes on 4 jobs and wrote its figures to runs/signoff.csv. It ended SIGNOFF FAIL with 25 checks passed:
+
+- slack (pending): -0.027 ns on 2 endpoints, ``core.boundary.recursion.unit_b[0].tree.a[2]`` to ``gain_queue[0].queue_entry[0].gain_entry.d[39]``. Hold +0.050 ns (fast), +0.184 ns (slow).
+- electrical: ``snapshot_buffer.capture_a[18]/Q`` at 318.6 fF against 300 fF. The flop at (1482, 135) drives a mux 870 um away over 0.31 pF of wire, and the ECO's design repair counted 2 capacitance misses but left this net unbuffered.
+- antenna: one net that the ECO's rerouting broke (``net20726`` on Metal3, ratio 303.3 against 200). The ECO stage had no antenna step. It now runs the routing stage's rounds of diodes and rerouting, and one such round on eco-4's database (trial ant-1, 4 threads) left no routing or antenna violation.
+- rtl (pending): as in full-4.
+
+DRC, LVS, routing, clocks (port skew 0.230 ns), IR drop (0.094% and 0.081%), power (118.6 mW), bench, gate simulation, coverage and mutants passed. Not run yet: a second ECO round for the last 0.027 ns, the capacitance miss, and a full run with the synthesis of ``1906f79`` and the ECO stage of this pass in the make chain.

@@ -28,5 +28,11 @@ full-2,RTL of 24da64e (back end of 08df046),sign-off,-0.194,,0.004,0,0,1754700,,
 synth-3,RTL of 24da64e (synthesis of f957734),synthesis (trial),,,,,,,,flops named after their nets: the RTL check on the synthesized netlist leaves 120 RTL and 9 netlist registers unpaired and proves every output and macro input; 462 next states differ
 full-3,RTL of 24da64e (synthesis and back end of f957734),global route (stopped),-0.089,-0.13,0.100,,,1555750,86348,synthesis names flops after their nets (68040 cells with 3636 buffers); placement WNS +0.104 ideal clocks; tree -0.089 slow with the term loop at -0.002 and port registers up to 0.68 ns late (capture_a chain ends); SRAM leads 0.83 to 0.98 ns; first global route overflow 0 after extra iterations (8.8 min); the incremental route after setup repair (205 buffers; -0.811 to -0.139 ns) ended with congestion (GRT-0116) and stopped the stage; 8 threads
 route-1,tree of full-3,global route (trial),-0.139,-1.58,0.100,0,,,,same stage at 6 threads: overflow 0 after the first route and after each repair; term loop -0.005 ns on global-route parasitics (control_copy[4] launch)
-tree-1,placement of full-3,tree (trial),-0.089,-0.13,0.100,,,,,term launch buffers: the 30 operand-control copies on 6 buffers of their own 0.42 to 0.51 ns ahead of the register mean; term loop +0.165 ns at the tree (was -0.002); one leaf of late port registers moved to an earlier tap, port registers -0.120 to +0.224 ns from the mean (slow); 4 emptied clock buffers removed; 6 threads
+tree-1,placement of full-3,tree (trial),-0.089,-0.13,0.100,,,,,term launch buffers: the 30 operand-control copies on 6 buffers of their own 0.42 to 0.51 ns ahead of the register mean; term loop +0.165 ns at the tree (was -0.002); one leaf of late port registers moved to an earlier tap and port registers -0.120 to +0.224 ns from the mean (slow); 4 emptied clock buffers removed; 6 threads
 route-2,tree of tree-1,global route (trial),-0.169,-1.81,0.096,0,,,,overflow 0 after the first route and after each repair; 6 threads; 14.5 min
+full-4,RTL of 24da64e (synthesis of f957734; back end of e602a6e),sign-off,-0.132,-0.478,0.009,0,0,1757640,93849,placement and tree as full-3 and tree-1; global route on 6 threads: overflow 0 after the first route and each repair (-0.144 ns; term loop +0.033); detailed route 27193 to 0 in 76 min; 27 antenna nets to 0 in two rounds; sign-off: setup 8 endpoints (boundary unit and SRAM read address); term loop +0.011; port skew 0.230 ns; 1 pin over 300 fF (319.8); DRC/LVS/antenna/IR clean; power 118.6 mW; sign-off FAIL only on the stale port-skew pending row
+eco-1,route of full-4,ECO (stopped),,,,,889726,,,ECO from the DEF: no route guides so every net was routed again; stopped after the first pass
+eco-2,route of full-4,ECO (failed),,,,,,,,ECO from the database with extraction in the same session: DRT-1010 on 54 nets at SRAM and port pins
+eco-3,route of full-4,ECO (trial),0.152,0,0.050,,0,,,extraction in its own session with the platform rules at nominal: nothing to repair on setup; 22 cells; routed clean in 4 passes
+eco-4,route of full-4,ECO and sign-off (trial),-0.027,-0.029,0.050,,0,1757965,93866,sign-off's extraction per corner: before -0.132/+0.009 fast; repair to +0.059 with 10 resizes and 1 buffer for 2 capacitance misses and 16 hold buffers; routed clean in 4 passes (21 min); -0.027 after the route; sign-off: 2 setup endpoints; 1 pin at 318.6 fF; 1 antenna net from the reroute; DRC and LVS clean; figures recorded in runs/signoff.csv
+ant-1,ECO of eco-4,antenna repair (trial),,,,,0,,,the ECO stage's new antenna rounds on eco-4's database: 1 net over the ratio; one round of diodes and rerouting left 0 routing and 0 antenna violations; 4 threads
