@@ -8,7 +8,7 @@ The picture is the routed GDS of run full-4 after its ECO (trial eco-4), drawn b
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at commit `24da64e` (specification, section "RTL freeze"); later RTL commits touch only the `P = 2` configuration and leave `P = 1` proved unchanged. Run full-4 rebuilt the block from a clean checkout with `make signoff ECO=0` at commit `e602a6e` (the synthesis of `f957734`, the term-loop launch buffers and port-register taps of the tree stage, global routing on 6 threads) to a routed, filled GDS with no routing, antenna, DRC or LVS violation, and ran the whole sign-off in both modes at three corners: it failed only on a pending row that no longer fails (port skew, now 0.230 ns). Trial eco-4 then ran the ECO stage of commit `c58fe6a` on full-4's routed database and the whole sign-off on the result (`signoff run --record`, which wrote runs/signoff.csv). What still fails after it: setup by 0.027 ns on 2 endpoints of the boundary unit, one capture flop of half A at 318.6 fF against 300 fF, one antenna net that the ECO's rerouting broke (the ECO stage now repairs antennas, not yet in a run), the RTL check's register pairing (fixed in the synthesis of `1906f79`, not yet in a run), and the term loop's margin of 0.15 ns for the late change (+0.011 ns). Figures below come from run full-4 and trial eco-4 unless a row names another run (runs/runs.csv; run records "Fourth full pass and the ECO on its routed database", "Second full pass", "First full pass to GDS"). The level is flat, so its timing is already flat.
+The block is **not signed off**. The RTL is frozen at commit `24da64e` (specification, section "RTL freeze"); later RTL commits touch only the `P = 2` configuration and leave `P = 1` proved unchanged. Run full-4 rebuilt the block from a clean checkout with `make signoff ECO=0` at commit `e602a6e` (the synthesis of `f957734`, the term-loop launch buffers and port-register taps of the tree stage, global routing on 6 threads) to a routed, filled GDS with no routing, antenna, DRC or LVS violation, and ran the whole sign-off in both modes at three corners. Its misses were setup (-0.132 ns), one pin's capacitance, the RTL check and the old record, all listed, and a pending row that no longer fails (port skew, now 0.230 ns). Trial eco-4 then ran the ECO stage of commit `c58fe6a` on full-4's routed database and the whole sign-off on the result (`signoff run --record`, which wrote runs/signoff.csv). What still fails after it: setup by 0.027 ns on 2 endpoints of the boundary unit, one capture flop of half A at 318.6 fF against 300 fF, one antenna net that the ECO's rerouting broke (the ECO stage now repairs antennas, which left none on its database in trial ant-1, but no run of the whole stage has it yet), the RTL check's register pairing (fixed in the synthesis of `1906f79`, not yet in a run), and the term loop's margin of 0.15 ns for the late change (+0.011 ns). Figures below come from run full-4 and trial eco-4 unless a row names another run (runs/runs.csv; run records "Fourth full pass and the ECO on its routed database", "Second full pass", "First full pass to GDS"). The level is flat, so its timing is already flat.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
