@@ -1,10 +1,49 @@
 source [file dirname [info script]]/views.tcl
 
+if {![info exists ::env(ECO_ROUND)]} {
+  # ROUNDS
+  # Each round is an openroad session of its own on the previous round's database, since a
+  # session that has extracted the database cannot route it again (DRT-1010). Rounds go on
+  # until setup, hold and capacitance are met on the extracted wires or the limit is reached.
+  # This script is the driver, and with ECO_ROUND set it runs one round.
+  set eco_rounds 3
+  set reports $flow_dir/reports
+  set round_script [file normalize [info script]]
+  set summary [open $reports/eco_summary.txt w]
+  for {set round 1} {$round <= $eco_rounds} {incr round} {
+    exec env ECO_ROUND=$round openroad -no_init -exit $round_script >@ stdout 2>@ stderr
+    set figures [dict create]
+    set stream [open $reports/eco_round${round}_summary.txt]
+    foreach line [split [string trim [read $stream]] \n] {
+      if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+        error "eco: unparsed summary line in round $round: $line"
+      }
+      dict set figures {*}$line
+      puts $summary "round${round}_$line"
+    }
+    close $stream
+    set met [expr {[dict get $figures after_setup_wns_slow_ns] >= 0
+                   && [dict get $figures after_hold_wns_slow_ns] >= 0
+                   && [dict get $figures after_hold_wns_fast_ns] >= 0
+                   && [dict get $figures after_capacitance_violations] == 0}]
+    if {$met || $round == $eco_rounds} {
+      break
+    }
+  }
+  puts $summary "rounds $round"
+  close $summary
+  file copy -force $flow_dir/eco_round$round.odb $flow_dir/eco.odb
+  puts [read [open $reports/eco_summary.txt]]
+  exit
+}
+
 read_views
 # The routed database and not its DEF: read from DEF, the design has no route guides, so the
 # incremental route lays every net again (889,726 violations after the first pass on run
 # full-4). From the database an incremental route with no change ends with none.
-read_db $flow_dir/route.odb
+set round $::env(ECO_ROUND)
+set input [expr {$round == 1 ? "route" : "eco_round[expr {$round - 1}]"}]
+read_db $flow_dir/$input.odb
 set ::clock_tree_built 1
 read_constraints [setting SDC_FILE constraints/abf_func.sdc]
 set_layer_rules
@@ -43,10 +82,21 @@ proc extract {database tag} {
       "write_spef $spef"] \n]
     close $stream
     exec openroad -no_init -exit $script >@ stdout 2>@ stderr
-    read_spef -corner $corner $spef
+  }
+  read_extracted $tag
+}
+proc read_extracted {tag} {
+  foreach corner [dict keys $::corner_rc_factors] {
+    read_spef -corner $corner $::flow_dir/${tag}_$corner.spef
   }
 }
-extract $flow_dir/route.odb eco_before
+
+# The previous round extracted its result already
+if {$round == 1} {
+  extract $flow_dir/$input.odb ${input}_rc
+} else {
+  read_extracted ${input}_rc
+}
 proc slacks {stream tag} {
   foreach corner {slow fast} {
     puts $stream [format "%s_setup_wns_%s_ns %.3f" $tag $corner [worst_slack -max -corner $corner]]
@@ -54,9 +104,55 @@ proc slacks {stream tag} {
     puts $stream [format "%s_hold_wns_%s_ns %.3f" $tag $corner [worst_slack -min -corner $corner]]
   }
 }
-set stream [open $reports/eco_summary.txt w]
+set summary $reports/eco_round${round}_summary.txt
+set stream [open $summary w]
 slacks $stream before
 elapsed "extraction"
+
+# CAPACITANCE
+# Design repair runs without estimated parasitics here (EST-0027), so it buffers by wire-load
+# guesses and left a capture flop driving 870 um of wire at 318.6 fF in trial eco-4. Each
+# driver still over its limit on the extracted wires is resized to the next drive of its family.
+proc capacitance_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {$line eq "" || [regexp {^max capacitance} $line] || [regexp {^Pin\s+Limit\s+Cap\s+Slack$} $line]
+        || [regexp {^-+$} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)$} $line -> pin]} {
+      error "eco: unparsed line in the capacitance report: $line"
+    }
+    lappend pins $pin
+  }
+  return [lsort -unique $pins]
+}
+
+proc repair_capacitance {} {
+  foreach pin [capacitance_violators] {
+    set cell [get_cells -of_objects [get_pins $pin]]
+    set master [get_property $cell ref_name]
+    set larger {}
+    if {[regexp {^(.*)_([0-9]+)$} $master -> family drive]} {
+      foreach size {2 4 8 16} {
+        if {$size > $drive && [llength [get_lib_cells -quiet */${family}_$size]]} {
+          set larger ${family}_$size
+          break
+        }
+      }
+    }
+    if {$larger eq ""} {
+      puts "eco: $pin over its capacitance limit and $master has no larger drive"
+      continue
+    }
+    replace_cell $cell $larger
+    puts "eco: [get_full_name $cell] from $master to $larger for the load on $pin"
+  }
+}
 
 # REPAIR
 # Each cell's master and place are noted first, so that only new, resized or moved cells are
@@ -80,6 +176,7 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -start_incremental
 repair_design
+repair_capacitance
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
@@ -135,7 +232,7 @@ dict for {name names} $nets_of {
 }
 puts "eco: $changed cells new, resized or moved, $removed removed, $touched nets to route again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-set route_options [list -output_drc $reports/eco_drc.rpt -verbose 1]
+set route_options [list -output_drc $reports/eco_round${round}_drc.rpt -verbose 1]
 if {$route_end_iteration > 0} {
   lappend route_options -droute_end_iter $route_end_iteration
 }
@@ -145,29 +242,31 @@ elapsed "incremental route"
 # ANTENNAS
 # Rerouted nets can break a ratio again (one net on Metal3 in trial eco-4), so the routing
 # stage's rounds of diodes and rerouting follow.
-set round 0
-while {[check_antennas -report_file $reports/eco_antennas.rpt] && $round < $antenna_rounds} {
+set antenna_round 0
+while {[check_antennas -report_file $reports/eco_round${round}_antennas.rpt]
+       && $antenna_round < $antenna_rounds} {
   repair_antennas $antenna_diode -ratio_margin $antenna_margin
   detailed_route {*}$route_options
-  incr round
-  elapsed "antenna round $round"
+  incr antenna_round
+  elapsed "antenna round $antenna_round"
 }
 
 # RESULT
 set violations [drt::detailed_route_num_drvs]
 set antennas [ant::antenna_violation_count]
-set result [expr {($violations || $antennas) && !$route_allow_violations ? "eco_failed" : "eco"}]
+set result [expr {($violations || $antennas) && !$route_allow_violations ? "eco_failed" : "eco_round$round"}]
 write_db $flow_dir/$result.odb
-extract $flow_dir/$result.odb eco_after
+extract $flow_dir/$result.odb ${result}_rc
 slacks $stream after
+puts $stream "after_capacitance_violations [llength [capacitance_violators]]"
 puts $stream "drc_violations $violations"
 puts $stream "antenna_violations $antennas"
-puts $stream "antenna_rounds $round"
+puts $stream "antenna_rounds $antenna_round"
 close $stream
-puts [read [open $reports/eco_summary.txt]]
+puts [read [open $summary]]
 
 if {$result eq "eco_failed"} {
-  puts stderr "eco: $violations routing and $antennas antenna violations left, see $reports/eco_drc.rpt"
+  puts stderr "eco: $violations routing and $antennas antenna violations left, see $reports/eco_round${round}_drc.rpt"
   exit 1
 }
 elapsed "done"

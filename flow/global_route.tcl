@@ -70,8 +70,9 @@ elapsed "global route, overflow $overflow"
 # repair runs inside an incremental route, which reroutes only the nets that it changed.
 # Removing buffers outside such a window crashes the router (signal 11 in removeNet), so
 # rebuffer chains are not taken out at this stage.
-# The incremental route is let finish with overflow so that its count and edges are on
-# record; an overflow then stops the stage as the first route's does.
+# The incremental route writes no congestion report when it is let finish with overflow, and
+# it left the hold repair of run full-5 congested (GRT-0115) while the count read zero. So it
+# is not let finish: congestion stops it with an error and a report, which stops the stage.
 proc repair_step {name script} {
   estimate_parasitics -global_routing
   global_route -start_incremental
@@ -79,14 +80,18 @@ proc repair_step {name script} {
   detailed_placement
   set report $::reports/congestion_$name.rpt
   file delete $report
-  global_route -end_incremental -allow_congestion -congestion_report_file $report
-  set overflow [overflow_in $report]
-  elapsed "$name repair, overflow $overflow"
-  if {$overflow && !$::allow_congestion} {
+  set options [list -congestion_report_file $report]
+  if {$::allow_congestion} {
+    lappend options -allow_congestion
+  }
+  if {[catch {global_route -end_incremental {*}$options} message]} {
     write_db $::flow_dir/global_route_failed.odb
-    puts stderr "global_route: overflow $overflow after $name repair, congested edges in $report"
+    puts stderr "global_route: $message"
+    puts stderr "global_route: overflow [overflow_in $report] after $name repair, congested edges in $report"
     exit 1
   }
+  set overflow [overflow_in $report]
+  elapsed "$name repair, overflow $overflow"
 }
 
 if {$route_repair} {
@@ -100,9 +105,13 @@ if {$route_repair} {
 
   # The functional SDC holds scan_en low, which hides the scan paths that shift mode times
   # for hold (-0.185 ns at sign-off in the first full pass). It is freed for this repair.
+  # Half the tree's margin: at 0.1 ns the repair of run full-5 put 407 buffers on 395
+  # endpoints whose worst slack was -0.011 ns, and its incremental route ended congested. The
+  # ECO repairs hold again on the extracted wires.
+  set route_hold_margin 0.05
   repair_step hold {
     unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+    repair_timing -hold -hold_margin $route_hold_margin -allow_setup_violations
     set_case_analysis 0 [get_ports scan_en]
   }
 }
