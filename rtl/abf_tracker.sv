@@ -203,9 +203,8 @@ module abf_tracker
   );
 
   // ROTATION SERVICE
-  // PP_f[15:0] = PH_b + (f + 1) * FR_b is formed in six cycles, most significant bit of
-  // f + 1 first, before the CORDIC starts. A request raised in the cycle of a block
-  // start belongs to the new block and waits for the latch.
+  // A request raised in the cycle of a block start belongs to the new block and waits for
+  // the latch.
   logic        rotation_accept;
   logic        rotation_multiply;
   logic        rotation_offset;
@@ -213,57 +212,120 @@ module abf_tracker
   logic [2:0]  rotation_bits;
   logic [15:0] rotation_angle;
   logic [15:0] angle_sum;
+  logic [15:0] angle_carry;            // P = 2: the angle is angle_sum + angle_carry
 
   assign rotation_accept = trk_rotate_request && !rotation_busy && !trk_rotate_valid
                         && !latch_pending && !trk_block_start;
-  assign angle_sum = rotation_multiply
-                   ? {rotation_angle[14:0], 1'b0} + (rotation_count[4] ? block_frequency : 16'd0)
-                   : rotation_angle + block_phase;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rotation_busy <= 1'b0;
-      rotation_multiply <= 1'b0;
-      rotation_offset <= 1'b0;
-      rotation_bits <= '0;
-    end else begin
-      if (rotation_accept) begin
-        rotation_busy <= 1'b1;
-        rotation_multiply <= 1'b1;
-        rotation_bits <= 3'd4;
-      end else if (rotation_multiply) begin
-        rotation_bits <= rotation_bits - 3'd1;
-        if (rotation_bits == 3'd0) begin
-          rotation_multiply <= 1'b0;
-          rotation_offset <= 1'b1;
-        end
-      end else if (rotation_offset) begin
-        rotation_offset <= 1'b0;
-      end else if (trk_rotate_valid) begin
+  if (P == 1) begin : serial_angle
+    // PP_f[15:0] = PH_b + (f + 1) * FR_b is formed in six cycles, most significant bit of
+    // f + 1 first, before the CORDIC starts.
+    assign angle_sum = rotation_multiply
+                     ? {rotation_angle[14:0], 1'b0} + (rotation_count[4] ? block_frequency : 16'd0)
+                     : rotation_angle + block_phase;
+    assign angle_carry = '0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
         rotation_busy <= 1'b0;
+        rotation_multiply <= 1'b0;
+        rotation_offset <= 1'b0;
+        rotation_bits <= '0;
+      end else begin
+        if (rotation_accept) begin
+          rotation_busy <= 1'b1;
+          rotation_multiply <= 1'b1;
+          rotation_bits <= 3'd4;
+        end else if (rotation_multiply) begin
+          rotation_bits <= rotation_bits - 3'd1;
+          if (rotation_bits == 3'd0) begin
+            rotation_multiply <= 1'b0;
+            rotation_offset <= 1'b1;
+          end
+        end else if (rotation_offset) begin
+          rotation_offset <= 1'b0;
+        end else if (trk_rotate_valid) begin
+          rotation_busy <= 1'b0;
+        end
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (rotation_accept) begin
-      rotation_count <= {1'b0, trk_rotate_frame} + 5'd1;
-      rotation_angle <= '0;
-    end else if (rotation_multiply) begin
-      rotation_count <= {rotation_count[3:0], 1'b0};
-      rotation_angle <= angle_sum;
+    always_ff @(posedge clk) begin
+      if (rotation_accept) begin
+        rotation_count <= {1'b0, trk_rotate_frame} + 5'd1;
+        rotation_angle <= '0;
+      end else if (rotation_multiply) begin
+        rotation_count <= {rotation_count[3:0], 1'b0};
+        rotation_angle <= angle_sum;
+      end
     end
+  end else begin : carry_save_angle
+    // PP_f[15:0] = PH_b + (f + 1) * FR_b is formed at the accept as a carry-save pair,
+    // which the CORDIC adds in its start cycle. The multiples of FR_b are taken for two bits
+    // of f + 1 at a time, and bit 4 is set only for f + 1 = 16, when the others are clear.
+    logic [4:0]  frame_count;
+    logic [15:0] frequency_triple;
+    logic [15:0] low_multiple;
+    logic [15:0] middle_multiple;
+    logic [15:0] high_multiple;
+    logic [15:0] carry_next;
+
+    function automatic logic [15:0] multiple(input logic [1:0] digit, input logic [15:0] single,
+                                             input logic [15:0] triple);
+      case (digit)
+        2'd0: multiple = '0;
+        2'd1: multiple = single;
+        2'd2: multiple = {single[14:0], 1'b0};
+        default: multiple = triple;
+      endcase
+    endfunction
+
+    assign frame_count = {1'b0, trk_rotate_frame} + 5'd1;
+    assign frequency_triple = block_frequency + {block_frequency[14:0], 1'b0};
+    assign low_multiple = multiple(frame_count[1:0], block_frequency, frequency_triple);
+    assign middle_multiple = multiple(frame_count[3:2], block_frequency, frequency_triple);
+    assign high_multiple = {middle_multiple[13:0], 2'b00}
+                         | (frame_count[4] ? {block_frequency[11:0], 4'b0000} : 16'd0);
+    assign carry_next = {(block_phase[14:0] & low_multiple[14:0])
+                       | (block_phase[14:0] & high_multiple[14:0])
+                       | (low_multiple[14:0] & high_multiple[14:0]), 1'b0};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        rotation_busy <= 1'b0;
+        rotation_offset <= 1'b0;
+      end else begin
+        if (rotation_accept) begin
+          rotation_busy <= 1'b1;
+          rotation_offset <= 1'b1;
+        end else if (rotation_offset) begin
+          rotation_offset <= 1'b0;
+        end else if (trk_rotate_valid) begin
+          rotation_busy <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rotation_accept) begin
+        rotation_angle <= block_phase ^ low_multiple ^ high_multiple;
+        angle_carry <= carry_next;
+      end
+    end
+
+    assign angle_sum = rotation_angle;
   end
 
   abf_cordic_rotate rotator (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .scan_en(scan_en),
-    .start  (rotation_offset),
-    .angle  (angle_sum),
-    .done   (trk_rotate_valid),
-    .cosine (trk_cos),
-    .sine   (trk_sin)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .start      (rotation_offset),
+    .angle      (angle_sum),
+    .angle_carry(angle_carry),
+    .done       (trk_rotate_valid),
+    .cosine     (trk_cos),
+    .sine       (trk_sin)
   );
 
   // INVARIANTS
