@@ -69,7 +69,14 @@ module abf_tracker_loop
   logic        transfer;
 
   assign transfer = (detector_done || holding) && (!result_full || take);
-  assign detect_idle = !detecting;
+
+  // With P = 2 the next detection may start in the cycle that moves a result out, since its
+  // correlation reaches the detector one cycle later.
+  if (P == 1) begin : detect_after_transfer
+    assign detect_idle = !detecting;
+  end else begin : detect_with_transfer
+    assign detect_idle = !detecting || transfer;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -366,7 +373,7 @@ module abf_tracker_loop
 
   // INVARIANTS
   always @(posedge clk) begin
-    assert (!(detect_start && detecting));
+    assert (!(detect_start && !detect_idle));
     assert (!(latch && state != LOOP_IDLE));
     assert (!(owed == 2'd2 && detect_start && !step_begin));
     assert (!(take && !result_full));
