@@ -652,7 +652,9 @@ For ``P = 2`` the period is 18 cycles and the rows start at ``T = 0, 14, 30, 46,
 
 A sub-band change inserts one idle period. Both units still read the new sub-band's terms and write back the old one's in the same slots, which can ask for four accesses in one cycle, so no placement keeps every read and write of the three macros apart. The factor store therefore keeps only the reads apart by its placement and holds a write that meets a read for the next cycle, which the placement leaves free. A snapshot that swaps waits while another snapshot that reads the factor store, or another that writes it, is still in the wavefront. Only sub-bands of fewer than eight snapshots meet this wait.
 
-``make bench-p2`` runs the testbench on a copy of the RTL with ``P = 2``. Every beam sample and phase word that it checks matches the model, and the ``backpressure`` run passes. The other eleven runs fail the loop-step latency in the first block's last pilot sub-band, because the carrier tracker is still sized for the 36-cycle period: it forms one rotation in about 24 cycles and takes two cycles per iteration of the vectoring CORDIC. The array then waits for Cos and Sin (``update_cycles`` 24.3 in the workload run rather than 18), and the loop steps, one in about 36 cycles, fall behind the beam samples.
+The carrier tracker keeps to the 18-cycle period at ``P = 2``. A rotation is answered 15 cycles after its request is accepted, so one is served every 16 cycles. ``PP_f[15:0]`` is formed at the accept as a carry-save pair of ``PH_b`` and the multiples of ``FR_b`` for two bits of ``f + 1`` at a time. Since every rotation starts from (19898, 0), the vector after the first three iterations is one of four, and it is looked up in the start cycle together with the residual, which is added straight from the carry-save pair for each of the four decisions. The quadrant is applied in iteration 15, whose step moves x and y by at most 2. The vectoring CORDIC takes one iteration per cycle, with the pre-rotation and iteration 0 in its start cycle, and the next detection may start in the cycle that moves a result to the loop filter, so a detection takes 17 cycles. The loop filter is unchanged at 16 cycles per step, and a loop step ends 29 cycles after the beam sample that triggers it has left the block. On the tracker synthesized alone for the slow corner, the slowest ``P = 2`` path takes 3.9 ns, against 4.2 ns for an iteration of the ``P = 1`` rotation CORDIC.
+
+``make bench-p2`` runs the testbench on a copy of the RTL with ``P = 2``. All twelve runs pass, and every beam sample and phase word matches the model.
 
 .. list-table:: Operations per slot, P = 2
    :header-rows: 1
@@ -748,12 +750,12 @@ A sub-band change inserts one idle period. Both units still read the new sub-ban
      - 18
    * - ``block_cycles``, no waiting configuration
      - 9,258 (9,216 + 42)
-     - 4,896 + 42
+     - 4,911 (4,896 + 15)
    * - ``block_cycles``, waiting configuration
      - 9,360 (9,216 + 144)
-     - 4,896 + 144
+     - 5,040 (4,896 + 144)
 
-A block boundary costs only the wait for the new block's first cos and sin. The first snapshot of a block issues right after the last one of the old block, and the core clock stops at its derotation until the tracker, having stepped the old block's last frame, has answered. The derotation comes 32 cycles after the old block's last correlation, so the wait is the tracker's time for its last loop steps and one rotation, less 32 cycles. A waiting configuration drains the array instead, four periods after the last issue, and waits for the tracker to be idle before the first read. The ``P = 1`` figures are those of the workload and ``config_midblock`` runs of the testbench.
+A block boundary costs only the wait for the new block's first cos and sin. The first snapshot of a block issues right after the last one of the old block, and the core clock stops at its derotation until the tracker, having stepped the old block's last frame, has answered. The derotation comes 32 cycles after the old block's last correlation, so the wait is the tracker's time for its last loop steps and one rotation, less 32 cycles. A waiting configuration drains the array instead, four periods after the last issue, and waits for the tracker to be idle before the first read. The figures are those of the workload and ``config_midblock`` runs of ``make bench`` and ``make bench-p2``.
 
 Configuration boundaries
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -806,7 +808,7 @@ RTL freeze
 
 The RTL is frozen at commit ``24da64e``, the last to change rtl/ or design.json. Its logic is that of ``85feae2``; the later commit rewrote a divider table as a constant function for Icarus, and a Yosys SAT miter shows the module unchanged. A later RTL change needs a reason from a report, a review or a failing test, and names it.
 
-Commits ``c3a5a31`` and ``28aa3bd`` changed the array row, the factor store and the sequencer for the ``P = 2`` configuration, whose simulation failed. Every change sits behind ``P``, and a Yosys equivalence check of the three modules before and after shows ``P = 1`` unchanged.
+Commits ``c3a5a31`` and ``28aa3bd`` changed the array row, the factor store and the sequencer for the ``P = 2`` configuration, whose simulation failed. Every change sits behind ``P``, and a Yosys equivalence check of the three modules before and after shows ``P = 1`` unchanged. The later changes to the carrier tracker, its loop filter and both CORDICs, made for the eleven ``make bench-p2`` runs that failed the loop-step latency, sit behind ``P`` as well, and a Yosys equivalence check of the tracker with its submodules, with each clock gate modelled as its latch and gate, shows ``P = 1`` unchanged.
 
 The outline is fixed from the synthesized netlist at 52% starting utilization of the L core:
 
