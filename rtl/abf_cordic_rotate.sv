@@ -25,15 +25,17 @@ module abf_cordic_rotate
   function automatic logic [33:0] head_vector(input logic [1:0] turns);
     logic [16:0] head_x;
     logic [16:0] head_y;
-    logic [16:0] next_x;
+    logic [16:0] x_shift;
+    logic [16:0] y_shift;
     logic [2:0]  positive;
     positive = {1'b1, turns};
     head_x = 17'(CORDIC_GAIN_INV);
     head_y = '0;
     for (int n = 0; n < 3; n++) begin
-      next_x = positive[2 - n] ? head_x - 17'($signed(head_y) >>> n) : head_x + 17'($signed(head_y) >>> n);
-      head_y = positive[2 - n] ? head_y + 17'($signed(head_x) >>> n) : head_y - 17'($signed(head_x) >>> n);
-      head_x = next_x;
+      x_shift = 17'($signed(head_x) >>> n);
+      y_shift = 17'($signed(head_y) >>> n);
+      head_x = positive[2 - n] ? head_x - y_shift : head_x + y_shift;
+      head_y = positive[2 - n] ? head_y + x_shift : head_y - x_shift;
     end
     return {head_x, head_y};
   endfunction
@@ -128,10 +130,12 @@ module abf_cordic_rotate
     // HEAD
     // The decisions of iterations 1 and 2 compare the residual with 8192 and 8192 -+ 4836,
     // and z after iteration 2 is the residual less one of four sums. Each candidate is
-    // added straight from the angle's carry-save pair, and every residual that it gives
-    // lies within +-8191, so 14 bits and the sign carry it.
-    localparam logic [3:0][33:0] HEAD_VECTOR = {head_vector(2'b11), head_vector(2'b10),
-                                                head_vector(2'b01), head_vector(2'b00)};
+    // added straight from the angle's carry-save pair. Every residual that it gives lies
+    // within +-8191, so its low 14 bits hold it, sign included.
+    localparam logic [33:0] HEAD_LOW_LOW = head_vector(2'b00);
+    localparam logic [33:0] HEAD_LOW_HIGH = head_vector(2'b01);
+    localparam logic [33:0] HEAD_HIGH_LOW = head_vector(2'b10);
+    localparam logic [33:0] HEAD_HIGH_HIGH = head_vector(2'b11);
 
     logic [15:0] total;
     logic [13:0] second_residual [2];
@@ -154,7 +158,15 @@ module abf_cordic_rotate
     assign second_turn = !second_residual[first_turn][13];
     assign head_residual = third_residual[{first_turn, second_turn}];
 
-    assign {start_x, start_y} = HEAD_VECTOR[{first_turn, second_turn}];
+    always_comb begin
+      case ({first_turn, second_turn})
+        2'b00: {start_x, start_y} = HEAD_LOW_LOW;
+        2'b01: {start_x, start_y} = HEAD_LOW_HIGH;
+        2'b10: {start_x, start_y} = HEAD_HIGH_LOW;
+        default: {start_x, start_y} = HEAD_HIGH_HIGH;
+      endcase
+    end
+
     assign start_z = {{2{head_residual[13]}}, head_residual};
     assign start_quadrant = total[15:14];
 
