@@ -175,6 +175,13 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+
+# With extracted parasitics alone the resizer has no estimate for a net that it changes
+# (EST-0027) and takes it as bare pins: trial eco-5 claimed +0.102 ns after the repair and
+# read -0.076 ns once routed. Estimating on the global routes first and reading the
+# extraction over them leaves each unchanged net extracted and each changed net estimated.
+estimate_parasitics -global_routing
+read_extracted ${input}_rc
 repair_design
 repair_capacitance
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
@@ -199,13 +206,18 @@ foreach inst $kept {
 
 # Nets of a removed buffer are routed again as well, since the net that survives it still
 # carries the wires to the buffer's old pins.
+# The incremental global route has already taken the wires off some nets that the repair
+# changed, so every such net is counted, wired or not.
 proc reroute {net} {
-  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr ::touched
+  if {$net eq "NULL" || [$net isSpecial]} {
+    return
   }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  dict set ::touched [$net getName] 1
 }
-set touched 0
+set touched [dict create]
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -230,7 +242,7 @@ dict for {name names} $nets_of {
     }
   }
 }
-puts "eco: $changed cells new, resized or moved, $removed removed, $touched nets to route again"
+puts "eco: $changed cells new, resized or moved, $removed removed, [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 set route_options [list -output_drc $reports/eco_round${round}_drc.rpt -verbose 1]
 if {$route_end_iteration > 0} {
