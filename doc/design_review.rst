@@ -163,3 +163,13 @@ Second review
      - moderate
      - Flops are tagged with their registers before the purge and renamed after flattening, with the same gates.
      - RTL check on the synthesized netlist of commit ``1906f79`` and on full-4's placement so renamed; no routed run yet
+   * - S14
+     - The global route's incremental routes after each repair were let finish with congestion, and in that mode the router writes no congestion report, so the stage read an overflow of zero from a missing file. In run full-5 the hold repair (407 buffers at a margin of 0.1 ns) left the route congested (GRT-0115) and the antenna repair's reroute then ran for over 30 minutes without ending.
+     - serious
+     - The incremental routes stop on congestion with an error and a report, which stops the stage. The hold repair at global route keeps 0.05 ns (10 buffers in full-5), and the ECO repairs hold again on the extracted wires.
+     - run full-5 (global route restarted from its tree)
+   * - S15
+     - The ECO's repair read only the extraction, so the resizer had no estimate for a net that it changed and took it as bare pins (EST-0027). It claimed +0.102 ns in trial eco-5 and read -0.076 ns once routed, and its design repair left a capture flop at 318.6 fF.
+     - serious
+     - The round estimates on the global routes and reads the extraction over them, so unchanged nets stay extracted and changed nets are estimated. A driver still over its capacitance limit is resized to the next drive of its family, and rounds repeat until setup, hold and capacitance are met.
+     - trials eco-5 and eco-6 on run full-4's route; run full-5
