@@ -10,6 +10,7 @@ all: place
 
 -include model/model.mk
 -include tb/tb.mk
+-include tb/equiv.mk
 -include flow/flow.mk
 -include tb/scan.mk
 
