@@ -810,6 +810,8 @@ The RTL is frozen at commit ``24da64e``, the last to change rtl/ or design.json.
 
 Commits ``c3a5a31`` and ``28aa3bd`` changed the array row, the factor store and the sequencer for the ``P = 2`` configuration, whose simulation failed. Every change sits behind ``P``, and a Yosys equivalence check of the three modules before and after shows ``P = 1`` unchanged. The later changes to the carrier tracker, its loop filter and both CORDICs, made for the eleven ``make bench-p2`` runs that failed the loop-step latency, sit behind ``P`` as well, and a Yosys equivalence check of the tracker with its submodules, with each clock gate modelled as its latch and gate, shows ``P = 1`` unchanged.
 
+``make equiv-p1`` repeats the check for every RTL file that differs from ``24da64e``. It elaborates the block from its top at ``P = 1``, flattens each instance of a changed module with its submodules, models every clock gate as its latch and gate and leaves the SRAM macros as shared black boxes. A changed file that holds no single module of its own name fails the check, and ``make equiv-p1-fault`` shows it failing on an inverted clock-gate enable in the rotation CORDIC. The proof is by induction, and it shows that the two sides never part once they have agreed for five steps of the global clock (two and a half clock cycles), so the start from reset is not part of it.
+
 The outline is fixed from the synthesized netlist at 52% starting utilization of the L core:
 
 .. list-table::
