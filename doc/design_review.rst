@@ -151,8 +151,8 @@ Second review
    * - S11
      - The term loop keeps +0.011 ns in sign-off (run full-4) against the 0.15 ns that the late change needs. Its paths start at the held and last values, the control copies and the factor store's load register, and the last values also close the loop on themselves, so clock skew cannot give the margin.
      - serious
-     - None yet. The margin needs a shorter loop in the RTL or placement that keeps the loop's registers together, and either needs a new run.
-     - run full-4 (signoff/pending, term-loop-slack)
+     - None yet. Two restructures of the loop, proved equal to the frozen unit, gained at the tree (+0.291 and +0.318 ns) but kept only +0.092 and +0.006 ns at global route, where about 1.8 ns of repair buffers and muxes still follow the carry and the wires between the storage groups take the rest, so they were not merged. The margin needs placement that keeps the loop's registers and logic together.
+     - run full-4, trials loop-1 and loop-2 (signoff/pending, term-loop-slack)
    * - S12
      - An ECO on the routed database stopped with DRT-1010 on wires at SRAM and port pins whenever the same session had extracted the database, and read from the DEF it lost its route guides and routed every net again.
      - serious

@@ -36,3 +36,7 @@ eco-2,route of full-4,ECO (failed),,,,,,,,ECO from the database with extraction 
 eco-3,route of full-4,ECO (trial),0.152,0,0.050,,0,,,extraction in its own session with the platform rules at nominal: nothing to repair on setup; 22 cells; routed clean in 4 passes
 eco-4,route of full-4,ECO and sign-off (trial),-0.027,-0.029,0.050,,0,1757965,93866,sign-off's extraction per corner: before -0.132/+0.009 fast; repair to +0.059 with 10 resizes and 1 buffer for 2 capacitance misses and 16 hold buffers; routed clean in 4 passes (21 min); -0.027 after the route; sign-off: 2 setup endpoints; 1 pin at 318.6 fF; 1 antenna net from the reroute; DRC and LVS clean; figures recorded in runs/signoff.csv
 ant-1,ECO of eco-4,antenna repair (trial),,,,,0,,,the ECO stage's new antenna rounds on eco-4's database: 1 net over the ratio; one round of diodes and rerouting left 0 routing and 0 antenna violations; 4 threads
+eco-5,route of full-4,ECO round (trial),-0.076,-0.169,0.050,,0,,,ECO in rounds of commit 041ba83 on 4 threads; round 1: capture_a[18] resized to sg13g2_sdfrbpq_2 (0 capacitance misses); repair claimed +0.102 with 16 resizes and 16 hold buffers but read -0.076 once routed since changed nets had no estimate (EST-0027); 1 antenna net from the reroute and 0 after one round; stopped in round 2
+eco-6,route of full-4,ECO round (trial),-0.001,-0.001,0.038,,0,,,ECO round of commit 3db55c8 on 4 threads: estimates on global routes with the extraction read over them; design repair buffered both capacitance misses; setup repair stopped at 0.000 with 12 buffers and 12 resizes; 8 hold buffers; routed clean; 1 antenna net from the reroute and 0 after one round; 71 min; stopped after round 1
+loop-1,RTL of 24da64e with the term loop restructured (carry-select saturation and operand controls per 4 lanes),global route (trial),-0.282,-1.80,0.035,0,,,67948,synthesis to global route on 4 threads with the back end of 4b321f9; place +0.104; term loop +0.55 at placement and +0.291 at the tree but +0.092 at global route (full-4 +0.033); internal unit proved equal to the frozen one; bench and trace compare pass; not merged
+loop-2,loop-1 with the overflow and sign cases formed ahead of the saturation copies,global route (trial),-0.256,-1.30,0.099,0,,,68107,place -0.076; term loop +0.318 at the tree and +0.006 at global route with the worst now on the boundary unit's diagonal loop (internal unit +0.07); proved equal to loop-1; not merged
