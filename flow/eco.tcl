@@ -5,10 +5,10 @@ if {![info exists ::env(ECO_ROUND)]} {
   # Each round is an openroad session of its own on the previous round's database, since a
   # session that has extracted the database cannot route it again (DRT-1010). Rounds go on
   # until setup, hold and capacitance are met on the extracted wires or the limit is reached.
-  # This script is the driver, and with ECO_ROUND set it runs one round. A round takes about
-  # 45 minutes on 8 threads, and one round took trial eco-6 from -0.132 to -0.001 ns, so a
-  # second is for what the first leaves.
-  set eco_rounds 2
+  # This script is the driver, and with ECO_ROUND set it runs one round. A second round
+  # stopped in run full-5 with RSZ-0074 on a net whose route guides miss one of its seven
+  # pins (four of them antenna diodes), so one round runs until the guides are mended.
+  set eco_rounds 1
   set reports $flow_dir/reports
   set round_script [file normalize [info script]]
   set summary [open $reports/eco_summary.txt w]
