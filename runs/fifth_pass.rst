@@ -69,3 +69,60 @@ The worst endpoints after round 1 are all term registers of ``internal_0``. Spli
      - +0.092 ns
 
 The forwarding path from the last values back to themselves, launched and captured on one branch, keeps +0.386 ns. The held values launch at 3.369 ns and the term registers behind their clock gates capture at 2.951 ns, so the clock alone takes 0.42 ns from the held paths. The loop's logic leaves more than 0.15 ns, and the margin is lost to the late launch of the registers that feed it against the early capture of the term registers (design review S11). Clocking the term registers later, or their sources earlier, is the next change to try at the tree; it has to be weighed against the early read from the term registers into the held values.
+
+The second round stopped in its design repair::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place18744/X' and net 'net18744' at grid (1486800, 702000): found route to 6 pins, expected 7
+
+The net drives three SRAM pin buffers and four antenna diodes, and its route guides miss one of those seven pins. The run went on from round 1's database (``eco_round1.odb`` copied to ``eco.odb`` by hand, then ``make gds``), and commit ``ed57d35`` limits the stage to one round until the guides are mended, so that ``make`` follows the path that this run took. The finish stage's own extraction, with the platform's rules at nominal, read setup +0.128 ns and hold +0.062 ns (fast).
+
+Sign-off
+--------
+
+``signoff run --record`` on 8 jobs took 30 minutes and wrote its figures to runs/signoff.csv. It ended SIGNOFF FAIL with 24 checks passed. The floorplan check and the scan shift simulation of the final netlist passed (9 chains, 1,465 to 1,469 flops on ``clk`` and 158 on ``ring_clk``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - full-4 (after trial eco-4)
+     - full-5
+   * - setup, func, slow
+     - -0.027 ns, 2 endpoints
+     - -0.163 ns, 29 endpoints (TNS -2.405 ns), all term registers of ``internal_0``
+   * - hold, worst
+     - +0.050 ns (func, fast)
+     - +0.012 ns (shift, fast), +0.053 ns (func, fast)
+   * - pins over 300 fF
+     - 1 (318.6 fF)
+     - none
+   * - antenna nets
+     - 1
+     - none
+   * - clock-pin slew, typical
+     - 140.4 ps
+     - 158.11 ps at ``capture_a[1]/CLK``, 4 pins over 150 ps
+   * - port skew, ``clk``
+     - 0.230 ns
+     - 0.291 ns
+   * - RTL check
+     - 120 and 9 registers unpaired
+     - passes, 17 of 38,575 compare points on 20,000 random cycles
+   * - DRC, LVS, routing
+     - clean
+     - clean
+   * - IR drop, worst rail
+     - 0.094%
+     - 0.103% (1.24 mV)
+   * - power on the workload (typical)
+     - 118.6 mW
+     - 118.0 mW (44.4 mW in the clock network)
+
+The checks antenna, electrical and rtl failed only because their pending rows no longer fail, and those rows are gone. The clock-pin slew at typical is a new miss, which was not read before landing.
+
+What is still open
+------------------
+
+- Setup on the term registers (-0.163 ns). The cause is the clock arrival difference between the held values and the gated term registers, described above, and the fix belongs to the tree stage.
+- The ECO's second round, which needs route guides for every pin of a net that the first round's antenna step touched.
+- The clock-pin slew on 4 pins of half A's capture flops.

@@ -40,3 +40,4 @@ eco-5,route of full-4,ECO round (trial),-0.076,-0.169,0.050,,0,,,ECO in rounds o
 eco-6,route of full-4,ECO round (trial),-0.001,-0.001,0.038,,0,,,ECO round of commit 3db55c8 on 4 threads: estimates on global routes with the extraction read over them; design repair buffered both capacitance misses; setup repair stopped at 0.000 with 12 buffers and 12 resizes; 8 hold buffers; routed clean; 1 antenna net from the reroute and 0 after one round; 71 min; stopped after round 1
 loop-1,RTL of 24da64e with the term loop restructured (carry-select saturation and operand controls per 4 lanes),global route (trial),-0.282,-1.80,0.035,0,,,67948,synthesis to global route on 4 threads with the back end of 4b321f9; place +0.104; term loop +0.55 at placement and +0.291 at the tree but +0.092 at global route (full-4 +0.033); internal unit proved equal to the frozen one; bench and trace compare pass; not merged
 loop-2,loop-1 with the overflow and sign cases formed ahead of the saturation copies,global route (trial),-0.256,-1.30,0.099,0,,,68107,place -0.076; term loop +0.318 at the tree and +0.006 at global route with the worst now on the boundary unit's diagonal loop (internal unit +0.07); proved equal to loop-1; not merged
+full-5,RTL of 24da64e (synthesis of 1906f79; back end to the tree of 4b321f9; global route of 041ba83; ECO of 4bb8cba),sign-off,-0.163,-2.405,0.012,0,0,1756775,,place -0.029 (ideal) with 76282 cells; tree -0.266 and term loop +0.038; first global route stalled in the antenna reroute after 407 hold buffers left congestion and was restarted; global route -0.221 and term loop +0.047 in 17 min; detailed route 25816 to 0 in 78 min; ECO round 1 -0.553 to -0.163 with 0 capacitance misses; round 2 stopped with RSZ-0074; sign-off: 29 term-register endpoints; clock-pin slew 158.11 ps on 4 pins; antenna and capacitance and RTL check pass; DRC and LVS clean; 118.0 mW
