@@ -118,7 +118,7 @@ Sign-off
      - 118.6 mW
      - 118.0 mW (44.4 mW in the clock network)
 
-The checks antenna, electrical and rtl failed only because their pending rows no longer fail, and those rows are gone. The clock-pin slew at typical is a new miss, which was not read before landing.
+The checks antenna, electrical and rtl failed only because their pending rows no longer fail, and those rows are gone. The clock-pin slew at typical is a new miss. Its leaf net ``clknet_5_6_0_snapshot_buffer.capture_a_clk`` runs from its ``sg13g2_buf_16`` at (1372.8, 529.2) um to ``capture_a[1]`` at (1245.6, 139.9) um, about 520 um, and drives 4 capture flops and a clock relay, so the tree stage built one leaf over too long a span for this placement.
 
 What is still open
 ------------------

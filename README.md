@@ -8,7 +8,7 @@ The picture is the routed GDS of run full-5 after its ECO, drawn by `scripts/gds
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at commit `24da64e` (specification, section "RTL freeze"); later RTL commits touch only the `P = 2` configuration, and `make equiv-p1` proves every module so changed equal to its frozen version at `P = 1`. Run full-5 rebuilt the block from an empty build folder with `make signoff`, for the first time with the ECO stage in the chain: the synthesis of `1906f79`, the stages to the tree at `4b321f9`, global routing restarted at `041ba83` after the first attempt stalled (design review S14), and the ECO script of `4bb8cba`, whose second round stopped with RSZ-0074 so that the run went on from its first round (commit `ed57d35` now runs one round). The whole sign-off then ran with `signoff run --record` (runs/signoff.csv). Capacitance, antenna and the RTL check now pass. What still fails: setup by 0.163 ns on 29 term registers of the internal unit, where the held values launch 0.42 ns after the gated term registers capture (design review S11), and the clock-pin slew at typical on 4 capture flops of half A (158.11 ps against 150 ps, not yet read). The term loop's 0.15 ns margin for the late change is not met. Figures below come from run full-5 unless a row names another run (runs/runs.csv; run records "Fifth full pass, with the ECO stage in the make chain", "Fourth full pass and the ECO on its routed database", "Second full pass", "First full pass to GDS"). The level is flat, so its timing is already flat.
+The block is **not signed off**. The RTL is frozen at commit `24da64e` (specification, section "RTL freeze"); later RTL commits touch only the `P = 2` configuration, and `make equiv-p1` proves every module so changed equal to its frozen version at `P = 1`. Run full-5 rebuilt the block from an empty build folder with `make signoff`, for the first time with the ECO stage in the chain: the synthesis of `1906f79`, the stages to the tree at `4b321f9`, global routing restarted at `041ba83` after the first attempt stalled (design review S14), and the ECO script of `4bb8cba`, whose second round stopped with RSZ-0074 so that the run went on from its first round (commit `ed57d35` now runs one round). The whole sign-off then ran with `signoff run --record` (runs/signoff.csv). Capacitance, antenna and the RTL check now pass. What still fails: setup by 0.163 ns on 29 term registers of the internal unit, where the held values launch 0.42 ns after the gated term registers capture (design review S11), and the clock-pin slew at typical on 4 capture flops of half A (158.11 ps against 150 ps, on one leaf of the tree that spans about 520 um). The term loop's 0.15 ns margin for the late change is not met. Figures below come from run full-5 unless a row names another run (runs/runs.csv; run records "Fifth full pass, with the ECO stage in the make chain", "Fourth full pass and the ECO on its routed database", "Second full pass", "First full pass to GDS"). The level is flat, so its timing is already flat.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
