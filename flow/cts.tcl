@@ -588,16 +588,36 @@ proc latest_arrival {pins} {
   return [tcl::mathfunc::max {*}[lmap pin $pins {arrival [sta_pin $pin] slow}]]
 }
 
+proc earliest_arrival {pins} {
+  return [tcl::mathfunc::min {*}[lmap pin $pins {arrival [sta_pin $pin] slow}]]
+}
+
+# Clock input and output of a tree buffer or of a clock gate
+proc clock_input {inst} {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    return [$inst findITerm CLK]
+  }
+  return [$inst findITerm A]
+}
+
+proc clock_output {inst} {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    return [$inst findITerm GCLK]
+  }
+  return [$inst findITerm X]
+}
+
 # A tap must not be driven by a buffer that is itself being moved, or two could end up
 # driving each other.
-# Moves each buffer until the latest of its registers arrives within 0.05 ns of its target.
-# An entry is {buffer clock_pins target tap}; the wire delay to the buffer is only estimated
-# at first, so each round corrects by what it measured.
-proc settle_taps {entries label} {
+# Moves each buffer or clock gate until the latest (or, with measure earliest_arrival, the
+# earliest) of its registers arrives within 0.05 ns of its target. An entry is
+# {buffer clock_pins target tap}; the wire delay to the buffer is only estimated at first,
+# so each round corrects by what it measured.
+proc settle_taps {entries label {measure latest_arrival}} {
   set taps_of [dict create]
   set excluded [dict create]
   foreach entry $entries {
-    dict set excluded [[[lindex $entry 0] findITerm X] getNet] getName] 1
+    dict set excluded [[[clock_output [lindex $entry 0]] getNet] getName] 1
   }
   for {set round 0} {$round < 6} {incr round} {
     estimate_parasitics -placement
@@ -605,8 +625,8 @@ proc settle_taps {entries label} {
     set updated {}
     foreach entry $entries {
       lassign $entry buffer pins target tap
-      set input [$buffer findITerm A]
-      set error [expr {[latest_arrival $pins] - $target}]
+      set input [clock_input $buffer]
+      set error [expr {[$measure $pins] - $target}]
       if {$tap eq "" || abs($error) > 0.05} {
         set root [domain_root [$input getNet]]
         if {![dict exists $taps_of [$root getName]]} {
@@ -635,14 +655,19 @@ proc settle_taps {entries label} {
 }
 
 # TERM LOOP LAUNCH
-# The operand-control copies launch the internal unit's one-cycle term loop into the gated
-# term flops. The tree joins the two only at the core gate, and in run full-2 the copies
-# arrived 0.34 ns after the term flops, which with the derates on the separate branches left
-# the loop at -0.19 ns in sign-off. Each copy gets a buffer of its own, hung where its flops
-# arrive term_launch_lead ahead of the register mean. The copies' own inputs, a few gates from
-# the token pipeline, had 3.8 ns to spare at the tree in run full-3, so the lead costs them
-# nothing; the scan paths out of them get their hold margin from the repair below.
-set term_launch_lead 0.45
+# The operand-control copies and the held values launch the internal unit's one-cycle term
+# loop into the gated term flops. The tree joins them only at the core gate. In run full-2
+# the copies arrived 0.34 ns after the term flops, which with the derates on the separate
+# branches left the loop at -0.19 ns in sign-off; from run full-3 on each copy got a buffer of
+# its own, hung where its flops arrive term_launch_lead ahead of the register mean. In run
+# full-5 the held values, left on the common tree, launched at 3.369 ns against a term
+# capture at 2.951 ns and set the worst sign-off path (-0.163 ns, held_imag[6] into
+# storage[30].term_imag[19]), with the copies at -0.133 ns at a lead of 0.42 ns. The held values
+# now join the launch side in groups of eight (the kit's fanout limit), and the lead is 0.6 ns.
+# The inputs of both have slack to spare: 2.72 ns into the copies and 3.27 ns into the held
+# values (the early read of the term flops) in run full-5's sign-off, so the lead costs them
+# nothing; the hold margin on the paths out of them comes from the repair below.
+set term_launch_lead 0.6
 set launch_master [[ord::get_db] findMaster sg13g2_buf_8]
 set target [expr {[mean_clock_arrival clk slow] - $term_launch_lead}]
 set groups [dict create]
@@ -650,6 +675,8 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[string match *control_copy*control_register* $name]} {
     dict lappend groups [regsub {\.control_register.*$} $name ""] [$inst findITerm CLK]
+  } elseif {[regexp {^(.*\.internal_[0-9]+)\.held_(real|imag)\\?\[([0-9]+)\\?\]$} $name -> unit part bit]} {
+    dict lappend groups "$unit.held_$part.[expr {$bit / $cts_cluster_size}]" [$inst findITerm CLK]
   }
 }
 set launch {}
@@ -673,6 +700,87 @@ dict for {copy pins} $groups {
 global_connect
 set launch [settle_taps $launch "term launch"]
 elapsed "[llength $launch] term launch buffers"
+
+# TERM LOOP CAPTURE
+# In run full-5 the gated term flops took their clock 0.2 ns ahead of the register mean, and
+# every path of the loop ended on them: from the held values, the control copies, the last
+# values (+0.075 ns in sign-off) and the factor store load (+0.092 ns). The paths out of the
+# term flops go to the held values through the early read, with 3.52 ns to spare, and along
+# the scan chains. Each term clock gate of an internal unit is hung on the tap of its domain
+# where its earliest flop arrives term_capture_lag after the register mean. A later gate clock
+# leaves its enable more time; the gate's hold and the loop's hold come from the repair below.
+set term_capture_lag 0.25
+set target [expr {[mean_clock_arrival clk slow] + $term_capture_lag}]
+proc flops_below {net} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    foreach iterm [loads_of $current] {
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm X] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+set capture {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"
+      && [string match *.internal_*.storage*.gate.gate [$inst getName]]} {
+    lappend capture [list $inst [flops_below [[$inst findITerm GCLK] getNet]] $target ""]
+  }
+}
+set capture [settle_taps $capture "term capture" earliest_arrival]
+elapsed "[llength $capture] term clock gates moved to later taps"
+
+# LONG LEAVES
+# In run full-5 a leaf of half A's capture clock ran about 520 um from its buffer to a capture
+# flop and read 158 ps of slew there at the typical corner, against 150 ps. Clock pins of
+# registers and gates more than leaf_reach of routed length from the driver of their clock net
+# get a repeater of their own at their centre.
+set leaf_reach [expr {round(300.0 * $dbu)}]
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
+set leaf_repeaters 0
+foreach net [clock_nets] {
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [place_of $driver] x y
+  set far {}
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[tcl::mathop::+ {*}[route_legs $x $y {*}[place_of $iterm]]] > $leaf_reach} {
+      lappend far $iterm
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  set repeater [odb::dbInst_create $block $leaf_master "clock_leaf_repeater_$leaf_repeaters"]
+  $repeater setLocation {*}[centroid $far]
+  $repeater setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block "clock_leaf_wire_$leaf_repeaters"]
+  $branch setSigType CLOCK
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm X] connect $branch
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  puts "cts: [llength $far] clock pins of [$net getName] moved to clock_leaf_repeater_$leaf_repeaters"
+  incr leaf_repeaters
+}
+global_connect
+detailed_placement
+elapsed "$leaf_repeaters repeaters on long leaves"
 
 # PORT REGISTERS
 # Sign-off holds the registers on port paths within 0.5 ns of the register mean. The
@@ -812,6 +920,11 @@ foreach entry $launch {
   set pins [lindex $entry 1]
   puts $stream [format "term_launch_lead_slow_ns %.3f %s" [expr {[mean_clock_arrival clk slow] - [latest_arrival $pins]}] [[lindex $entry 0] getName]]
 }
+foreach entry $capture {
+  set pins [lindex $entry 1]
+  puts $stream [format "term_capture_lag_slow_ns %.3f %s" [expr {[earliest_arrival $pins] - [mean_clock_arrival clk slow]}] [[lindex $entry 0] getName]]
+}
+puts $stream "clock_leaf_repeaters $leaf_repeaters"
 foreach domain {clk ring_clk} {
   foreach corner {slow fast} {
     set mean [mean_clock_arrival $domain $corner]
