@@ -5,15 +5,24 @@ if {![info exists ::env(ECO_ROUND)]} {
   # Each round is an openroad session of its own on the previous round's database, since a
   # session that has extracted the database cannot route it again (DRT-1010). Rounds go on
   # until setup, hold and capacitance are met on the extracted wires or the limit is reached.
-  # This script is the driver, and with ECO_ROUND set it runs one round. A second round
-  # stopped in run full-5 with RSZ-0074 on a net whose route guides miss one of its seven
-  # pins (four of them antenna diodes), so one round runs until the guides are mended.
-  set eco_rounds 1
+  # This script is the driver, and with ECO_ROUND set it runs one round. A round after the
+  # first that fails leaves the previous round's database as the result, and the summary
+  # says so with roundN_failed.
+  set eco_rounds 2
   set reports $flow_dir/reports
   set round_script [file normalize [info script]]
   set summary [open $reports/eco_summary.txt w]
+  set result 0
   for {set round 1} {$round <= $eco_rounds} {incr round} {
-    exec env ECO_ROUND=$round openroad -no_init -exit $round_script >@ stdout 2>@ stderr
+    if {[catch {exec env ECO_ROUND=$round openroad -no_init -exit $round_script >@ stdout 2>@ stderr} message]} {
+      if {$round == 1} {
+        error "eco: round 1 failed: $message"
+      }
+      puts stderr "eco: round $round failed, round $result stands: $message"
+      puts $summary "round${round}_failed 1"
+      break
+    }
+    set result $round
     set figures [dict create]
     set stream [open $reports/eco_round${round}_summary.txt]
     foreach line [split [string trim [read $stream]] \n] {
@@ -28,10 +37,11 @@ if {![info exists ::env(ECO_ROUND)]} {
                    && [dict get $figures after_hold_wns_slow_ns] >= 0
                    && [dict get $figures after_hold_wns_fast_ns] >= 0
                    && [dict get $figures after_capacitance_violations] == 0}]
-    if {$met || $round == $eco_rounds} {
+    if {$met} {
       break
     }
   }
+  set round $result
   puts $summary "rounds $round"
   close $summary
   file copy -force $flow_dir/eco_round$round.odb $flow_dir/eco.odb
@@ -182,7 +192,14 @@ global_route -start_incremental
 # (EST-0027) and takes it as bare pins: trial eco-5 claimed +0.102 ns after the repair and
 # read -0.076 ns once routed. Estimating on the global routes first and reading the
 # extraction over them leaves each unchanged net extracted and each changed net estimated.
-estimate_parasitics -global_routing
+# From the second round on, the previous round's route guides need not reach a resized
+# cell's moved pin, and the resizer stopped on such a net with RSZ-0074 in run full-5; those
+# rounds estimate changed nets on placement.
+if {$round == 1} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 read_extracted ${input}_rc
 repair_design
 repair_capacitance
