@@ -654,6 +654,54 @@ proc settle_taps {entries label {measure latest_arrival}} {
   return $entries
 }
 
+# LONG LEAVES
+# In run full-5 a leaf of half A's capture clock ran about 520 um from its buffer to a capture
+# flop and read 158 ps of slew there at the typical corner, against 150 ps. Clock pins of
+# registers and gates more than leaf_reach of routed length from the driver of their clock net
+# get a repeater of their own at their centre. This comes ahead of the term loop's settling,
+# since repeaters placed after it moved both sides of the loop off their targets (trial
+# tree-2); placed first, the loop kept +0.396 ns at the tree against +0.259 ns (trial tree-4
+# on run full-6's placement).
+set leaf_reach [expr {round(300.0 * $dbu)}]
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
+set leaf_repeaters 0
+foreach net [clock_nets] {
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [place_of $driver] x y
+  set far {}
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[tcl::mathop::+ {*}[route_legs $x $y {*}[place_of $iterm]]] > $leaf_reach} {
+      lappend far $iterm
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  set repeater [odb::dbInst_create $block $leaf_master "clock_leaf_repeater_$leaf_repeaters"]
+  $repeater setLocation {*}[centroid $far]
+  $repeater setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block "clock_leaf_wire_$leaf_repeaters"]
+  $branch setSigType CLOCK
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm X] connect $branch
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  puts "cts: [llength $far] clock pins of [$net getName] moved to clock_leaf_repeater_$leaf_repeaters"
+  incr leaf_repeaters
+}
+global_connect
+detailed_placement
+elapsed "$leaf_repeaters repeaters on long leaves"
+
 # TERM LOOP LAUNCH
 # The operand-control copies and the held values launch the internal unit's one-cycle term
 # loop into the gated term flops. The tree joins them only at the core gate. In run full-2
@@ -736,51 +784,6 @@ foreach inst [$block getInsts] {
 }
 set capture [settle_taps $capture "term capture" earliest_arrival]
 elapsed "[llength $capture] term clock gates moved to later taps"
-
-# LONG LEAVES
-# In run full-5 a leaf of half A's capture clock ran about 520 um from its buffer to a capture
-# flop and read 158 ps of slew there at the typical corner, against 150 ps. Clock pins of
-# registers and gates more than leaf_reach of routed length from the driver of their clock net
-# get a repeater of their own at their centre.
-set leaf_reach [expr {round(300.0 * $dbu)}]
-set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
-set leaf_repeaters 0
-foreach net [clock_nets] {
-  set driver [driver_of $net]
-  if {$driver eq ""} {
-    continue
-  }
-  lassign [place_of $driver] x y
-  set far {}
-  foreach iterm [loads_of $net] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock] || [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      continue
-    }
-    if {[tcl::mathop::+ {*}[route_legs $x $y {*}[place_of $iterm]]] > $leaf_reach} {
-      lappend far $iterm
-    }
-  }
-  if {![llength $far]} {
-    continue
-  }
-  set repeater [odb::dbInst_create $block $leaf_master "clock_leaf_repeater_$leaf_repeaters"]
-  $repeater setLocation {*}[centroid $far]
-  $repeater setPlacementStatus PLACED
-  set branch [odb::dbNet_create $block "clock_leaf_wire_$leaf_repeaters"]
-  $branch setSigType CLOCK
-  [$repeater findITerm A] connect $net
-  [$repeater findITerm X] connect $branch
-  foreach iterm $far {
-    $iterm disconnect
-    $iterm connect $branch
-  }
-  puts "cts: [llength $far] clock pins of [$net getName] moved to clock_leaf_repeater_$leaf_repeaters"
-  incr leaf_repeaters
-}
-global_connect
-detailed_placement
-elapsed "$leaf_repeaters repeaters on long leaves"
 
 # PORT REGISTERS
 # Sign-off holds the registers on port paths within 0.5 ns of the register mean. The

@@ -41,3 +41,7 @@ eco-6,route of full-4,ECO round (trial),-0.001,-0.001,0.038,,0,,,ECO round of co
 loop-1,RTL of 24da64e with the term loop restructured (carry-select saturation and operand controls per 4 lanes),global route (trial),-0.282,-1.80,0.035,0,,,67948,synthesis to global route on 4 threads with the back end of 4b321f9; place +0.104; term loop +0.55 at placement and +0.291 at the tree but +0.092 at global route (full-4 +0.033); internal unit proved equal to the frozen one; bench and trace compare pass; not merged
 loop-2,loop-1 with the overflow and sign cases formed ahead of the saturation copies,global route (trial),-0.256,-1.30,0.099,0,,,68107,place -0.076; term loop +0.318 at the tree and +0.006 at global route with the worst now on the boundary unit's diagonal loop (internal unit +0.07); proved equal to loop-1; not merged
 full-5,RTL of 24da64e (synthesis of 1906f79; back end to the tree of 4b321f9; global route of 041ba83; ECO of 4bb8cba),sign-off,-0.163,-2.405,0.012,0,0,1756775,,place -0.029 (ideal) with 76282 cells; tree -0.266 and term loop +0.038; first global route stalled in the antenna reroute after 407 hold buffers left congestion and was restarted; global route -0.221 and term loop +0.047 in 17 min; detailed route 25816 to 0 in 78 min; ECO round 1 -0.553 to -0.163 with 0 capacitance misses; round 2 stopped with RSZ-0074; sign-off: 29 term-register endpoints; clock-pin slew 158.11 ps on 4 pins; antenna and capacitance and RTL check pass; DRC and LVS clean; 118.0 mW
+tree-1,place of full-5 with the tree of b382b1c,tree (trial),-0.262,-6.033,0.098,,,,,held values join the loop's launch side at a 0.6 ns lead and the term clock gates move for a 0.25 ns capture lag; term loop -0.001 (full-5 +0.038): held +0.75 and control copies +0.10 but last values +0.05 behind a 0.83 ns hold delay cell that the hold repair put inside the carry path; 1351 hold buffers on 1442 endpoints (full-5 730); 28 long-leaf repeaters; 8 threads
+tree-2,tree-1 at a 0.45 ns lead and a 0.1 ns lag,tree (trial),-0.262,-7.090,0.100,,,,,term loop -0.234: control copies -0.23 with a lead of 0.31 ns reached and the term flop at 0.08 ns before the mean; the long-leaf repeaters placed after the settling moved both sides off their targets; 1256 hold buffers
+tree-3,tree-2 with the tree's hold repair not allowed to break setup,tree (trial),-0.262,-7.090,0.100,,,,,every figure equal to tree-2: dropping -allow_setup_violations changed nothing here
+tree-4,place of full-6 with the long-leaf repeaters ahead of the loop's settling,tree (trial),-0.557,-117.263,0.096,,,,,term loop +0.396 (full-6 +0.259) with leads of 0.70 to 0.81 ns and lags of 0.16 to 0.25 ns; 12 long-leaf repeaters; 1257 hold buffers; the worst paths stay in the tracker's correlator as in full-6
