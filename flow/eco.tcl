@@ -195,16 +195,14 @@ global_route -start_incremental
 
 # With extracted parasitics alone the resizer has no estimate for a net that it changes
 # (EST-0027) and takes it as bare pins: trial eco-5 claimed +0.102 ns after the repair and
-# read -0.076 ns once routed. Estimating on the global routes first and reading the
-# extraction over them leaves each unchanged net extracted and each changed net estimated.
-# From the second round on, the previous round's route guides need not reach a resized
-# cell's moved pin, and the resizer stopped on such a net with RSZ-0074 in run full-5; those
-# rounds estimate changed nets on placement.
-if {$round == 1} {
-  estimate_parasitics -global_routing
-} else {
-  estimate_parasitics -placement
-}
+# read -0.076 ns once routed. An estimate of every net comes first and the extraction is read
+# over it, so each unchanged net stays extracted and each changed net is estimated. The
+# estimate is the placement's: the routed database's guides need not reach every pin (a
+# resized cell's moved pin, a pin that the router reached outside its guides), and on such
+# nets the resizer stopped with RSZ-0074 in run full-5's second round and crashed in run
+# full-6's first (GRT-0304 on in_subband[3], then signal 11). On full-5's first-round
+# database this repair ran and claimed -0.163 to +0.066 ns.
+estimate_parasitics -placement
 read_extracted ${input}_rc
 repair_design
 repair_capacitance
