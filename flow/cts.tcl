@@ -44,6 +44,13 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREES
+# Buffers every 100 um of trunk (the settings' cts_buffer_distance) gave a register mean of
+# 3.25 ns at the slow corner on run full-6's placement, and branches that part at the clock
+# port lose 5% of all of it to the derates (the tracker's correlator at -0.557 ns with no
+# reconvergence credit). A buf_16 drives 250 um of trunk: the mean fell to 2.87 ns, the
+# tree's WNS from -0.557 to -0.138 ns and its hold buffers from 1,257 to 888 (trial tree-5).
+# The value stands here until the settings change anyway, since every stage hashes them.
+set cts_buffer_distance 250
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -repair_clock_nets -apply_ndr none
@@ -393,6 +400,56 @@ for {set round 0} {$round < 3} {incr round} {
 }
 elapsed "$trimmed delay buffers taken out of late branches"
 
+# LONG LEAVES
+# In run full-5 a leaf of half A's capture clock ran about 520 um from its buffer to a capture
+# flop and read 158 ps of slew there at the typical corner, against 150 ps. Clock pins of
+# registers and gates more than leaf_reach of routed length from the driver of their clock net
+# get a repeater of their own at their centre. This comes ahead of the term loop's settling,
+# since repeaters placed after it moved both sides of the loop off their targets (trial
+# tree-2); placed first, the loop kept +0.396 ns at the tree against +0.259 ns (trial tree-4
+# on run full-6's placement). It also comes ahead of the SRAM clock taps, which are set from
+# the register mean: with the taps first, a repeater on the core gate's clock pin lifted the
+# mean after them and left the snapshot buffer's SRAMs 1.31 ns ahead of it (trial tree-5).
+set leaf_reach [expr {round(300.0 * $dbu)}]
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
+set leaf_repeaters 0
+foreach net [clock_nets] {
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [place_of $driver] x y
+  set far {}
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[tcl::mathop::+ {*}[route_legs $x $y {*}[place_of $iterm]]] > $leaf_reach} {
+      lappend far $iterm
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  set repeater [odb::dbInst_create $block $leaf_master "clock_leaf_repeater_$leaf_repeaters"]
+  $repeater setLocation {*}[centroid $far]
+  $repeater setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block "clock_leaf_wire_$leaf_repeaters"]
+  $branch setSigType CLOCK
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm X] connect $branch
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  puts "cts: [llength $far] clock pins of [$net getName] moved to clock_leaf_repeater_$leaf_repeaters"
+  incr leaf_repeaters
+}
+global_connect
+detailed_placement
+elapsed "$leaf_repeaters repeaters on long leaves"
+
 # SRAM CLOCK TAPS
 # Every net of one clock domain below root, through buffers and not through clock gates,
 # with the arrival at its driver and the driver's place.
@@ -653,54 +710,6 @@ proc settle_taps {entries label {measure latest_arrival}} {
   }
   return $entries
 }
-
-# LONG LEAVES
-# In run full-5 a leaf of half A's capture clock ran about 520 um from its buffer to a capture
-# flop and read 158 ps of slew there at the typical corner, against 150 ps. Clock pins of
-# registers and gates more than leaf_reach of routed length from the driver of their clock net
-# get a repeater of their own at their centre. This comes ahead of the term loop's settling,
-# since repeaters placed after it moved both sides of the loop off their targets (trial
-# tree-2); placed first, the loop kept +0.396 ns at the tree against +0.259 ns (trial tree-4
-# on run full-6's placement).
-set leaf_reach [expr {round(300.0 * $dbu)}]
-set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
-set leaf_repeaters 0
-foreach net [clock_nets] {
-  set driver [driver_of $net]
-  if {$driver eq ""} {
-    continue
-  }
-  lassign [place_of $driver] x y
-  set far {}
-  foreach iterm [loads_of $net] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock] || [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      continue
-    }
-    if {[tcl::mathop::+ {*}[route_legs $x $y {*}[place_of $iterm]]] > $leaf_reach} {
-      lappend far $iterm
-    }
-  }
-  if {![llength $far]} {
-    continue
-  }
-  set repeater [odb::dbInst_create $block $leaf_master "clock_leaf_repeater_$leaf_repeaters"]
-  $repeater setLocation {*}[centroid $far]
-  $repeater setPlacementStatus PLACED
-  set branch [odb::dbNet_create $block "clock_leaf_wire_$leaf_repeaters"]
-  $branch setSigType CLOCK
-  [$repeater findITerm A] connect $net
-  [$repeater findITerm X] connect $branch
-  foreach iterm $far {
-    $iterm disconnect
-    $iterm connect $branch
-  }
-  puts "cts: [llength $far] clock pins of [$net getName] moved to clock_leaf_repeater_$leaf_repeaters"
-  incr leaf_repeaters
-}
-global_connect
-detailed_placement
-elapsed "$leaf_repeaters repeaters on long leaves"
 
 # TERM LOOP LAUNCH
 # The operand-control copies and the held values launch the internal unit's one-cycle term

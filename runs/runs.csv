@@ -45,3 +45,4 @@ tree-1,place of full-5 with the tree of b382b1c,tree (trial),-0.262,-6.033,0.098
 tree-2,tree-1 at a 0.45 ns lead and a 0.1 ns lag,tree (trial),-0.262,-7.090,0.100,,,,,term loop -0.234: control copies -0.23 with a lead of 0.31 ns reached and the term flop at 0.08 ns before the mean; the long-leaf repeaters placed after the settling moved both sides off their targets; 1256 hold buffers
 tree-3,tree-2 with the tree's hold repair not allowed to break setup,tree (trial),-0.262,-7.090,0.100,,,,,every figure equal to tree-2: dropping -allow_setup_violations changed nothing here
 tree-4,place of full-6 with the long-leaf repeaters ahead of the loop's settling,tree (trial),-0.557,-117.263,0.096,,,,,term loop +0.396 (full-6 +0.259) with leads of 0.70 to 0.81 ns and lags of 0.16 to 0.25 ns; 12 long-leaf repeaters; 1257 hold buffers; the worst paths stay in the tracker's correlator as in full-6
+tree-5,tree-4 with a buf_16 every 250 um of trunk,tree (trial),-0.138,-2.994,,,,,,register mean 2.873 ns (tree-4 3.249); term loop +0.607; 888 hold buffers; 10 long-leaf repeaters; but a repeater on the core gate's clock pin came after the SRAM taps and left the snapshot buffer's SRAMs 1.31 ns ahead of the mean (plan 0.9) and the port offset at -0.450 ns; 8 threads
