@@ -141,8 +141,8 @@ Second review
    * - S9
      - The tree builder joins the operand-control copies that launch the term loop and the gated term flops only at the core gate, and clocked the copies 0.3 ns after the term flops, so the loop that kept +0.49 ns with ideal clocks failed sign-off by 0.19 ns (run full-2) against the 0.15 ns it must keep for the late change.
      - serious
-     - The 30 control flops, whose own inputs have 3.8 ns to spare, get buffers of their own hung 0.45 ns ahead of the register mean.
-     - run full-4: the loop at +0.011 ns in sign-off (from -0.194 ns), so it no longer fails, but it keeps less than 0.15 ns (S11)
+     - The 30 control flops, whose own inputs have 3.8 ns to spare, get buffers of their own hung ahead of the register mean; since commit ``b382b1c`` the 96 held-value flops join them, at a lead of 0.6 ns, and the term clock gates hang for a capture lag of 0.25 ns (S17).
+     - run full-4: the loop at +0.011 ns in sign-off (from -0.194 ns), so it no longer fails, but it keeps less than 0.15 ns (S11); run full-6: held values +0.35 ns at global route, against -0.163 ns in full-5's sign-off
    * - S10
      - Chain ends and capture flops of half A in the east arm arrived up to 0.68 ns after the register mean, and sign-off holds registers on port paths within 0.5 ns (0.603 ns in run full-2).
      - moderate
@@ -152,7 +152,7 @@ Second review
      - The term loop keeps +0.011 ns in sign-off (run full-4) against the 0.15 ns that the late change needs. Its paths start at the held and last values, the control copies and the factor store's load register, and the last values also close the loop on themselves, so clock skew cannot give the margin.
      - serious
      - None yet. Two restructures of the loop, proved equal to the frozen unit, gained at the tree (+0.291 and +0.318 ns) but kept only +0.092 and +0.006 ns at global route, where about 1.8 ns of repair buffers and muxes still follow the carry and the wires between the storage groups take the rest, so they were not merged. The margin needs placement that keeps the loop's registers and logic together.
-     - run full-4, trials loop-1 and loop-2 (signoff/pending, term-loop-slack)
+     - run full-4, trials loop-1 and loop-2, run full-6 (+0.027 ns at global route, the control copies the worst) (signoff/pending, term-loop-slack)
    * - S12
      - An ECO on the routed database stopped with DRT-1010 on wires at SRAM and port pins whenever the same session had extracted the database, and read from the DEF it lost its route guides and routed every net again.
      - serious
@@ -172,4 +172,24 @@ Second review
      - The ECO's repair read only the extraction, so the resizer had no estimate for a net that it changed and took it as bare pins (EST-0027). It claimed +0.102 ns in trial eco-5 and read -0.076 ns once routed, and its design repair left a capture flop at 318.6 fF.
      - serious
      - The round estimates on the global routes and reads the extraction over them, so unchanged nets stay extracted and changed nets are estimated. A driver still over its capacitance limit is resized to the next drive of its family, and rounds repeat until setup, hold and capacitance are met.
-     - trials eco-5 and eco-6 on run full-4's route; run full-5
+     - trials eco-5 and eco-6 on run full-4's route; run full-5. The global-route estimates were later replaced by placement estimates (S18).
+   * - S16
+     - A leaf of half A's capture clock ran about 520 um from its ``sg13g2_buf_16`` to a capture flop and read 158.11 ps of clock-pin slew at the typical corner, against 150 ps, on 4 pins (run full-5's sign-off). The tree's clustering bounds a leaf's diameter, not its length from the driver after legalization.
+     - moderate
+     - A clock pin of a register or gate more than 300 um of routed length from the driver of its clock net gets a ``sg13g2_buf_8`` of its own at the centre of such pins, ahead of the SRAM taps and the term loop's settling.
+     - trials tree-1 to tree-5 (10 to 28 repeaters); run full-6's tree (27); no sign-off of a run with it yet
+   * - S17
+     - Hanging the loop's launch flops early and its capture gates late also moves the short paths that share those registers. In trial tree-1 the tree's hold repair put 1,351 buffers on 1,442 endpoints (full-5: 730), one of them a 0.83 ns delay cell inside the carry path, so the last values lost what the held values gained (loop -0.001 ns). Repeaters put on long leaves after the settling moved both sides off their targets (trial tree-2: -0.234 ns).
+     - serious
+     - Leads and lags set from the measured arrivals after every buffer is in place: the long-leaf repeaters come ahead of the settling, which keeps a 0.6 ns lead and a 0.25 ns lag; the shorter tree of S19 cuts the hold buffers.
+     - trials tree-1 to tree-4; run full-6 (loop +0.259 ns at the tree and +0.027 ns at global route)
+   * - S18
+     - The ECO estimated the nets that it changes on the routed database's global routes, whose guides need not reach every pin of a changed net: full-5's second round stopped with RSZ-0074 at a resized cell's moved pin, and full-6's first round reported GRT-0304 on ``in_subband[3]`` and then ended with signal 11 in the setup repair.
+     - serious
+     - Every round estimates the nets that it changes on placement and reads the extraction over the unchanged ones; a failed later round leaves the previous round's database and says so in the summary.
+     - run full-5 and run full-6 (the failures); no completed ECO with the fix yet
+   * - S19
+     - The ``clk`` tree reached a register mean of 3.25 ns at the slow corner on full-6's placement, with a buffer every 100 um of trunk and delay chains up to 15 deep that balance the gated branches. Paths whose ends part near the root read no common-path credit, and the 5% derates on both sides take about 0.3 ns from them: the tracker's correlator ended the tree at -0.557 ns (run full-6, trial tree-4).
+     - serious
+     - A ``sg13g2_buf_16`` every 250 um of trunk, with the long-leaf repeaters ahead of the SRAM taps so that no buffer moves the mean after the taps are set.
+     - trial tree-5 (mean 2.87 ns, tree WNS -0.138 ns, 888 hold buffers); run full-7
