@@ -191,5 +191,10 @@ Second review
    * - S19
      - The ``clk`` tree reached a register mean of 3.25 ns at the slow corner on full-6's placement, with a buffer every 100 um of trunk and delay chains up to 15 deep that balance the gated branches. Paths whose ends part near the root read no common-path credit, and the 5% derates on both sides take about 0.3 ns from them: the tracker's correlator ended the tree at -0.557 ns (run full-6, trial tree-4).
      - serious
-     - A ``sg13g2_buf_16`` every 250 um of trunk, with the long-leaf repeaters ahead of the SRAM taps so that no buffer moves the mean after the taps are set.
+     - A ``sg13g2_buf_16`` every 250 um of trunk. The SRAM taps then read their target from a fresh estimate of the mean in every round, since a mean read on stale parasitics after detailed placement (2.46 ns against 2.70 ns) had left the snapshot SRAMs 1.28 to 1.37 ns ahead (S20).
      - trial tree-5 (mean 2.87 ns, tree WNS -0.138 ns, 888 hold buffers); run full-7
+   * - S20
+     - The SRAM clock taps took their target from the register mean read just after a detailed placement, which leaves the moved cells' nets without parasitics: 2.46 ns against 2.70 to 2.78 ns once estimated again. The taps settled on that target and left the snapshot buffer's six SRAMs 1.28 to 1.37 ns ahead of the final mean against the plan's 0.9 ns (run full-7's tree; trial tree-5 the same), taking 0.4 ns from every path into their inputs.
+     - moderate
+     - Each tap round, and the term loop's launch and capture settling, read the mean from a fresh estimate.
+     - trial tree-7 (the rounds printed), trial tree-8 (leads 0.82 to 1.02 ns); run full-7 ran without the fix

@@ -408,8 +408,7 @@ elapsed "$trimmed delay buffers taken out of late branches"
 # since repeaters placed after it moved both sides of the loop off their targets (trial
 # tree-2); placed first, the loop kept +0.396 ns at the tree against +0.259 ns (trial tree-4
 # on run full-6's placement). It also comes ahead of the SRAM clock taps, which are set from
-# the register mean: with the taps first, a repeater on the core gate's clock pin lifted the
-# mean after them and left the snapshot buffer's SRAMs 1.31 ns ahead of it (trial tree-5).
+# the register mean, so that no clock buffer is added after the taps.
 set leaf_reach [expr {round(300.0 * $dbu)}]
 set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
 set leaf_repeaters 0
@@ -525,6 +524,10 @@ proc hang {entry tap} {
 # Each SRAM gets a driver beside its tap and a receiver beside its clock pin, so that the
 # long wire between them never reaches the pin itself. A receiver in a channel has its
 # driver at the channel mouth instead, with the wire from the tap running up to it.
+# The target comes from a fresh estimate: detailed placement since the last one has left the
+# moved cells' nets without parasitics, and in run full-7 the mean so read was 2.46 ns against
+# 2.70 ns once estimated again, which left the snapshot SRAMs 1.28 to 1.37 ns ahead at the end.
+estimate_parasitics -placement
 set target [expr {[mean_clock_arrival clk slow] - $sram_clock_lead}]
 set driver_master [[ord::get_db] findMaster $cts_root_buffer]
 set receiver_master [[ord::get_db] findMaster $sram_clock_buffer]
@@ -565,6 +568,7 @@ global_connect
 # makes up the error, since the wire delay is only estimated at first.
 for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
+  set target [expr {[mean_clock_arrival clk slow] - $sram_clock_lead}]
   set moved 0
   set updated {}
   foreach entry $taps {
@@ -726,6 +730,7 @@ proc settle_taps {entries label {measure latest_arrival}} {
 # nothing; the hold margin on the paths out of them comes from the repair below.
 set term_launch_lead 0.6
 set launch_master [[ord::get_db] findMaster sg13g2_buf_8]
+estimate_parasitics -placement
 set target [expr {[mean_clock_arrival clk slow] - $term_launch_lead}]
 set groups [dict create]
 foreach inst [$block getInsts] {
@@ -767,6 +772,7 @@ elapsed "[llength $launch] term launch buffers"
 # where its earliest flop arrives term_capture_lag after the register mean. A later gate clock
 # leaves its enable more time; the gate's hold and the loop's hold come from the repair below.
 set term_capture_lag 0.25
+estimate_parasitics -placement
 set target [expr {[mean_clock_arrival clk slow] + $term_capture_lag}]
 proc flops_below {net} {
   set found {}

@@ -39,7 +39,7 @@ The first round estimated the nets that it changes on the routed database's glob
 Trials at the tree
 ------------------
 
-While this run routed, trials tested the tree stage on full-5's and full-6's placements (rows tree-1 to tree-5 in the runs table). Placing the long-leaf repeaters ahead of the loop's settling kept the loop at +0.396 ns at the tree (tree-4), and a ``sg13g2_buf_16`` every 250 um of trunk brought the register mean from 3.25 to 2.87 ns, the tree's WNS from -0.557 to -0.138 ns and its hold buffers from 1,257 to 888 (tree-5). In tree-5 a repeater placed after the SRAM clock taps, on the core gate's clock pin, lifted the mean after the taps were set and left the snapshot buffer's SRAMs 1.31 ns ahead of it. Commit ``30ac094`` takes both changes into the flow, with the repeaters ahead of the SRAM taps.
+While this run routed, trials tested the tree stage on full-5's and full-6's placements (rows tree-1 to tree-5 in the runs table). Placing the long-leaf repeaters ahead of the loop's settling kept the loop at +0.396 ns at the tree (tree-4), and a ``sg13g2_buf_16`` every 250 um of trunk brought the register mean from 3.25 to 2.87 ns, the tree's WNS from -0.557 to -0.138 ns and its hold buffers from 1,257 to 888 (tree-5). In tree-5 the snapshot buffer's SRAMs ended 1.31 ns ahead of the mean. That was first put down to a repeater placed after the SRAM clock taps, and commit ``30ac094`` took both changes into the flow with the repeaters ahead of the taps; run full-7's tree showed the same leads, and trial tree-7, which printed the tap rounds, found the cause: the taps' target came from a mean read after detailed placement on stale parasitics, 2.46 ns against 2.70 ns once estimated again.
 
 What is still open
 ------------------
