@@ -45,7 +45,7 @@ tree-1,place of full-5 with the tree of b382b1c,tree (trial),-0.262,-6.033,0.098
 tree-2,tree-1 at a 0.45 ns lead and a 0.1 ns lag,tree (trial),-0.262,-7.090,0.100,,,,,term loop -0.234: control copies -0.23 with a lead of 0.31 ns reached and the term flop at 0.08 ns before the mean; the long-leaf repeaters placed after the settling moved both sides off their targets; 1256 hold buffers
 tree-3,tree-2 with the tree's hold repair not allowed to break setup,tree (trial),-0.262,-7.090,0.100,,,,,every figure equal to tree-2: dropping -allow_setup_violations changed nothing here
 tree-4,place of full-6 with the long-leaf repeaters ahead of the loop's settling,tree (trial),-0.557,-117.263,0.096,,,,,term loop +0.396 (full-6 +0.259) with leads of 0.70 to 0.81 ns and lags of 0.16 to 0.25 ns; 12 long-leaf repeaters; 1257 hold buffers; the worst paths stay in the tracker's correlator as in full-6
-tree-5,tree-4 with a buf_16 every 250 um of trunk,tree (trial),-0.138,-2.994,,,,,,register mean 2.873 ns (tree-4 3.249); term loop +0.607; 888 hold buffers; 10 long-leaf repeaters; but the snapshot buffer's SRAMs ended 1.31 ns ahead of the mean (plan 0.9) and the port offset at -0.450 ns; the lead was first put down to a repeater placed after the SRAM taps, and trial tree-7 showed the cause: the taps' target came from a mean read on stale parasitics (see tree-7); 8 threads
+tree-5,tree-4 with a buf_16 every 250 um of trunk,tree (trial),-0.138,-2.994,,,,,,register mean 2.873 ns (tree-4 3.249); term loop +0.607; 888 hold buffers; 10 long-leaf repeaters; but the snapshot buffer's SRAMs ended 1.31 ns ahead of the mean (plan 0.9) and the port offset at -0.450 ns; the lead was first put down to a repeater placed after the SRAM taps; trial tree-7 showed the cause: the taps' target came from a mean read on stale parasitics (see tree-7); 8 threads
 full-6,RTL of 24da64e (synthesis to detailed route of b382b1c; ECO of 8828419),detailed route,-0.227,-3.386,0.047,0,0,,76285,place -0.077 (ideal); tree -0.557 with the correlator's root-level paths after 1203 hold buffers and term loop +0.259 and register mean 3.266 ns and 27 long-leaf repeaters; global route 14 min with term loop +0.027 (held +0.35; control copies +0.03); timing figures are global route's; detailed route 28498 to 0 in 41.6 min; ECO round 1 stopped (GRT-0304 on in_subband[3] then signal 11); ECO again with placement estimates unfinished when the machine was replaced; no sign-off
 tree-7,place of full-7 with the tree of 1556ecc and the SRAM tap rounds printed,SRAM taps (trial),,,,,,,,stopped after the SRAM taps; the target was 1.559 ns from a register mean of 2.459 ns read after detailed placement without a fresh estimate while every tap round then read the mean at 2.70 to 2.78 ns; the factor store settled at 1.83 to 1.96 ns with no later tap in its domain and the snapshot SRAMs at 1.41 to 1.69 ns on the target; 4 threads
 tree-8,place of full-7 with the tree of 1556ecc and the SRAM and term targets read from a fresh estimate,tree (trial),-0.271,-15.756,0.100,,,,,register mean 2.784 ns; SRAM leads 0.82 to 1.02 ns (full-7's tree 0.90 to 1.37 ns); term loop +0.674; port offset -0.361 ns; 10 long-leaf repeaters; the worst paths in the boundary unit's recursion as in full-7's tree (-0.195 ns on 8 threads); 4 threads
