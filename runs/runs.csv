@@ -49,3 +49,4 @@ tree-5,tree-4 with a buf_16 every 250 um of trunk,tree (trial),-0.138,-2.994,,,,
 full-6,RTL of 24da64e (synthesis to detailed route of b382b1c; ECO of 8828419),detailed route,-0.227,-3.386,0.047,0,0,,76285,place -0.077 (ideal); tree -0.557 with the correlator's root-level paths after 1203 hold buffers and term loop +0.259 and register mean 3.266 ns and 27 long-leaf repeaters; global route 14 min with term loop +0.027 (held +0.35; control copies +0.03); timing figures are global route's; detailed route 28498 to 0 in 41.6 min; ECO round 1 stopped (GRT-0304 on in_subband[3] then signal 11); ECO again with placement estimates unfinished when the machine was replaced; no sign-off
 tree-7,place of full-7 with the tree of 1556ecc and the SRAM tap rounds printed,SRAM taps (trial),,,,,,,,stopped after the SRAM taps; the target was 1.559 ns from a register mean of 2.459 ns read after detailed placement without a fresh estimate while every tap round then read the mean at 2.70 to 2.78 ns; the factor store settled at 1.83 to 1.96 ns with no later tap in its domain and the snapshot SRAMs at 1.41 to 1.69 ns on the target; 4 threads
 tree-8,place of full-7 with the tree of 1556ecc and the SRAM and term targets read from a fresh estimate,tree (trial),-0.271,-15.756,0.100,,,,,register mean 2.784 ns; SRAM leads 0.82 to 1.02 ns (full-7's tree 0.90 to 1.37 ns); term loop +0.674; port offset -0.361 ns; 10 long-leaf repeaters; the worst paths in the boundary unit's recursion as in full-7's tree (-0.195 ns on 8 threads); 4 threads
+grt-8,tree-8 taken through global routing,global route (trial),-0.269,-3.971,0.049,0,,,,term loop +0.219 (full-7 +0.239 on 8 threads); design and setup and hold repairs with no overflow; 19 min on 4 threads; its detailed routing was stopped after 25 min to free the cores for CI
