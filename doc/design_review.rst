@@ -152,7 +152,7 @@ Second review
      - The term loop keeps +0.011 ns in sign-off (run full-4) against the 0.15 ns that the late change needs. Its paths start at the held and last values, the control copies and the factor store's load register, and the last values also close the loop on themselves, so clock skew cannot give the margin.
      - serious
      - None yet. Two restructures of the loop, proved equal to the frozen unit, gained at the tree (+0.291 and +0.318 ns) but kept only +0.092 and +0.006 ns at global route, where about 1.8 ns of repair buffers and muxes still follow the carry and the wires between the storage groups take the rest, so they were not merged. The margin needs placement that keeps the loop's registers and logic together.
-     - run full-4, trials loop-1 and loop-2, run full-6 (+0.027 ns at global route, the control copies the worst) (signoff/pending, term-loop-slack)
+     - run full-4, trials loop-1 and loop-2, run full-6 (+0.027 ns at global route, the control copies the worst), run full-7 (+0.239 ns at global route, at least +0.1498 ns in sign-off) (signoff/pending, term-loop-slack)
    * - S12
      - An ECO on the routed database stopped with DRT-1010 on wires at SRAM and port pins whenever the same session had extracted the database, and read from the DEF it lost its route guides and routed every net again.
      - serious
@@ -177,7 +177,7 @@ Second review
      - A leaf of half A's capture clock ran about 520 um from its ``sg13g2_buf_16`` to a capture flop and read 158.11 ps of clock-pin slew at the typical corner, against 150 ps, on 4 pins (run full-5's sign-off). The tree's clustering bounds a leaf's diameter, not its length from the driver after legalization.
      - moderate
      - A clock pin of a register or gate more than 300 um of routed length from the driver of its clock net gets a ``sg13g2_buf_8`` of its own at the centre of such pins, ahead of the SRAM taps and the term loop's settling.
-     - trials tree-1 to tree-5 (10 to 28 repeaters); run full-6's tree (27); no sign-off of a run with it yet
+     - trials tree-1 to tree-5 (10 to 28 repeaters); run full-6's tree (27); run full-7's sign-off: clock-pin slew 76.6 ps worst at typical (10 repeaters)
    * - S17
      - Hanging the loop's launch flops early and its capture gates late also moves the short paths that share those registers. In trial tree-1 the tree's hold repair put 1,351 buffers on 1,442 endpoints (full-5: 730), one of them a 0.83 ns delay cell inside the carry path, so the last values lost what the held values gained (loop -0.001 ns). Repeaters put on long leaves after the settling moved both sides off their targets (trial tree-2: -0.234 ns).
      - serious
@@ -187,12 +187,12 @@ Second review
      - The ECO estimated the nets that it changes on the routed database's global routes, whose guides need not reach every pin of a changed net: full-5's second round stopped with RSZ-0074 at a resized cell's moved pin, and full-6's first round reported GRT-0304 on ``in_subband[3]`` and then ended with signal 11 in the setup repair.
      - serious
      - Every round estimates the nets that it changes on placement and reads the extraction over the unchanged ones; a failed later round leaves the previous round's database and says so in the summary.
-     - run full-5 and run full-6 (the failures); no completed ECO with the fix yet
+     - run full-5 and run full-6 (the failures); run full-7: both rounds ran to their end, -0.708 to -0.120 to +0.150 ns
    * - S19
      - The ``clk`` tree reached a register mean of 3.25 ns at the slow corner on full-6's placement, with a buffer every 100 um of trunk and delay chains up to 15 deep that balance the gated branches. Paths whose ends part near the root read no common-path credit, and the 5% derates on both sides take about 0.3 ns from them: the tracker's correlator ended the tree at -0.557 ns (run full-6, trial tree-4).
      - serious
      - A ``sg13g2_buf_16`` every 250 um of trunk. The SRAM taps then read their target from a fresh estimate of the mean in every round, since a mean read on stale parasitics after detailed placement (2.46 ns against 2.70 ns) had left the snapshot SRAMs 1.28 to 1.37 ns ahead (S20).
-     - trial tree-5 (mean 2.87 ns, tree WNS -0.138 ns, 888 hold buffers); run full-7
+     - trial tree-5 (mean 2.87 ns, tree WNS -0.138 ns, 888 hold buffers); run full-7 (mean 2.95 ns in sign-off, setup +0.150 ns after the ECO)
    * - S20
      - The SRAM clock taps took their target from the register mean read just after a detailed placement, which leaves the moved cells' nets without parasitics: 2.46 ns against 2.70 to 2.78 ns once estimated again. The taps settled on that target and left the snapshot buffer's six SRAMs 1.28 to 1.37 ns ahead of the final mean against the plan's 0.9 ns (run full-7's tree; trial tree-5 the same), taking 0.4 ns from every path into their inputs.
      - moderate

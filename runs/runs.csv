@@ -50,3 +50,4 @@ full-6,RTL of 24da64e (synthesis to detailed route of b382b1c; ECO of 8828419),d
 tree-7,place of full-7 with the tree of 1556ecc and the SRAM tap rounds printed,SRAM taps (trial),,,,,,,,stopped after the SRAM taps; the target was 1.559 ns from a register mean of 2.459 ns read after detailed placement without a fresh estimate while every tap round then read the mean at 2.70 to 2.78 ns; the factor store settled at 1.83 to 1.96 ns with no later tap in its domain and the snapshot SRAMs at 1.41 to 1.69 ns on the target; 4 threads
 tree-8,place of full-7 with the tree of 1556ecc and the SRAM and term targets read from a fresh estimate,tree (trial),-0.271,-15.756,0.100,,,,,register mean 2.784 ns; SRAM leads 0.82 to 1.02 ns (full-7's tree 0.90 to 1.37 ns); term loop +0.674; port offset -0.361 ns; 10 long-leaf repeaters; the worst paths in the boundary unit's recursion as in full-7's tree (-0.195 ns on 8 threads); 4 threads
 grt-8,tree-8 taken through global routing,global route (trial),-0.269,-3.971,0.049,0,,,,term loop +0.219 (full-7 +0.239 on 8 threads); design and setup and hold repairs with no overflow; 19 min on 4 threads; its detailed routing was stopped after 25 min to free the cores for CI
+full-7,RTL of 24da64e (every stage at 30ac094),sign-off,0.150,0.000,0.016,0,0,1729650,76285,place -0.077 as full-6; tree -0.195 with register mean 2.883 ns and term loop +0.698 and 898 hold buffers and 10 long-leaf repeaters but snapshot SRAM leads 1.28 to 1.37 ns (S20); global route 15 min -0.203 with term loop +0.239; detailed route 74 min to 0 with two antenna rounds; ECO extracted -0.708 at half_b_0 A_ADDR[6] then round 1 -0.120 and round 2 +0.150; sign-off: slack and slew pass; fanout 4 clock buffers at 32; DRC and LVS clean; IR 0.261%; 115.1 mW
