@@ -151,8 +151,8 @@ Second review
    * - S11
      - The term loop keeps +0.011 ns in sign-off (run full-4) against the 0.15 ns that the late change needs. Its paths start at the held and last values, the control copies and the factor store's load register, and the last values also close the loop on themselves, so clock skew cannot give the margin.
      - serious
-     - None yet. Two restructures of the loop, proved equal to the frozen unit, gained at the tree (+0.291 and +0.318 ns) but kept only +0.092 and +0.006 ns at global route, where about 1.8 ns of repair buffers and muxes still follow the carry and the wires between the storage groups take the rest, so they were not merged. The margin needs placement that keeps the loop's registers and logic together.
-     - run full-4, trials loop-1 and loop-2, run full-6 (+0.027 ns at global route, the control copies the worst), run full-7 (+0.239 ns at global route, at least +0.1498 ns in sign-off) (signoff/pending, term-loop-slack)
+     - Useful skew at the tree: the held values and control copies launch 0.6 ns ahead of the register mean and the term clock gates hang 0.25 ns after it (S9, S17), on the shorter tree of S19. Before that, two restructures of the loop, proved equal to the frozen unit, gained at the tree (+0.291 and +0.318 ns) but kept only +0.092 and +0.006 ns at global route, where about 1.8 ns of repair buffers and muxes still follow the carry and the wires between the storage groups take the rest, so they were not merged. The margin needs placement that keeps the loop's registers and logic together.
+     - run full-4, trials loop-1 and loop-2, run full-6 (+0.027 ns at global route, the control copies the worst), run full-7: +0.588 ns in sign-off, met
    * - S12
      - An ECO on the routed database stopped with DRT-1010 on wires at SRAM and port pins whenever the same session had extracted the database, and read from the DEF it lost its route guides and routed every net again.
      - serious

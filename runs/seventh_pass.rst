@@ -87,11 +87,12 @@ The finish stage and GDS followed. The floorplan check passed (8 of 8) and the s
      - passes
      - passes, 17 of 38,575 compare points on 20,000 random cycles
 
+The term loop, read from sign-off's timing table of func at the slow corner, keeps +0.588 ns into the internal unit's 3,456 term-register data pins (``core.internal_0.last_imag[21]`` to ``storage[7].term_imag[5]``), against the 0.15 ns that the late change needs (full-5: -0.163 ns).
+
 The fanout misses are the root buffers of two of the input stage's small clock domains. The tree stage does not split a clock driver over the kit's fanout limit that the tree builder leaves; that is the next change to the stage.
 
 What is still open
 ------------------
 
 - Fanout on 4 clock buffers of the input stage.
-- The term loop's own slack in sign-off: every endpoint keeps at least +0.1498 ns, and the loop's figure has not been read apart.
 - The SRAM lead fix of commit ``9b01191`` (design review S20) has been tried through global routing only (trials tree-8 and grt-8); no routed run has it yet.

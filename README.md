@@ -8,12 +8,12 @@ The picture is the routed GDS of run full-7 after its ECO, drawn by `scripts/gds
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at commit `24da64e` (specification, section "RTL freeze"); later RTL commits touch only the `P = 2` configuration, and `make equiv-p1` proves every module so changed equal to its frozen version at `P = 1`. Run full-7 rebuilt the block from an empty build folder at commit `30ac094` (`make gds`, then the floorplan check, the scan shift simulation and `signoff run --record`), with a clock tree that buffers every 250 um of trunk (design review S19) and an ECO that estimates its changed nets on placement (S18), whose two rounds took the extracted WNS from -0.708 ns to +0.150 ns. Setup, hold and clock-pin slew now pass in both modes at every corner, and DRC, LVS, antenna, IR drop and the RTL check pass. What still fails: fanout on 4 clock buffers of the input stage (32 loads against 8). Still open besides: the term loop's own slack in sign-off, which is at least the block's +0.1498 ns but not read apart, against 0.15 ns; and the snapshot SRAMs' clock lead, 1.28 to 1.37 ns in full-7 against the plan's 0.9 ns, whose fix (commit `9b01191`, design review S20) has been tried through global routing only. Run full-6 routed clean at `b382b1c` but stopped in its ECO (record "Sixth full pass, stopped in the ECO"). Figures below come from run full-7 unless a row names another run (runs/runs.csv; run records "Seventh full pass, with the shorter clock tree", "Fifth full pass, with the ECO stage in the make chain" and earlier). The level is flat, so its timing is already flat.
+The block is **not signed off**. The RTL is frozen at commit `24da64e` (specification, section "RTL freeze"); later RTL commits touch only the `P = 2` configuration, and `make equiv-p1` proves every module so changed equal to its frozen version at `P = 1`. Run full-7 rebuilt the block from an empty build folder at commit `30ac094` (`make gds`, then the floorplan check, the scan shift simulation and `signoff run --record`), with a clock tree that buffers every 250 um of trunk (design review S19) and an ECO that estimates its changed nets on placement (S18), whose two rounds took the extracted WNS from -0.708 ns to +0.150 ns. Setup, hold and clock-pin slew now pass in both modes at every corner, and DRC, LVS, antenna, IR drop and the RTL check pass. What still fails: fanout on 4 clock buffers of the input stage (32 loads against 8). The term loop keeps +0.588 ns in sign-off, over the 0.15 ns that the late change needs. Still open besides: the snapshot SRAMs' clock lead, 1.28 to 1.37 ns in full-7 against the plan's 0.9 ns, whose fix (commit `9b01191`, design review S20) has been tried through global routing only. Run full-6 routed clean at `b382b1c` but stopped in its ECO (record "Sixth full pass, stopped in the ECO"). Figures below come from run full-7 unless a row names another run (runs/runs.csv; run records "Seventh full pass, with the shorter clock tree", "Fifth full pass, with the ECO stage in the make chain" and earlier). The level is flat, so its timing is already flat.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
 | main clock, slow corner, setup at placement | 7.272 ns, 0.22 ns uncertainty, 5% OCV; -0.36 ns allowed | WNS -0.077 ns (ideal clocks, with the SRAM pin buffers) | full-7 | met |
-| term loop slack kept for the late change | at least 0.15 ns | at least +0.1498 ns in sign-off (the block's WNS; the loop's own figure not read apart), +0.698 ns at the tree and +0.239 ns at global route, from the held values and control copies launched 0.6 ns early and the term clock gates hung 0.25 ns late (design review S9, S11, S17); full-5 read -0.163 ns in sign-off | full-7 | open |
+| term loop slack kept for the late change | at least 0.15 ns | +0.588 ns into the internal unit's 3,456 term-register data pins in sign-off (func, slow, extracted; from sign-off's timing table, `core.internal_0.last_imag[21]` to `storage[7].term_imag[5]`), +0.698 ns at the tree and +0.239 ns at global route, with the held values and control copies launched 0.6 ns early and the term clock gates hung 0.25 ns late (design review S9, S11, S17); full-5 read -0.163 ns | full-7 | met |
 | setup after routing, both modes | met at every corner | slow +0.150 ns (func; -0.708 ns on the routed database, -0.120 ns after ECO round 1), typical +1.785 ns, fast +2.377 ns; shift met | full-7 | met |
 | hold after routing | met at every corner | +0.016 ns worst (func and shift, fast), +0.104 ns (typical), +0.209 ns (slow) | full-7 | met |
 | pins' slew, capacitance and fanout | the kit's Liberty limits | slew and capacitance met; fanout: 4 clock buffers of the input stage drive 32 (`clkbuf_0_input_stage.pin_clk/X`, `clkbuf_0_input_stage.skid_clk/X`) against 8 | full-7 | fanout open |
