@@ -277,6 +277,79 @@ proc relay {net loads mouth} {
   }
 }
 
+# WIDE CLOCK NETS
+# The kit's cells are characterized up to a fanout of 8 (cts_cluster_size). With buffers every
+# 250 um the tree builder hung all 32 cluster buffers of ring_clk and of the input stage's two
+# gated domains, and 16 of the correlator's operand clock, straight on their root buffer (run
+# full-7's sign-off: fanout 32 against 8). The loads of every clock net over the limit are
+# halved along the wider side of their spread until each part fits, in parts of about equal
+# size and no more of them than the limit needs, and each part gets a buffer at its centre.
+# A driver left over the limit by its new buffers is split again in the next round. This
+# runs before the macro crossings, so that the new wires are routed round the macros like any
+# other, and again before the SRAM taps and before timing repair, for any net that a later
+# step has widened.
+proc split_groups {iterms} {
+  set limit $::cts_cluster_size
+  set count [llength $iterms]
+  if {$count <= $limit} {
+    return [list $iterms]
+  }
+  set xs [lmap iterm $iterms {lindex [place_of $iterm] 0}]
+  set ys [lmap iterm $iterms {lindex [place_of $iterm] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set placed [lmap iterm $iterms x $xs y $ys {list $iterm $x $y}]
+  set sorted [lmap entry [lsort -integer -index $axis $placed] {lindex $entry 0}]
+  set parts [expr {($count + $limit - 1) / $limit}]
+  set first [expr {round($count * double($parts / 2) / $parts)}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$first - 1}]]] [split_groups [lrange $sorted $first end]]]
+}
+
+set split_buffers 0
+proc split_wide_clock_nets {step} {
+  global block split_buffers
+  set master [[ord::get_db] findMaster $::cts_root_buffer]
+  set added 0
+  for {set round 0} {$round < 4} {incr round} {
+    set changed 0
+    foreach net [clock_nets] {
+      set loads [loads_of $net]
+      if {[llength $loads] <= $::cts_cluster_size} {
+        continue
+      }
+      set groups [split_groups $loads]
+      foreach group $groups {
+        set buffer [odb::dbInst_create $block $master "clock_split_$split_buffers"]
+        $buffer setLocation {*}[centroid $group]
+        $buffer setPlacementStatus PLACED
+        set branch [odb::dbNet_create $block "clock_split_wire_$split_buffers"]
+        $branch setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $branch
+        foreach iterm $group {
+          $iterm disconnect
+          $iterm connect $branch
+        }
+        incr split_buffers
+        incr added
+      }
+      puts "cts: $step: [llength $loads] loads of [$net getName] split over [llength $groups] buffers"
+      incr changed
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  global_connect
+  return $added
+}
+
+proc wide_clock_nets {} {
+  return [lmap net [clock_nets] {expr {[llength [loads_of $net]] > $::cts_cluster_size ? [$net getName] : [continue]}}]
+}
+
+elapsed "[split_wide_clock_nets {after the tree}] buffers split wide clock nets"
+
 # A tree buffer whose loads all lie across the macro moves to their centre, which carries
 # the crossing up to the net above for the next round. Otherwise a chain of repeaters takes
 # the loads across through the mouth, one every relay_run, since a millimetre of clock wire
@@ -445,6 +518,7 @@ foreach net [clock_nets] {
   puts "cts: [llength $far] clock pins of [$net getName] moved to clock_leaf_repeater_$leaf_repeaters"
   incr leaf_repeaters
 }
+split_wide_clock_nets {after the long leaves}
 global_connect
 detailed_placement
 elapsed "$leaf_repeaters repeaters on long leaves"
@@ -898,6 +972,10 @@ proc report_srams {stream} {
 }
 report_srams stdout
 
+if {[split_wide_clock_nets {before timing repair}]} {
+  detailed_placement
+}
+
 # TIMING REPAIR
 # The SDC is read again now that the tree exists, so that the port delays count from the
 # registers' mean arrival.
@@ -958,6 +1036,9 @@ foreach domain {clk ring_clk} {
 }
 set crossings [lmap net [clock_nets] {expr {[llength [crossing_sinks $net]] ? [$net getName] : [continue]}}]
 puts $stream "clock_nets_across_macros [llength $crossings]"
+set wide [wide_clock_nets]
+puts $stream "clock_split_buffers $split_buffers"
+puts $stream "clock_nets_over_fanout [llength $wide]"
 close $stream
 report_clock_skew > $reports/cts_skew.rpt
 report_clock_latency > $reports/cts_latency.rpt
@@ -969,6 +1050,11 @@ puts [read [open $reports/cts_summary.txt]]
 if {[llength $crossings]} {
   write_db $flow_dir/cts_failed.odb
   error "cts: clock nets across a macro: [join $crossings { }]"
+}
+# So would a clock net over the kit's fanout limit, which sign-off fails.
+if {[llength $wide]} {
+  write_db $flow_dir/cts_failed.odb
+  error "cts: clock nets over a fanout of $cts_cluster_size: [join $wide { }]"
 }
 write_db $flow_dir/cts.odb
 elapsed "done"
