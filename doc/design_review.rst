@@ -198,3 +198,8 @@ Second review
      - moderate
      - Each tap round, and the term loop's launch and capture settling, read the mean from a fresh estimate.
      - trial tree-7 (the rounds printed), trial tree-8 (leads 0.82 to 1.02 ns); run full-7 ran without the fix
+   * - S21
+     - With a buffer every 250 um of trunk (S19) the tree builder hung every cluster buffer of a small domain straight on its root buffer: ``clkbuf_0_ring_clk``, ``clkbuf_0_input_stage.pin_clk`` and ``clkbuf_0_input_stage.skid_clk`` drove 32 each and ``clkbuf_0_tracker.loop.detector.paired_cycles.operand_clk`` 16, against the kit's fanout limit of 8 (run full-7's sign-off, electrical fanout in both modes at every corner). The input stage's root nets spanned about 530 um.
+     - moderate
+     - The tree stage splits the loads of every clock net over 8 into parts of at most 8, halved along the wider side of their spread, each under a ``sg13g2_buf_16`` at its centre; it splits again before the SRAM taps and before timing repair, and stops with an error on any clock net still over the limit.
+     - the split on run full-7's tree (14 buffers, none left over); run full-8 pending

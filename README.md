@@ -8,7 +8,7 @@ The picture is the routed GDS of run full-7 after its ECO, drawn by `scripts/gds
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at commit `24da64e` (specification, section "RTL freeze"); later RTL commits touch only the `P = 2` configuration, and `make equiv-p1` proves every module so changed equal to its frozen version at `P = 1`. Run full-7 rebuilt the block from an empty build folder at commit `30ac094` (`make gds`, then the floorplan check, the scan shift simulation and `signoff run --record`), with a clock tree that buffers every 250 um of trunk (design review S19) and an ECO that estimates its changed nets on placement (S18), whose two rounds took the extracted WNS from -0.708 ns to +0.150 ns. Setup, hold and clock-pin slew now pass in both modes at every corner, and DRC, LVS, antenna, IR drop and the RTL check pass. What still fails: fanout on 4 clock buffers of the input stage (32 loads against 8). The term loop keeps +0.588 ns in sign-off, over the 0.15 ns that the late change needs. Still open besides: the snapshot SRAMs' clock lead, 1.28 to 1.37 ns in full-7 against the plan's 0.9 ns, whose fix (commit `9b01191`, design review S20) has been tried through global routing only. Run full-6 routed clean at `b382b1c` but stopped in its ECO (record "Sixth full pass, stopped in the ECO"). Figures below come from run full-7 unless a row names another run (runs/runs.csv; run records "Seventh full pass, with the shorter clock tree", "Fifth full pass, with the ECO stage in the make chain" and earlier). The level is flat, so its timing is already flat.
+The block is **not signed off**. The RTL is frozen at commit `24da64e` (specification, section "RTL freeze"); later RTL commits touch only the `P = 2` configuration, and `make equiv-p1` proves every module so changed equal to its frozen version at `P = 1`. Run full-7 rebuilt the block from an empty build folder at commit `30ac094` (`make gds`, then the floorplan check, the scan shift simulation and `signoff run --record`), with a clock tree that buffers every 250 um of trunk (design review S19) and an ECO that estimates its changed nets on placement (S18), whose two rounds took the extracted WNS from -0.708 ns to +0.150 ns. Setup, hold and clock-pin slew now pass in both modes at every corner, and DRC, LVS, antenna, IR drop and the RTL check pass. What still fails: fanout on 4 root clock buffers (32 and 16 loads against 8), which the tree stage splits since commit `aa81108` (design review S21). The term loop keeps +0.588 ns in sign-off, over the 0.15 ns that the late change needs. Still open besides: the snapshot SRAMs' clock lead, 1.28 to 1.37 ns in full-7 against the plan's 0.9 ns, whose fix (commit `9b01191`, design review S20) has been tried through global routing only. Run full-6 routed clean at `b382b1c` but stopped in its ECO (record "Sixth full pass, stopped in the ECO"). Figures below come from run full-7 unless a row names another run (runs/runs.csv; run records "Seventh full pass, with the shorter clock tree", "Fifth full pass, with the ECO stage in the make chain" and earlier). The level is flat, so its timing is already flat.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -16,7 +16,7 @@ The block is **not signed off**. The RTL is frozen at commit `24da64e` (specific
 | term loop slack kept for the late change | at least 0.15 ns | +0.588 ns into the internal unit's 3,456 term-register data pins in sign-off (func, slow, extracted; from sign-off's timing table, `core.internal_0.last_imag[21]` to `storage[7].term_imag[5]`), +0.698 ns at the tree and +0.239 ns at global route, with the held values and control copies launched 0.6 ns early and the term clock gates hung 0.25 ns late (design review S9, S11, S17); full-5 read -0.163 ns | full-7 | met |
 | setup after routing, both modes | met at every corner | slow +0.150 ns (func; -0.708 ns on the routed database, -0.120 ns after ECO round 1), typical +1.785 ns, fast +2.377 ns; shift met | full-7 | met |
 | hold after routing | met at every corner | +0.016 ns worst (func and shift, fast), +0.104 ns (typical), +0.209 ns (slow) | full-7 | met |
-| pins' slew, capacitance and fanout | the kit's Liberty limits | slew and capacitance met; fanout: 4 clock buffers of the input stage drive 32 (`clkbuf_0_input_stage.pin_clk/X`, `clkbuf_0_input_stage.skid_clk/X`) against 8 | full-7 | fanout open |
+| pins' slew, capacitance and fanout | the kit's Liberty limits | slew and capacitance met; fanout: 4 root clock buffers drive 32 (`clkbuf_0_input_stage.pin_clk/X`, `clkbuf_0_input_stage.skid_clk/X`, `clkbuf_0_ring_clk/X`) and 16 (`clkbuf_0_tracker.loop.detector.paired_cycles.operand_clk/X`) against 8; split in the tree stage since `aa81108` (design review S21), not yet routed | full-7 | fanout open |
 | clock trees | clock-pin slew at most 150 ps at typical; port-register skew at most 0.5 ns; SRAM clock pins about 0.9 ns ahead | slew 76.6 ps worst; register mean latency 2.95 ns (slow) in sign-off (full-5: 3.19 ns); port skew 0.431 ns; SRAM leads at the tree 0.90 to 1.03 ns (factor store) and 1.28 to 1.37 ns (snapshot buffer, design review S20; 0.82 to 1.02 ns for all nine in trial tree-8 with the fix) | full-7 | SRAM lead open |
 | routing | no overflow, no DRC or antenna violation | global route overflow 0 after the first route and each repair, 0 routing violations after 42.5 minutes of detailed routing, no antenna violation after two antenna rounds in routing and in the ECO's first round | full-7 | met |
 | DRC, LVS | clean | DRC clean, LVS clean | full-7 | met |
