@@ -4,7 +4,7 @@ PYTHON ?= python3
 THREADS ?= 8
 BUILD := build
 
-.PHONY: all test ci signoff clean
+.PHONY: all test ci signoff clean check-antenna-report-fault
 
 all: place
 
@@ -42,6 +42,11 @@ check-floorplan: place
 # The floorplan check must fail on a copy with beam_valid on the north edge
 check-floorplan-fault: place
 	sh tests/check_floorplan_bad_input.sh $(PLACED_DB)
+
+# The antenna report reader of the routing and ECO stages finds a violated gate pin and stops on
+# an unknown line
+check-antenna-report-fault:
+	sh tests/antenna_report_bad_input.sh
 
 # Global placement must stop on its four bad inputs
 check-place-fault: floorplan

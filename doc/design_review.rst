@@ -203,3 +203,8 @@ Second review
      - moderate
      - The tree stage splits the loads of every clock net over 8 into parts of at most 8, halved along the wider side of their spread, each under a ``sg13g2_buf_16`` at its centre; it splits again before the SRAM taps and before timing repair, and stops with an error on any clock net still over the limit.
      - the split on run full-7's tree (14 buffers, none left over); run full-8 pending
+   * - S22
+     - The routing stage's antenna rounds never protected one gate: each of five rounds put a diode a few rows below ``input_stage.pin_gate.gate``, and the router joined every diode to the gate's Metal2 through a Metal3 jumper, so the gate kept 211.9 against 200 on Metal2 (scan enable branch ``net40147``, 250 um of Metal2 from a ``sg13g2_buf_1``) and the stage stopped with one antenna violation (run full-8). A jumper round on the routed database inserted nothing.
+     - moderate
+     - After the rounds, the routing and ECO stages give each gate pin that the antenna report still marks VIOLATED a diode legalized in its own row beside it, with every other cell held, and route its net again from scratch; two such rounds at most, then the stage stops as before.
+     - trial ant-B (the diode moved beside the gate: no antenna or routing violation), the stage's step run on full-8's failed database (run full-8); the report reader's own test

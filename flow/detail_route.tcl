@@ -30,6 +30,17 @@ while {[check_antennas -report_file $reports/route_antennas.rpt] && $round < $an
   elapsed "antenna round $round"
 }
 
+# A gate pin that the rounds leave over its ratio gets a diode beside it (flow/antennas.tcl).
+source [file dirname [info script]]/antennas.tcl
+set gate_rounds 0
+while {[check_antennas -report_file $reports/route_antennas.rpt] && $gate_rounds < 2} {
+  if {![protect_gates $reports/route_antennas.rpt $route_options]} {
+    error "route: the antenna check fails but its report marks no gate pin VIOLATED"
+  }
+  incr gate_rounds
+  elapsed "gate diode round $gate_rounds"
+}
+
 # RESULT
 set violations [drt::detailed_route_num_drvs]
 set antennas [ant::antenna_violation_count]
@@ -37,6 +48,7 @@ set stream [open $reports/route_summary.txt w]
 puts $stream "drc_violations $violations"
 puts $stream "antenna_violations $antennas"
 puts $stream "antenna_rounds $round"
+puts $stream "gate_diodes $protected_gates"
 close $stream
 report_design_area
 

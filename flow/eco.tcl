@@ -285,6 +285,17 @@ while {[check_antennas -report_file $reports/eco_round${round}_antennas.rpt]
   elapsed "antenna round $antenna_round"
 }
 
+# A gate pin that the rounds leave over its ratio gets a diode beside it (flow/antennas.tcl).
+source [file dirname [info script]]/antennas.tcl
+set gate_rounds 0
+while {[check_antennas -report_file $reports/eco_round${round}_antennas.rpt] && $gate_rounds < 2} {
+  if {![protect_gates $reports/eco_round${round}_antennas.rpt $route_options]} {
+    error "eco: the antenna check fails but its report marks no gate pin VIOLATED"
+  }
+  incr gate_rounds
+  elapsed "gate diode round $gate_rounds"
+}
+
 # RESULT
 set violations [drt::detailed_route_num_drvs]
 set antennas [ant::antenna_violation_count]
@@ -296,6 +307,7 @@ puts $stream "after_capacitance_violations [llength [capacitance_violators]]"
 puts $stream "drc_violations $violations"
 puts $stream "antenna_violations $antennas"
 puts $stream "antenna_rounds $antenna_round"
+puts $stream "gate_diodes $protected_gates"
 close $stream
 puts [read [open $summary]]
 
