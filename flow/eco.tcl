@@ -206,7 +206,13 @@ estimate_parasitics -placement
 read_extracted ${input}_rc
 repair_design
 repair_capacitance
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+# A later round repairs setup by sizing and pin swaps alone. Its rebuffering built trees from the
+# routed nets' guides and stopped with RSZ-0074 where an earlier round's changed net had a guide
+# that reached one of its two pins (run full-8's second round, at snapshot_buffer.scan_subband[1]/Q,
+# with -0.113 ns left; run full-5's the same), and the second round of run full-7 needed only
+# resizes to go from -0.120 to +0.150 ns.
+set setup_options [expr {$round > 1 ? "-skip_buffering" : ""}]
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 {*}$setup_options
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
 set_case_analysis 0 [get_ports scan_en]
