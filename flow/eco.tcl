@@ -206,12 +206,14 @@ estimate_parasitics -placement
 read_extracted ${input}_rc
 repair_design
 repair_capacitance
-# A later round repairs setup by sizing and pin swaps alone. Its rebuffering built trees from the
-# routed nets' guides and stopped with RSZ-0074 where an earlier round's changed net had a guide
-# that reached one of its two pins (run full-8's second round, at snapshot_buffer.scan_subband[1]/Q,
-# with -0.113 ns left; run full-5's the same), and the second round of run full-7 needed only
-# resizes to go from -0.120 to +0.150 ns.
-set setup_options [expr {$round > 1 ? "-skip_buffering" : ""}]
+# A later round repairs setup by sizing and pin swaps alone. Its other moves build trees from
+# the routed nets' guides and stopped with RSZ-0074 where an earlier round's changed net had a
+# guide that reached one of its two pins (run full-8's second round, at
+# snapshot_buffer.scan_subband[1]/Q, with -0.113 ns left, also with -skip_buffering, whose
+# sequence still unbuffers and clones; run full-5's the same). The second round of run full-7
+# needed only resizes to go from -0.120 to +0.150 ns, and full-8's so limited reached +0.155 ns
+# by its estimate with 5 resizes and 5 pin swaps.
+set setup_options [expr {$round > 1 ? {-sequence sizeup,swap} : ""}]
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 {*}$setup_options
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
