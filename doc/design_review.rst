@@ -197,12 +197,12 @@ Second review
      - The SRAM clock taps took their target from the register mean read just after a detailed placement, which leaves the moved cells' nets without parasitics: 2.46 ns against 2.70 to 2.78 ns once estimated again. The taps settled on that target and left the snapshot buffer's six SRAMs 1.28 to 1.37 ns ahead of the final mean against the plan's 0.9 ns (run full-7's tree; trial tree-5 the same), taking 0.4 ns from every path into their inputs.
      - moderate
      - Each tap round, and the term loop's launch and capture settling, read the mean from a fresh estimate.
-     - trial tree-7 (the rounds printed), trial tree-8 (leads 0.82 to 1.02 ns); run full-7 ran without the fix
+     - trial tree-7 (the rounds printed), trial tree-8 (leads 0.82 to 1.02 ns); run full-7 ran without the fix; run full-8's tree (leads 0.87 to 1.09 ns; the rounds still moved 3 drivers in the last)
    * - S21
      - With a buffer every 250 um of trunk (S19) the tree builder hung every cluster buffer of a small domain straight on its root buffer: ``clkbuf_0_ring_clk``, ``clkbuf_0_input_stage.pin_clk`` and ``clkbuf_0_input_stage.skid_clk`` drove 32 each and ``clkbuf_0_tracker.loop.detector.paired_cycles.operand_clk`` 16, against the kit's fanout limit of 8 (run full-7's sign-off, electrical fanout in both modes at every corner). The input stage's root nets spanned about 530 um.
      - moderate
      - The tree stage splits the loads of every clock net over 8 into parts of at most 8, halved along the wider side of their spread, each under a ``sg13g2_buf_16`` at its centre; it splits again before the SRAM taps and before timing repair, and stops with an error on any clock net still over the limit.
-     - the split on run full-7's tree (14 buffers, none left over); run full-8 pending
+     - the split on run full-7's tree (14 buffers, none left over); run full-8's sign-off: fanout met in both modes at every corner, 8 at most
    * - S22
      - The routing stage's antenna rounds never protected one gate: each of five rounds put a diode a few rows below ``input_stage.pin_gate.gate``, and the router joined every diode to the gate's Metal2 through a Metal3 jumper, so the gate kept 211.9 against 200 on Metal2 (scan enable branch ``net40147``, 250 um of Metal2 from a ``sg13g2_buf_1``) and the stage stopped with one antenna violation (run full-8). A jumper round on the routed database inserted nothing.
      - moderate
