@@ -53,7 +53,7 @@ ECO
 
 Extracted as sign-off extracts, the routed database read -0.600 ns (TNS -6.162 ns) at ``snapshot_buffer.half_b_0.macro/A_ADDR[6]``, 45 endpoints, with hold -0.005 ns (fast) and 3 pins over their capacitance limit. Round 1 buffered 4 nets in design repair, resized 2 capture flops for capacitance, repaired setup with 6 buffers, 20 resizes and 8 pin swaps, and added 30 hold buffers: 60 cells and 140 nets to route again. Once routed, with one antenna round (3 nets, then none), it read -0.113 ns (TNS -0.171 ns) and hold +0.049 ns (fast). The round took 37 minutes.
 
-Round 2 stopped in its setup repair with RSZ-0074: a move built a tree from the global routes of ``snapshot_buffer.read_address[5]``, a net that round 1 had changed and whose guide reached one of its two pins, so round 1's database stood and the finish stage, the GDS and sign-off followed from it (below). Commit ``9e5651b`` limits the later rounds' setup repair to sizing and pin swaps (``-skip_buffering`` alone still unbuffered and cloned, and stopped the same way). Run by hand with that script on round 1's database, round 2 resized 5 cells and swapped 5 pins to +0.155 ns by its estimate, and routed its 10 nets again without routing violation; its antenna round was still running when this record was written, so no extracted or sign-off figure of it stands here.
+Round 2 stopped in its setup repair with RSZ-0074: a move built a tree from the global routes of ``snapshot_buffer.read_address[5]``, a net that round 1 had changed and whose guide reached one of its two pins, so round 1's database stood and the finish stage, the GDS and sign-off followed from it (below). Commit ``9e5651b`` limits the later rounds' setup repair to sizing and pin swaps (``-skip_buffering`` alone still unbuffered and cloned, and stopped the same way). Run by hand with that script on round 1's database, round 2 resized 5 cells and swapped 5 pins to +0.155 ns by its estimate, and routed its 10 nets again without routing violation; one antenna round left no antenna violation. The openroad session then stopped with a Tcl parse error (STA-0341) before the round's extraction, since the script's comment had been edited on disk while the round ran; the file parses whole. So no extracted or sign-off figure of round 2 stands here.
 
 Sign-off of round 1's database
 ------------------------------
