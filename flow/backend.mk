@@ -36,9 +36,9 @@ $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/place.odb $(FUNC_SDC) flow/cts.tcl $(OPENROAD
 	$(backend_stamp)
 $(FLOW_DIR)/global_route.stamp: $(FLOW_DIR)/cts.odb $(FUNC_SDC) flow/global_route.tcl $(OPENROAD_COMMON) flow/backend.mk FORCE
 	$(backend_stamp)
-$(FLOW_DIR)/route.stamp: $(FLOW_DIR)/global_route.odb flow/detail_route.tcl $(OPENROAD_COMMON) flow/backend.mk FORCE
+$(FLOW_DIR)/route.stamp: $(FLOW_DIR)/global_route.odb flow/detail_route.tcl flow/antennas.tcl $(OPENROAD_COMMON) flow/backend.mk FORCE
 	$(backend_stamp)
-$(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/route.odb $(FUNC_SDC) flow/eco.tcl $(OPENROAD_COMMON) flow/backend.mk FORCE
+$(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/route.odb $(FUNC_SDC) flow/eco.tcl flow/antennas.tcl $(OPENROAD_COMMON) flow/backend.mk FORCE
 	$(backend_stamp)
 $(FLOW_DIR)/final.stamp: $(FLOW_DIR)/$(FINISH_FROM).odb $(FUNC_SDC) flow/finish.tcl $(OPENROAD_COMMON) flow/backend.mk FORCE
 	$(backend_stamp)

@@ -24,7 +24,11 @@ proc elapsed {step} {
 # SCAN ENABLE
 # Both modes hold scan_en constant, so design repair has never seen its fanout. Its case
 # analysis is lifted for one repair pass, which buffers it like any other net.
+# The weakest buffer is barred here as in every later repair: in run full-8 a buf_1 that this
+# pass left on a 250 um scan_en branch gave the one gate that five antenna rounds could not
+# clear (design review S22).
 unset_case_analysis [get_ports scan_en]
+set_dont_use $repair_dont_use
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports scan_en]
@@ -525,7 +529,9 @@ elapsed "$leaf_repeaters repeaters on long leaves"
 
 # SRAM CLOCK TAPS
 # Every net of one clock domain below root, through buffers and not through clock gates,
-# with the arrival at its driver and the driver's place.
+# with the arrival at its driver and the driver's place. The SRAMs' own clock wires are no
+# taps: in run full-8 three term launch buffers hung on two SRAM pin nets, whose receivers
+# sit beside the pins so that nothing else loads them.
 proc tree_taps {root} {
   set taps {}
   set queue [list $root]
@@ -538,7 +544,8 @@ proc tree_taps {root} {
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]
+          && ![string match sram_clock_* [$inst getName]]} {
         set below [[$inst findITerm X] getNet]
         if {$below ne "NULL"} {
           lappend queue $below
@@ -560,16 +567,27 @@ proc tap_delay {tap x y} {
   return $delay
 }
 
-proc best_tap {taps x y wanted} {
+# The tap that brings the SRAM pin nearest the target: a tap already tried for this SRAM is
+# judged by the arrival measured on it (measured maps {sram net} to it), any other by its
+# estimate corrected by bias; with tried_only set, only the taps tried count.
+proc best_tap {taps x y wanted {sram ""} {measured {}} {bias 0} {tried_only 0}} {
   set best ""
   set best_cost 1e9
   foreach tap $taps {
     lassign $tap net time tap_x tap_y
+    set key [list $sram [$net getName]]
+    if {[dict exists $measured $key]} {
+      set error [expr {[dict get $measured $key] - $wanted}]
+    } elseif {$tried_only} {
+      continue
+    } else {
+      set error [expr {$time + [tap_delay $tap $x $y] + $bias - $wanted}]
+    }
     if {[llength [$net getITerms]] > $::cts_cluster_size} {
       continue
     }
     set distance [expr {[tcl::mathop::+ {*}[route_legs $tap_x $tap_y $x $y]] / double($::dbu)}]
-    set cost [expr {abs($time + [tap_delay $tap $x $y] - $wanted) + 1e-5 * $distance}]
+    set cost [expr {abs($error) + 1e-5 * $distance}]
     if {$cost < $best_cost} {
       set best $tap
       set best_cost $cost
@@ -639,35 +657,63 @@ foreach {inst root} $srams {
 global_connect
 
 # Each round measures every SRAM pin and moves its driver to the tap whose arrival best
-# makes up the error, since the wire delay is only estimated at first.
-for {set round 0} {$round < 8} {incr round} {
-  estimate_parasitics -placement
-  set target [expr {[mean_clock_arrival clk slow] - $sram_clock_lead}]
-  set moved 0
-  set updated {}
-  foreach entry $taps {
-    lassign $entry inst root driver receiver tap
-    set measured [arrival [sta_pin [$inst findITerm A_CLK]] slow]
-    lassign [$receiver getLocation] x y
-    set bias [expr {$measured - [lindex $tap 1] - [tap_delay $tap $x $y]}]
-    if {abs($measured - $target) > 0.05} {
-      set fresh [best_tap [dict get $domains [$root getName]] $x $y [expr {$target - $bias}]]
-      if {[lindex $fresh 0] ne [lindex $tap 0]} {
-        set entry [hang $entry $fresh]
-        incr moved
+# makes up the error, since the wire delay is only estimated at first. A tap once tried is
+# judged by what was measured on it: in run full-8 the rounds ended after the eighth with three
+# drivers still swapping between two taps on either side of the target (half A 0.17 ns early
+# on one, 0.12 ns late on the other), and the round limit left them on whichever came last.
+# The last round moves a driver only to the best tap measured for it. The taps are read
+# afresh on each call, since the tree changes between the calls.
+proc settle_sram_taps {label rounds} {
+  set domains [dict create]
+  set measured [dict create]
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set target [expr {[mean_clock_arrival clk slow] - $::sram_clock_lead}]
+    set last [expr {$round == $rounds - 1}]
+    set moved 0
+    set worst 0
+    set updated {}
+    foreach entry $::taps {
+      lassign $entry inst root driver receiver tap
+      if {![dict exists $domains [$root getName]]} {
+        dict set domains [$root getName] [tree_taps $root]
       }
+      set tap_net [[$driver findITerm A] getNet]
+      foreach candidate [dict get $domains [$root getName]] {
+        if {[lindex $candidate 0] eq $tap_net} {
+          set tap $candidate
+        }
+      }
+      set time [arrival [sta_pin [$inst findITerm A_CLK]] slow]
+      dict set measured [list [$inst getName] [$tap_net getName]] $time
+      lassign [$receiver getLocation] x y
+      set bias [expr {$time - [lindex $tap 1] - [tap_delay $tap $x $y]}]
+      set error [expr {$time - $target}]
+      if {abs($error) > abs($worst)} {
+        set worst $error
+      }
+      if {abs($error) > 0.05} {
+        set fresh [best_tap [dict get $domains [$root getName]] $x $y $target \
+          [$inst getName] $measured $bias $last]
+        if {$fresh ne "" && [lindex $fresh 0] ne $tap_net} {
+          set entry [hang $entry $fresh]
+          incr moved
+        }
+      }
+      lappend updated $entry
     }
-    lappend updated $entry
-  }
-  set taps $updated
-  puts "cts: round $round moved $moved SRAM clock drivers"
-  if {!$moved} {
-    break
+    set ::taps $updated
+    puts [format "cts: %s round %d moved %d SRAM clock drivers, worst error %+.3f ns" \
+      $label $round $moved $worst]
+    if {!$moved} {
+      break
+    }
   }
 }
+settle_sram_taps "SRAM taps" 8
 
-# The tap buffers are legalized once and then kept in place, so that later legalization
-# cannot stretch the wires that set the SRAM offset.
+# The tap buffers are legalized and then kept in place, so that later legalization cannot
+# stretch the wires that set the SRAM offset; only the second settling below frees the drivers.
 detailed_placement
 foreach entry $taps {
   foreach buffer [lrange $entry 2 3] {
@@ -957,7 +1003,21 @@ for {set changed 1} {$changed} {} {
 }
 puts "cts: $emptied clock buffers left without load removed"
 elapsed "[llength $leaves] leaves of late port registers moved to earlier taps"
+
+# SRAM TAPS AGAIN
+# The term capture gates, moved to later taps, raise the register mean after the SRAM taps
+# were set: in run full-8 the snapshot SRAMs ended the stage 1.00 to 1.09 ns ahead, and the
+# worst sign-off path was an address into half B (-0.113 ns). With the tree now complete, the
+# taps are settled again against the final mean, and their drivers legalized and fixed anew.
+foreach entry $taps {
+  [lindex $entry 2] setPlacementStatus PLACED
+}
+settle_sram_taps "SRAM taps again" 6
 detailed_placement
+foreach entry $taps {
+  [lindex $entry 2] setPlacementStatus FIRM
+}
+elapsed "SRAM taps settled again"
 
 proc report_srams {stream} {
   foreach corner {slow fast} {
