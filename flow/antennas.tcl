@@ -45,10 +45,13 @@ proc violated_gate_pins {report} {
 }
 
 # Puts a diode beside the cell of each violated gate pin, legalizes it alone and routes the
-# pins' nets again. Returns the number of diodes added.
+# pins' nets again. Returns the number of diodes added. The block is looked up here, since
+# the routing stage has no global of that name: run full-9's routing stage stopped there
+# ("can't read block") after its five antenna rounds.
 set protected_gates 0
 proc protect_gates {report route_options} {
-  global block antenna_diode layer_adjustments protected_gates
+  global antenna_diode layer_adjustments protected_gates
+  set block [ord::get_db_block]
   set pins [violated_gate_pins $report]
   if {![llength $pins]} {
     return 0
