@@ -207,4 +207,9 @@ Second review
      - The routing stage's antenna rounds never protected one gate: each of five rounds put a diode a few rows below ``input_stage.pin_gate.gate``, and the router joined every diode to the gate's Metal2 through a Metal3 jumper, so the gate kept 211.9 against 200 on Metal2 (scan enable branch ``net40147``, 250 um of Metal2 from a ``sg13g2_buf_1``) and the stage stopped with one antenna violation (run full-8). A jumper round on the routed database inserted nothing.
      - moderate
      - After the rounds, the routing and ECO stages give each gate pin that the antenna report still marks VIOLATED a diode legalized in its own row beside it, with every other cell held, and route its net again from scratch; two such rounds at most, then the stage stops as before.
-     - trial ant-B (the diode moved beside the gate: no antenna or routing violation), the stage's step run on full-8's failed database (run full-8); the report reader's own test
+     - trial ant-B (the diode moved beside the gate: no antenna or routing violation), the stage's step run on full-8's failed database (run full-8); the report reader's own test; trial gate-1 (the step in the routing stage's own context, after run full-9 stopped in it with "can't read block")
+   * - S23
+     - The SRAM tap rounds judged every tap by its estimate plus the current tap's error, so a driver with taps on both sides of the target swapped between them each round (half A 0.17 ns early on one and 0.12 ns late on the other); the eighth round left three drivers on whichever came last. The term capture gates, moved after the taps, then raised the register mean by about 0.09 ns, and half B ended the tree 1.00 to 1.09 ns ahead against the plan's 0.9 ns; an address into half B was the worst sign-off path (-0.113 ns, run full-8). Three term launch buffers had also hung on two SRAM pin nets, whose receivers are meant to drive the pin alone.
+     - moderate
+     - A tap once tried for an SRAM is judged by the arrival measured on it, and the last round moves a driver only to its best measured tap; the taps are settled again after the term and port rounds, against the final mean; the SRAM clock buffers are no taps for other buffers.
+     - trial tree-9 (run full-8's placement, the rounds printed); run full-10's tree (leads 0.86 to 0.93 ns, the last round of each settling moved none)

@@ -208,7 +208,7 @@ If the macro clock pins arrive with the register tree, the read path and the dat
 
 We take ``d`` = 0.9 ns. Data hold then keeps about 0.1 ns at the slow corner without delay cells. The read gains 0.9 ns, and the write paths keep over 4 ns. At the fast corner the offset shrinks with the buffer delays to about 0.45 ns, against 0.41 ns of hold and about 0.15 ns of clock to output, so hold keeps about 0.15 ns there too.
 
-The offset is built after clock tree synthesis by taking the macro clock pins off the register tree and driving them from a branch tapped 0.9 ns before the leaves, then checked at both corners. Each round of the taps reads the mean from a fresh placement estimate, since a mean read on stale parasitics after legalization came out 0.24 ns early and left the snapshot SRAMs 1.3 ns ahead in run full-7 (design review S20). Until then the flow times the macros with ideal clocks like the registers.
+The offset is built after clock tree synthesis by taking the macro clock pins off the register tree and driving them from a branch tapped 0.9 ns before the leaves, then checked at both corners. Each round of the taps reads the mean from a fresh placement estimate, since a mean read on stale parasitics after legalization came out 0.24 ns early and left the snapshot SRAMs 1.3 ns ahead in run full-7 (design review S20). A tap once tried is judged by the arrival measured on it, the last round keeps each SRAM's best, and the taps are settled a second time once the term and port rounds have moved the mean, since the term capture gates raised it by about 0.09 ns after the first settling and left half B up to 1.09 ns ahead in run full-8 (design review S23). The SRAMs' own clock wires are never taps for other buffers. Until then the flow times the macros with ideal clocks like the registers.
 
 Term loop clocking. The internal unit's one-cycle term loop launches from the operand-control copies and the held values and ends on the gated term flops, and the tree joins the two sides only at the core gate. The tree stage hangs each control copy and each group of eight held values on a buffer of its own, moved to the tap where its flops arrive ``term_launch_lead`` (0.6 ns) before the register mean, and moves each of the unit's 36 term clock gates to the tap where its earliest flop arrives ``term_capture_lag`` (0.25 ns) after it. Both sides' other paths have slack to spare: 2.72 ns into the copies, 3.27 ns into the held values and 3.52 ns out of the term flops in run full-5's sign-off. The cost is hold on the loop's short paths: in run full-6 the tree reached leads of 0.47 to 0.68 ns and lags of 0.14 to 0.39 ns, and its hold repair put 632 buffers on the term flops' inputs (56 in full-5). The tree stage also gives every register or gate clock pin more than 300 um of routed length from its clock driver a repeater of its own at the pins' centre (27 in full-6), since a 520 um leaf broke the clock-pin slew limit in full-5. No clock net drives more than 8 loads, the kit's fanout limit: the tree builder, with a buffer every 250 um of trunk, hung 16 or 32 cluster buffers on the root buffers of four small domains in run full-7 (design review S21), so the tree stage splits every clock net over 8 into parts of at most 8 under a buffer each, and stops on any left over.
 

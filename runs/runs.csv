@@ -53,3 +53,6 @@ grt-8,tree-8 taken through global routing,global route (trial),-0.269,-3.971,0.0
 full-7,RTL of 24da64e (every stage at 30ac094),sign-off,0.150,0.000,0.016,0,0,1729650,76285,place -0.077 as full-6; tree -0.195 with register mean 2.883 ns and term loop +0.698 and 898 hold buffers and 10 long-leaf repeaters but snapshot SRAM leads 1.28 to 1.37 ns (S20); global route 15 min -0.203 with term loop +0.239; detailed route 74 min to 0 with two antenna rounds; ECO extracted -0.708 at half_b_0 A_ADDR[6] then round 1 -0.120 and round 2 +0.150; sign-off: slack and slew pass; fanout 4 clock buffers at 32; DRC and LVS clean; IR 0.261%; 115.1 mW
 ant-B,full-8's failed route,antenna (trial),,,,,0,,,one of the five repair diodes on net40147 moved beside input_stage.pin_gate.gate with every other cell held and the net routed again from scratch: 0 antenna and 0 routing violations (4 threads); a plain reroute of the net was stopped unfinished
 full-8,RTL of 24da64e (synthesis and placement those of full-7; tree to sign-off at aa81108),sign-off,-0.113,-0.171,0.049,0,0,1722950,76285,"tree 24 min -0.175 with register mean 2.784 ns and SRAM leads 0.87 to 1.09 ns and 14 split buffers and no clock net over 8 loads and 498 hold buffers and term loop +0.691; global route 8 min -0.232 with term loop +0.225; detailed route stopped after 104 min with 1 antenna net after five rounds (S22) and the gate-diode step of dbfe73d run by hand on it routed clean; ECO extracted -0.600 then round 1 -0.113 and round 2 stopped with RSZ-0074 (fixed in 9e5651b; by hand +0.155 by estimate, no sign-off); sign-off of round 1: setup -0.113 at half_b_0 A_ADDR[6] only; fanout met; DRC and LVS clean; IR 0.263%; 114.9 mW; term loop +0.474"
+full-9,RTL of 24da64e (full-8's synthesis to global route; routing at c5506b0),detailed route (stopped),,,,0,,,,"detailed route 127 min with five antenna rounds as full-8 (1 net left), then the gate-diode step stopped with can't read block (fixed in 6b2c4c9); no database kept"
+gate-1,full-8's failed route,antenna (trial),,,,,0,,,"the routing stage's gate-diode step with the fix of 6b2c4c9 in the stage's own context: 1 diode, 0 antenna and 0 routing violations, 30 min on 4 threads"
+full-10,RTL of 24da64e (full-8's synthesis and placement; tree to sign-off at 2389d1b),sign-off,0.028,0.000,0.053,0,0,1729566,,tree 47 min -0.226 with SRAM leads 0.86 to 0.93 ns and term loop +0.391 and 634 hold buffers; global route 16 min -0.351 with term loop +0.054; detailed route 66 min to 0 with one antenna round; ECO extracted -0.415 then round 1 -0.016 and round 2 +0.028; SIGNOFF PASS 29 checks; term loop +0.453; IR 0.258%; 114.9 mW

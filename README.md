@@ -4,35 +4,35 @@
 
 <img src="runs/abf_routed.png" width="280" alt="abf routed">
 
-The picture is the routed GDS of run full-8 after its ECO round 1, drawn by `scripts/gds_image.py`: the notch at the south-west, snapshot half A in the east arm, half B and the factor store in the north arm, and the logic between them.
+The picture is the routed GDS of run full-10 after its ECO round 2, drawn by `scripts/gds_image.py`: the notch at the south-west, snapshot half A in the east arm, half B and the factor store in the north arm, and the logic between them.
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at commit `24da64e` (specification, section "RTL freeze"); later RTL commits touch only the `P = 2` configuration, and `make equiv-p1` proves every module so changed equal to its frozen version at `P = 1`. Run full-8 took full-7's placement (same inputs, same stamps) through the tree, routing, ECO and `signoff run --record` at commit `aa81108`, with the tree stage splitting every clock net over the kit's fanout limit of 8 (design review S21) and the SRAM taps' target read afresh in every round (S20). Its routing stage stopped on one antenna net that five diode rounds could not protect (S22); the step that commit `dbfe73d` adds to the routing and ECO stages was run by hand on that database and routed it clean. Its ECO's second round stopped with RSZ-0074, fixed in commit `9e5651b` but not yet through sign-off, so sign-off ran on ECO round 1's database: SIGNOFF FAIL on setup alone, -0.113 ns at the slow corner on 3 endpoints into one snapshot SRAM's address. Fanout, hold, clock-pin slew, port skew, DRC, LVS, antenna, IR drop, power and the RTL check pass in both modes at every corner; the term loop keeps +0.474 ns in sign-off, over the 0.15 ns that the late change needs. Still open: setup at the slow corner (ECO round 2 with the fix reached +0.155 ns by its estimate, not yet extracted or signed off), and a release run from an empty build folder that carries `dbfe73d` and `9e5651b` through `make`. Run full-7 (`30ac094`) met setup (+0.150 ns) but failed fanout. Figures below come from run full-8 unless a row names another run (runs/runs.csv; run records "Eighth full pass, with the fanout split and the fresh SRAM targets", "Seventh full pass, with the shorter clock tree" and earlier). The level is flat, so its timing is already flat.
+**Run full-10 ends SIGNOFF PASS** (29 checks passed) on the frozen RTL (commit `24da64e`, specification, section "RTL freeze"); later RTL commits touch only the `P = 2` configuration, and `make equiv-p1` proves every module so changed equal to its frozen version at `P = 1`. Run full-10 took full-8's synthesis and placement (same inputs, same stamps) through the tree, routing, ECO, GDS and `signoff run --record` at commit `2389d1b`, whose tree settles the SRAM taps on measured arrivals and again against the final register mean (design review S23). Setup keeps +0.028 ns at the slow corner after two ECO rounds, hold +0.053 ns at the fast corner, and every other check passes in both modes at every corner; sign-off's own notes say that the kit's extra DRC rules and the density check were not run at this size. Still open: the cell count, off plan and under the ceiling (signoff/pending); a run from an empty build folder to sign-off at commit `6b2c4c9`, which fixes the routing stage's gate-diode step after run full-9 stopped in it (full-10 never reached that step). Figures below come from run full-10 unless a row names another run (runs/runs.csv; run records "Ninth and tenth full passes, with the settled SRAM taps", "Eighth full pass, with the fanout split and the fresh SRAM targets" and earlier). The level is flat, so its timing is already flat.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
 | main clock, slow corner, setup at placement | 7.272 ns, 0.22 ns uncertainty, 5% OCV; -0.36 ns allowed | WNS -0.077 ns (ideal clocks, with the SRAM pin buffers) | full-7 | met |
-| term loop slack kept for the late change | at least 0.15 ns | +0.474 ns into the internal unit's 1,728 term-register data pins in sign-off (func, slow, extracted; from sign-off's timing table, `core.internal_0.last_real[15]` to `storage[30].term_real[20]`), +0.691 ns at the tree and +0.225 ns at global route (full-7: +0.588 ns in sign-off), with the held values and control copies launched 0.6 ns early and the term clock gates hung 0.25 ns late (design review S9, S11, S17); full-5 read -0.163 ns | full-8 | met |
-| setup after routing, both modes | met at every corner | slow -0.113 ns on 3 endpoints (func, `input_stage.skid_valid` to `snapshot_buffer.half_b_0.macro/A_ADDR[6]`; -0.600 ns on the routed database, ECO round 1; round 2 stopped, fixed in `9e5651b`), typical +2.142 ns, fast +2.611 ns; shift met. Full-7 met +0.150 ns | full-8 | open |
-| hold after routing | met at every corner | +0.049 ns worst (func and shift, fast), +0.121 ns (typical), +0.224 ns (slow) | full-8 | met |
-| pins' slew, capacitance and fanout | the kit's Liberty limits | met in both modes at every corner; fanout 8 at most, after the tree stage split four root nets over 14 buffers (design review S21; full-7 failed with 32 and 16 loads) | full-8 | met |
-| clock trees | clock-pin slew at most 150 ps at typical; port-register skew at most 0.5 ns; SRAM clock pins about 0.9 ns ahead | slew 90.8 ps worst; register mean latency 2.831 ns (slow) in sign-off; port skew 0.417 ns; SRAM leads at the tree 0.87 to 0.90 ns (factor store) and 0.88 to 1.09 ns (snapshot buffer, half B 1.00 to 1.09 ns; full-7 1.28 to 1.37 ns before the fix of S20) | full-8 | met; half B's lead 0.19 ns past the plan |
-| routing | no overflow, no DRC or antenna violation | global route overflow 0 after the first route and each repair; detailed routing reached 0 violations in 33 minutes, but five antenna rounds left one net (211.9 against 200 on Metal2, S22), cleared by the gate-diode step of `dbfe73d` run by hand; the ECO's round 1 left no routing or antenna violation | full-8 | met by hand; in `make` from `dbfe73d` on |
-| DRC, LVS | clean | DRC clean, LVS clean | full-8 | met |
-| static IR drop | at most 3% per rail | 0.263% worst rail (3.15 mV, VDD), VSS 0.097% | full-8 | met |
-| power on the workload | reported | 114.9 mW at the typical corner | full-8 | recorded |
-| RTL against the final netlist | proved equal | passes: every output, register, clock and reset proved equal; gate simulation passes | full-8 | met |
+| term loop slack kept for the late change | at least 0.15 ns | +0.453 ns into the internal unit's 1,728 term-register data pins in sign-off (func, slow, extracted; from sign-off's timing table, `core.internal_0.held_imag[7]` to `storage[35].term_imag[1]`), +0.391 ns at the tree and +0.054 ns at global route, with the held values and control copies launched 0.6 ns early and the term clock gates hung 0.25 ns late (design review S9, S11, S17); full-5 read -0.163 ns | full-10 | met |
+| setup after routing, both modes | met at every corner | func: slow +0.028 ns (`snapshot_buffer.scan_subband[1]` to `half_a_1.macro/A_MEN`; -0.415 ns on the routed database, -0.016 ns after ECO round 1), typical +2.167 ns, fast +2.636 ns; shift +21.273 ns or more | full-10 | met |
+| hold after routing | met at every corner | +0.053 ns worst (both modes, fast), +0.125 ns (typical), +0.228 ns (slow) | full-10 | met |
+| pins' slew, capacitance and fanout | the kit's Liberty limits | met in both modes at every corner; fanout 8 at most (design review S21), capacitance 294.9 fF worst against 300 fF | full-10 | met |
+| clock trees | clock-pin slew at most 150 ps at typical; port-register skew at most 0.5 ns; SRAM clock pins about 0.9 ns ahead | slew 79.7 ps worst; register mean latency 2.875 ns (slow) in sign-off; port skew 0.449 ns (slow); SRAM leads at the tree 0.86 to 0.93 ns (full-8: 0.87 to 1.09 ns, design review S23) | full-10 | met |
+| routing | no overflow, no DRC or antenna violation | global route overflow 0 after the first route and each repair; detailed routing 0 violations after 50 minutes and 0 antenna nets after one round; both ECO rounds left none | full-10 | met |
+| DRC, LVS | clean | DRC clean on the 590 rules run (the kit's extra rules and density not run, as sign-off notes), LVS clean | full-10 | met |
+| static IR drop | at most 3% per rail | 0.258% worst rail (3.09 mV, VDD), VSS 0.070% | full-10 | met |
+| power on the workload | reported | 114.9 mW at the typical corner | full-10 | recorded |
+| RTL against the final netlist | proved equal | passes: every output, register, clock, reset and macro input proved equal; gate simulation passes | full-10 | met |
 | update rate | update_cycles x P <= 36 | 36 x 1 = 36 | bench workload | met |
 | block overhead | block_cycles - 256 x update_cycles <= 576 | 9,258 - 9,216 = 42 | bench workload | met |
 | cells at P = 1 | about 30,000 planned; locked `cells` 60,000, synthesized at most 1.5 times that | 68,097 synthesized, 76,285 placed with 10,457 buffers | full-7 | off plan, under the ceiling |
-| utilization on the L core | 52% at the start | 51.7% at the floorplan (run full-5), 60.6% of the L core after routing and ECO round 1 (floorplan check: cells 1,722,945 um2, macros 771,633 um2) | full-8 | met |
+| utilization on the L core | 52% at the start | 51.7% at the floorplan (run full-5), 60.7% of the L core after routing and ECO (floorplan check: cells 1,729,566 um2, macros 771,633 um2) | full-10 | met |
 | outline | L, notch about a quarter of the box | 2,050.56 x 2,468.34 um box (5,061,479 um2), 1,050.24 x 831.60 um notch, L core 4,119,414 um2 | full-1, full-2 | fixed at RTL freeze |
-| bench on RTL | every run passes | 12 of 12 (and 12 of 12 at `P = 2` with `make bench-p2`) | `make bench`, sign-off on full-8 | met |
+| bench on RTL | every run passes | 12 of 12 (and 12 of 12 at `P = 2` with `make bench-p2`) | `make bench`, sign-off on full-10 | met |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 (3 survivors, listed below) | signoff --only mutants, in CI | met |
 | coverage | 90% lines and branches | 100% lines, 100% branches after the exclusions in signoff/coverage.toml | sign-off, in CI | met |
 | restructured loop units against plain forms | identical port traces | identical in all 12 runs | `make trace-compare` | met |
-| scan chains | 9 chains, 8 on clk and 1 on ring_clk, each shifting | 9 chains: 1,465 to 1,469 flops on clk and 158 on ring_clk, each passing a pattern at 40 ns on the final netlist | `scripts/scan_shift.py` on full-8 | met |
+| scan chains | 9 chains, 8 on clk and 1 on ring_clk, each shifting | 9 chains: 1,465 to 1,469 flops on clk and 158 on ring_clk, each passing a pattern at 40 ns on the final netlist | `scripts/scan_shift.py` on full-10 | met |
 | convergence against float RLS | stated figures | SINR 8.1 dB against 8.9 dB float and 9.0 dB optimum, 67.5 dB suppression | `python3 model/convergence.py` | recorded |
 
 Mutant survivors, each with the reason no test catches it: the boundary unit's `forget_enable` stuck at 1 (equivalent at the ports: the enable is low only in cycles whose held operand is zero), a copy of the boundary unit's shift select with no reset (equivalent: it differs only before the first clock edge after reset, when no operation runs), and a beam FIFO entry written while invalid (it changes `beam_data` only while `beam_valid` is low, which the interface leaves undefined). The first two rest on reasoning and on identical port traces, since sign-off's prover gave no verdict within its limit.
