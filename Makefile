@@ -4,7 +4,7 @@ PYTHON ?= python3
 THREADS ?= 8
 BUILD := build
 
-.PHONY: all test ci signoff clean check-antenna-report-fault
+.PHONY: all test ci signoff clean check-antenna-report-fault check-outline-fault
 
 all: place
 
@@ -42,6 +42,10 @@ check-floorplan: place
 # The floorplan check must fail on a copy with beam_valid on the north edge
 check-floorplan-fault: place
 	sh tests/check_floorplan_bad_input.sh $(PLACED_DB)
+
+# The floorplan check must fail on the earlier outline, whose notch is 17.3% of the box
+check-outline-fault: synth
+	sh tests/check_outline_bad_input.sh
 
 # The antenna report reader of the routing and ECO stages finds a violated gate pin and stops on
 # an unknown line

@@ -8,6 +8,8 @@ All sizes are in um on the die's coordinates, with the origin at the notch's sou
 Outline
 -------
 
+The outline is sized from the frozen netlist at two targets of the specification: the channelizer's notch takes a quarter of the bounding box, and the netlist fills 52% of the L core at the floorplan. We put the notch at half the box in each direction, so the box is about square and the clock pin, at the inner corner, sits at its centre. The three far corners of the L are then the same distance from the clock pin (about 2,360 um along the routes), where the earlier outline, with its notch held at 1,050.24 x 831.60 um, had the north-west corner 2,718 um away. The east arm comes out 180 um wider than its floor, and that width goes to the bus lane at the inner corner, where the snapshot bus turns.
+
 .. list-table::
    :header-rows: 1
 
@@ -15,17 +17,20 @@ Outline
      - value
      - rule
    * - notch (channelizer)
-     - 1050.24 x 831.60
-     - given, on the site and row grid
+     - 1,179.84 x 1,179.36
+     - from the synthesized area, on the site and row grid
    * - east arm width
-     - 1000.32
-     - floor: margin + bus lane + 256x64 macro + margin
+     - 1,179.84
+     - equal to the notch width, over its floor of 1,000.32
    * - north arm height
-     - 1636.74
-     - from the synthesized area at 52% utilization
+     - 1,179.36
+     - equal to the notch height
    * - die
-     - 2050.56 x 2468.34
-     - notch plus arms
+     - 2,359.68 x 2,358.72 (5,565,824 um2)
+     - notch plus arms, under the specification's 5,600,000 um2
+   * - notch share
+     - 25.0% of the box
+     - 25 +/- 1%
    * - core margin
      - 7.68 in x, 7.56 in y
      - 16 sites and 2 rows, on every edge of the L
@@ -33,39 +38,35 @@ Outline
      - 0.48 x 3.78
      - ``CoreSite``
 
-The east arm's width is a floor and not a target. It must hold the bus lane of 200.16 um beside the notch edge, half A's 784.48 um macros flush with the east edge, and a core margin at each side:
+With ``A`` the standard-cell area after scan replacement, ``M`` the macro area and the notch ``s`` by ``s``, the L core is the box less the margins and less the notch:
+
+    (2s - 2 x 7.68) x (2s - 2 x 7.56) - s^2 = (A + M) / 0.52
+
+The frozen netlist gives ``A`` = 1,363,055 um2 and ``M`` = 771,633 um2, so the L core must be 4,105,169 um2 and ``s`` = 1,179.95 um. Rounded to 2,458 sites and 312 rows, the notch is 1,179.84 x 1,179.36 um, the box 2,359.68 x 2,358.72 um, and the netlist fills 52.03% of the L core by this estimate. ``scripts/synth_report.py`` prints ``s`` after every synthesis.
+
+The east arm's width has a floor. It must hold the bus lane of 200.16 um beside the notch edge, half A's 784.48 um macros flush with the east edge, and a core margin at each side:
 
     7.68 + 200.16 + 784.48 + 7.68 = 1000.00, which rounds up to 1000.32 on the 0.48 um site grid.
 
-The notch is fixed by the channelizer, so the synthesized area sizes only the north arm. With ``A`` the standard-cell area after scan replacement and ``M`` the macro area, the L core must be ``(A + M) / 0.52``, and the north arm height ``h`` follows from
-
-    (2050.56 - 2 x 7.68) x (831.60 + h - 2 x 7.56) - 1050.24 x 831.60 = (A + M) / 0.52
-
-rounded up to whole rows. ``scripts/synth_report.py`` prints this height after every synthesis. The outline is fixed from it at RTL freeze and is not moved after that.
-
-The first complete RTL gave the figures below, with Yosys's own ABC script (see the runs for the choice of script). They are well above the plan's estimate of 30,000 cells and a 2,100 x 1,660 um box, so the north arm is twice the planned height.
+At 1,179.84 um the lane between the notch edge and half A is 379.84 um wide. The north arm must hold half B's stack (three macros and a 140 um channel, 496.34 um) and the factor store (118.78 um) with at least 120 um of logic between them, 735.12 um in all, and has 1,179.36 um. The remaining 548.72 um between B0 and F0 is logic.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
+   * - frozen netlist
      - value
    * - cells, buffers aside
-     - 66,726
+     - 64,497
    * - flops
-     - 11,603
+     - 11,942
    * - standard-cell area after scan replacement (``A``)
-     - 1,368,642 um2
+     - 1,363,055 um2
    * - macro area (``M``)
      - 771,633 um2
    * - L core at 52%
-     - 4,115,913 um2
-   * - north arm height
-     - 1636.74 um (433 rows)
+     - 4,105,169 um2
 
-The RTL was still moving when these runs were made, and a later snapshot (60,976 cells) asks for 1,557.36 um. The height is set again from the frozen RTL.
-
-Utilization is always taken on the L core with the notch excluded. Tie cells are split after placement, one per tied pin, and repair buffers come on top, so the placed figure lies a point or two above the synthesized one. Most ties hold the reset pins of flops that have no reset (about 10,400 of 11,600), and the rest the SRAMs' test and mask inputs.
+Utilization is always taken on the L core with the notch excluded. Tie cells are split after placement, one per tied pin, and repair buffers come on top, so the placed figure lies a point or two above the synthesized one. Most ties hold the reset pins of flops that have no reset, and the rest the SRAMs' test and mask inputs.
 
 Macros
 ------
@@ -92,7 +93,7 @@ Instances are found by master (``RM_IHPSG13_1P_256x64_c2_bm_bist`` and ``RM_IHPS
      - MX
      - north, into the logic above
    * - B2
-     - (7.68, 839.16)
+     - (7.68, 1186.92)
      - MX
      - north, into the B channel
    * - B1
@@ -145,12 +146,12 @@ Pins are placed by script, spread evenly along a stretch of their edge and centr
      - stretch
    * - clock and reset
      - ``clk``, ``rst_n``
-     - notch edge (x = 1050.24, facing west)
+     - notch edge (x = 1179.84, facing west)
      - the 40 um next to the inner corner
    * - snapshot
      - ``snap_*`` (199)
      - notch edge
-     - y from 20 to 771.6
+     - y from 20 to 1119.36
    * - beam and phase
      - ``beam_*``, ``phase_*`` (76)
      - east edge

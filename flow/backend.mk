@@ -2,6 +2,7 @@ ROUTE_THREADS ?= 8
 REPAIR_THREADS ?= 8
 SIGNOFF_OUT ?= build/signoff/abf
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=                      # --record for a release run
 ECO ?= 1
 FINISH_FROM = $(if $(filter 1,$(ECO)),eco,route)
 
@@ -67,5 +68,5 @@ signoff: $(FLOW_DIR)/final.gds
 	status=0; \
 	python3 scripts/check_floorplan.py $(FLOW_DIR)/final.odb || status=1; \
 	python3 scripts/scan_shift.py --db $(FLOW_DIR)/final.odb --simulator verilator --out $(BUILD)/scan/final || status=1; \
-	signoff run signoff/abf.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) -D flow=$(FLOW_DIR) || status=1; \
+	signoff run signoff/abf.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) -D flow=$(FLOW_DIR) || status=1; \
 	exit $$status

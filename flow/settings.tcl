@@ -46,15 +46,23 @@ set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 
 # FLOORPLAN
-# The notch belongs to the channelizer. The east arm holds the bus lane, a 256x64 macro and
-# the margins, and the north arm's height comes from the synthesized area.
+# The L is sized from the frozen netlist. Its standard cells with scan flops (A = 1,363,055 um2)
+# and macros (M = 771,633 um2) fill 52% of the L core, and the channelizer's notch takes a
+# quarter of the bounding box, half its width by half its height. With the notch s by s, the
+# core margins taken off every edge of the L give
+#   (2s - 15.36)(2s - 15.12) - s^2 = (A + M) / 0.52 = 4,105,169 um2, so s = 1,179.95 um,
+# rounded to 2,458 sites (1,179.84 um) by 312 rows (1,179.36 um). scripts/synth_report.py
+# prints s after every synthesis. The east arm is then 1,179.84 um wide, 179.52 um over its
+# floor of bus lane, 256x64 macro and margins (1,000.32 um).
 set site CoreSite
 set site_width 0.48
 set row_height 3.78
-set notch_width [setting NOTCH_WIDTH 1050.24]
-set notch_height [setting NOTCH_HEIGHT 831.60]
-set east_width [setting EAST_WIDTH 1000.32]
-set north_height [setting NORTH_HEIGHT 1636.74]
+set notch_width [setting NOTCH_WIDTH 1179.84]
+set notch_height [setting NOTCH_HEIGHT 1179.36]
+set east_width [setting EAST_WIDTH 1179.84]
+set north_height [setting NORTH_HEIGHT 1179.36]
+set notch_share_target 25.0           ;# percent of the bounding box
+set notch_share_band 1.0
 set core_margin_x 7.68                ;# die edge to core edge, 16 sites
 set core_margin_y 7.56                ;# die edge to core edge, 2 rows
 set lane_width 200.16                 ;# snapshot bus lane beside half A
@@ -65,7 +73,7 @@ set well_clearance 2.5                ;# NW.b1 1.8 um plus both wells' overhang 
 set mouth_depth [setting MOUTH_DEPTH 100.0]  ;# soft blockage at each channel's open end
 set corner_depth [setting CORNER_DEPTH 60.0]  ;# soft blockage where the bus lane turns over A2
 set utilization_target 52.0
-set utilization_band 4.0
+set utilization_band 0.5           ;# on the floorplanned database
 set utilization_ceiling 65.0          ;# placed and routed, for a clean detailed route
 
 # PINS

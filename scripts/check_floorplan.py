@@ -21,7 +21,7 @@ CLOCK_PINS = {"clk", "rst_n"}
 CLOCK_PIN_REACH = 100.0      # um from the inner corner along the notch edge
 SIGNAL_TOP_LAYER = "Metal5"
 SETTINGS = ["pin_channel", "open_channel", "lane_width", "utilization_target", "utilization_band",
-            "utilization_ceiling"]
+            "utilization_ceiling", "notch_share_target", "notch_share_band"]
 
 
 def reexec_under_openroad():
@@ -103,6 +103,14 @@ class Checker:
                     f"notch {self.um(ix):.2f} x {self.um(iy):.2f} um")
         return True
 
+    # NOTCH SHARE
+    def notch_share(self):
+        box = (self.die[2] - self.die[0]) * (self.die[3] - self.die[1])
+        value = 100.0 * (self.notch[2] - self.notch[0]) * (self.notch[3] - self.notch[1]) / box
+        target, band = self.settings["notch_share_target"], self.settings["notch_share_band"]
+        problems = [] if abs(value - target) <= band else [f"{value:.1f}% is outside {target:.0f} +/- {band:.0f}%"]
+        self.expect("notch_share", problems, f"notch {value:.2f}% of the {box / self.dbu ** 2:.0f} um2 bounding box")
+
     def in_notch(self, box, region=None):
         x0, y0, x1, y1 = region or self.notch
         return box[0] < x1 and box[2] > x0 and box[1] < y1 and box[3] > y0
@@ -130,8 +138,8 @@ class Checker:
         else:
             stage = "starting"
             target, band = self.settings["utilization_target"], self.settings["utilization_band"]
-            problems = [] if abs(value - target) <= band else [f"{value:.1f}% is outside {target:.0f} +/- {band:.0f}%"]
-        self.expect("utilization", problems, f"{stage} {value:.1f}% of the L core ({core_area / self.dbu ** 2:.0f} um2): "
+            problems = [] if abs(value - target) <= band else [f"{value:.2f}% is outside {target:.1f} +/- {band:.1f}%"]
+        self.expect("utilization", problems, f"{stage} {value:.2f}% of the L core ({core_area / self.dbu ** 2:.0f} um2): "
                     f"cells {cells / self.dbu ** 2:.0f} um2, macros {macros / self.dbu ** 2:.0f} um2")
 
     # NOTCH
@@ -312,6 +320,7 @@ def main():
     block = database.getChip().getBlock()
     checker = Checker(block, settings)
     if checker.outline():
+        checker.notch_share()
         checker.utilization()
         checker.notch_empty()
         checker.channels()

@@ -43,15 +43,16 @@ def read_settings(path):
     return values
 
 
-def north_height(settings, area):
-    """The north arm's height that gives the target utilization on the L core, rounded up to whole rows."""
-    width = settings["notch_width"] + settings["east_width"]
-    core_width = width - 2 * settings["core_margin_x"]
-    notch = settings["notch_width"] * settings["notch_height"]
-    core_height = (area / (settings["utilization_target"] / 100.0) + notch) / core_width
-    height = core_height + 2 * settings["core_margin_y"] - settings["notch_height"]
-    rows = math.ceil(height / settings["row_height"])
-    return rows * settings["row_height"]
+def notch_side(settings, area):
+    """The side s of a square notch at half the box each way that gives the target utilization on
+    the L core: (2s - 2mx)(2s - 2my) - s^2 = area / utilization, rounded to whole sites and rows."""
+    mx, my = settings["core_margin_x"], settings["core_margin_y"]
+    core = area / (settings["utilization_target"] / 100.0)
+    b = 4 * (mx + my)
+    side = (b + math.sqrt(b * b - 12 * (4 * mx * my - core))) / 6
+    width = round(side / settings["site_width"]) * settings["site_width"]
+    height = round(side / settings["row_height"]) * settings["row_height"]
+    return side, width, height
 
 
 def kind(cell):
@@ -116,11 +117,15 @@ def main():
 
     settings = read_settings(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "settings.tcl"))
     placed = standard_area - total_area["buffer"] + total_area["scan"] + total_area["macro"]
-    height = north_height(settings, placed)
-    print(f"north arm for {settings['utilization_target']:.0f}%         {height:.2f} um "
-          f"(set {settings['north_height']:.2f}, east arm {settings['east_width']:.2f}, notch "
-          f"{settings['notch_width']:.2f} x {settings['notch_height']:.2f})")
-
+    side, width, height = notch_side(settings, placed)
+    die = 4 * width * height
+    core = (2 * width - 2 * settings["core_margin_x"]) * (2 * height - 2 * settings["core_margin_y"]) - width * height
+    print(f"L core for {settings['utilization_target']:.0f}%          {placed / (settings['utilization_target'] / 100.0):.0f} um2")
+    print(f"notch side                {side:.2f} um, on the grid {width:.2f} x {height:.2f} um "
+          f"(set {settings['notch_width']:.2f} x {settings['notch_height']:.2f}, arms "
+          f"{settings['east_width']:.2f} and {settings['north_height']:.2f})")
+    print(f"box                       {2 * width:.2f} x {2 * height:.2f} um, {die:.0f} um2, "
+          f"utilization {100.0 * placed / core:.2f}%")
 
 if __name__ == "__main__":
     main()
