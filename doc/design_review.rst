@@ -213,3 +213,41 @@ Second review
      - moderate
      - A tap once tried for an SRAM is judged by the arrival measured on it, and the last round moves a driver only to its best measured tap; the taps are settled again after the term and port rounds, against the final mean; the SRAM clock buffers are no taps for other buffers.
      - trial tree-9 (run full-8's placement, the rounds printed); run full-10's tree (leads 0.86 to 0.93 ns, the last round of each settling moved none)
+
+Review of the quarter-notch outline
+-----------------------------------
+
+The outline was resized so that the notch takes a quarter of the box (notch 1,179.84 x 1,179.36 um, box 2,359.68 x 2,358.72 um). Before the first run on it, the new floorplan was read against the requirements and the specification by a reviewer who had no part in it, on the floorplanned database of the frozen netlist, with the cases worked on the database and the kit's technology LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S24
+     - The core splits at the notch's top into an east arm of 1,373,338 um2 (279,541 um2 of macros) and a north arm of 2,729,352 um2 (492,092 um2 of macros). With the outputs on the north arm's stretch of the east edge, only the input stage and half the snapshot buffer (about 68,200 um2 with scan flops) belong in the east arm by data flow, which puts it at 25.3%, and the rest puts the north arm at 65.4%, about 66.5% once the repair and pin buffers are placed, over the 65% placed ceiling. The floorplan check measured only the whole L.
+     - serious
+     - The beam and phase pins are spread on the east edge from 80 um above A2 to as far above the notch's top (583.90 to 1,774.82 um), so that the combiner and the tracker (about 285,000 um2) can take the east arm above A2 as well. The floorplan check holds each arm of a placed database to the 65% ceiling as well as the whole L.
+     - run full-11's placement (the floorplan check's arm figures)
+   * - S25
+     - The north pins were snapped to ``(floor(x / 0.48) + 0.5) x 0.48``, half a pitch off every Metal2 track. The floorplan also keeps two track patterns on each of Metal1 to Metal5, the kit's own and ours (0.48 um in x, 0.42 um in y), so most snapshot pins lie off the kit's pattern.
+     - minor
+     - The north pins are snapped to the 0.48 um grid. The two patterns are left as they are for now: every run so far has routed clean on them, and one pattern per layer changes the router's tracks everywhere, so it is judged on a routing trial before a release run takes it.
+     - run full-11's routing (pins); the track patterns are open
+   * - S26
+     - The documents still gave the earlier outline (the specification's outline table), a well-clearance split under the factor store that the new rows no longer need (the first row under it now faces the macros with its p-well), a 240 um channel threshold where the script uses twice the pin channel (280 um), and 548.72 um of logic between B0 and F0 where the database has 549.12 um.
+     - minor
+     - The documents give the new outline and the database's figures.
+     - this revision of the specification and the floorplan notes
+
+The cases that showed no fault, with the reviewer's figures:
+
+- Pins. The 199 snapshot pins lie 5.46 to 5.88 um apart (about 13 Metal3 tracks a pin), the 26 north pins 19.7 to 20.2 um, and ``clk`` and ``rst_n`` 30 to 50 um below the inner corner. Every port register can sit within 100 um of its pin.
+- Channels. About 285 wires cross each channel mouth (64 write, 64 read, 8 address and 3 enable bits for each macro, and clock and scan), against 333 tracks a horizontal layer, or 483 after the global-routing adjustments, so a mouth is about 59% full.
+- The bus's turn of the corner. About 430 bits pass the inner corner: 192 write bits and about 17 address and control bits to half B, 192 read bits from half A to the array, and about 17 sequencer bits to half A. The 380 um lane offers 792 tracks on each of Metal2 and Metal4 (42% used after the adjustments), and about 897 horizontal tracks lie within 260 um above the corner for the 210 bits that turn west to half B.
+- Clock. From the ``clk`` pin the farthest SRAM clock pin is F0's at 1,983 um, and the farthest register corners lie 2,294 to 2,394 um away, against 2,713 um and 2,302 um on the earlier outline.
+- Power grid. The TopMetal1 straps cover both arms and the inner corner, the last straps leave 23 um to the core edge, and the Metal5 macro straps stay inside the macro outlines.

@@ -48,7 +48,7 @@ The east arm's width has a floor. It must hold the bus lane of 200.16 um beside 
 
     7.68 + 200.16 + 784.48 + 7.68 = 1000.00, which rounds up to 1000.32 on the 0.48 um site grid.
 
-At 1,179.84 um the lane between the notch edge and half A is 379.84 um wide. The north arm must hold half B's stack (three macros and a 140 um channel, 496.34 um) and the factor store (118.78 um) with at least 120 um of logic between them, 735.12 um in all, and has 1,179.36 um. The remaining 548.72 um between B0 and F0 is logic.
+At 1,179.84 um the lane between the notch edge and half A is 379.84 um wide. The north arm must hold half B's stack (three macros and a 140 um channel, 496.34 um) and the factor store (118.78 um) with at least 120 um of logic between them, 735.12 um in all, and has 1,179.36 um. The remaining 549.12 um between B0 and F0 is logic.
 
 .. list-table::
    :header-rows: 1
@@ -124,9 +124,9 @@ Every macro is flush with a core edge or back to back with another one, so no sl
 - The north arm's height above B0 is logic, at least 120 um deep, with B0's and F0's pins facing it from either side.
 - Half A leaves the bus lane free of macros between the notch edge and its west side, and at least 80 um of logic above A2.
 
-Rows are cut 2 um around every macro. A row whose n-well side faces a macro edge closer than 2.5 um also gives up its sites along that macro, because the kit's NW.b1 rule (1.8 um of p-well between wells of different nets) fails against the SRAM's own well otherwise. Only the first row under the factor store is affected, 2.18 um from it.
+Rows are cut 2 um around every macro. A row whose n-well side faces a macro edge closer than 2.5 um also gives up its sites along that macro, because the kit's NW.b1 rule (1.8 um of p-well between wells of different nets) fails against the SRAM's own well otherwise. On this outline the first row under the factor store faces the macros with its p-well, so no row gives up sites.
 
-The channels carry the capture and write registers of their macros, tie cells and later hold cells. A soft blockage 100 um deep covers the open end of each closed channel (the west end of the A channel and the east end of the B channel), so that global placement leaves the mouths to the routes into the channel. With 30 um the placer filled the B channel's mouth and global routing overflowed there (record "Placement timing after the first placements", Mapping). A third soft blockage, 60 um deep, covers the corner where the bus lane meets A2's pin edge, from the notch edge to 100 um past A2's west end. Every route between the A channel and the array turns there, and in run full-1 most of the global routing overflow sat in that corner. A gap under 240 um between B0 and F0 would count as a channel and get a blockage too.
+The channels carry the capture and write registers of their macros, tie cells and later hold cells. A soft blockage 100 um deep covers the open end of each closed channel (the west end of the A channel and the east end of the B channel), so that global placement leaves the mouths to the routes into the channel. With 30 um the placer filled the B channel's mouth and global routing overflowed there (record "Placement timing after the first placements", Mapping). A third soft blockage, 60 um deep, covers the corner where the bus lane meets A2's pin edge, from the notch edge to 100 um past A2's west end. Every route between the A channel and the array turns there, and in run full-1 most of the global routing overflow sat in that corner. A gap under 280 um (twice the pin channel) between B0 and F0 would count as a channel and get a blockage too.
 
 Every SRAM signal pin that is not tied gets a buffer (``sg13g2_buf_4``) 4 um in front of it before design repair, 1,155 in all. The placement estimate draws each net straight through the macros, but a net that reaches a pin edge facing away from its driver must go round the whole stack, and in run full-1 such detours gave 1.8 ns of slew on SRAM inputs and 312 fF on SRAM outputs, none of which showed before routing. With the buffer in front of the pin, the detour always ends at a standard cell, whose limits are four times wider, and design repair on the global routes takes care of its length.
 
@@ -155,7 +155,7 @@ Pins are placed by script, spread evenly along a stretch of their edge and centr
    * - beam and phase
      - ``beam_*``, ``phase_*`` (76)
      - east edge
-     - from the notch height to 20 um below F2
+     - y from 583.90 (80 um above A2) to 1,774.82, centred on the notch's top
    * - ring and test
      - ``ring_*``, ``scan_*`` (26)
      - north edge
@@ -210,6 +210,35 @@ If the macro clock pins arrive with the register tree, the read path and the dat
 We take ``d`` = 0.9 ns. Data hold then keeps about 0.1 ns at the slow corner without delay cells. The read gains 0.9 ns, and the write paths keep over 4 ns. At the fast corner the offset shrinks with the buffer delays to about 0.45 ns, against 0.41 ns of hold and about 0.15 ns of clock to output, so hold keeps about 0.15 ns there too.
 
 The offset is built after clock tree synthesis by taking the macro clock pins off the register tree and driving them from a branch tapped 0.9 ns before the leaves, then checked at both corners. Each round of the taps reads the mean from a fresh placement estimate, since a mean read on stale parasitics after legalization came out 0.24 ns early and left the snapshot SRAMs 1.3 ns ahead in run full-7 (design review S20). A tap once tried is judged by the arrival measured on it, the last round keeps each SRAM's best, and the taps are settled a second time once the term and port rounds have moved the mean, since the term capture gates raised it by about 0.09 ns after the first settling and left half B up to 1.09 ns ahead in run full-8 (design review S23). The SRAMs' own clock wires are never taps for other buffers. Until then the flow times the macros with ideal clocks like the registers.
+
+Insertion delay. The tree builder balances every register to the farthest, so the register mean follows the longest route from the clock pin. The pin sits at the inner corner, the centre of the box, and the farthest sinks lie in the three far corners of the L, about 2,380 um away along the routes (the earlier outline had its north-west corner 2,713 um away). We expect, at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - derivation
+     - ns
+   * - root buffer
+     - ``sg13g2_buf_16`` at the pin
+     - 0.15
+   * - trunk
+     - 2,380 um in 250 um steps, 9.5 ``sg13g2_buf_16`` each driving 41.6 fF of Metal4 and the next input (15.9 fF), 0.145 ns a step
+     - 1.38
+   * - branches
+     - about 12,000 sinks in clusters of 8, three levels of ``sg13g2_buf_8`` between trunk and leaves, about 0.17 ns each
+     - 0.50
+   * - leaf
+     - ``sg13g2_buf_4`` driving 8 clock pins and 60 um of wire (about 34 fF)
+     - 0.20
+   * - clock gate
+     - ``sg13g2_slgcp_1`` driving its cluster, on most registers
+     - 0.29
+   * - register mean
+     -
+     - 2.52
+
+The same sum on the earlier outline gives 2.71 ns, against 2.875 ns measured in run full-10's sign-off, so about 0.17 ns of that tree came from what the sum leaves out: the repeaters on long leaves, the clock nets rebuilt round the macro stacks, and the term loop's leads and lags. The SRAM taps stay 0.9 ns ahead of whatever mean the tree gives, so a lower mean moves them with it and leaves the read and hold budgets above unchanged. What a lower mean gains is on the derates, which take 5% of the clock paths that part before the common point.
 
 Term loop clocking. The internal unit's one-cycle term loop launches from the operand-control copies and the held values and ends on the gated term flops, and the tree joins the two sides only at the core gate. The tree stage hangs each control copy and each group of eight held values on a buffer of its own, moved to the tap where its flops arrive ``term_launch_lead`` (0.6 ns) before the register mean, and moves each of the unit's 36 term clock gates to the tap where its earliest flop arrives ``term_capture_lag`` (0.25 ns) after it. Both sides' other paths have slack to spare: 2.72 ns into the copies, 3.27 ns into the held values and 3.52 ns out of the term flops in run full-5's sign-off. The cost is hold on the loop's short paths: in run full-6 the tree reached leads of 0.47 to 0.68 ns and lags of 0.14 to 0.39 ns, and its hold repair put 632 buffers on the term flops' inputs (56 in full-5). The tree stage also gives every register or gate clock pin more than 300 um of routed length from its clock driver a repeater of its own at the pins' centre (27 in full-6), since a 520 um leaf broke the clock-pin slew limit in full-5. No clock net drives more than 8 loads, the kit's fanout limit: the tree builder, with a buffer every 250 um of trunk, hung 16 or 32 cluster buffers on the root buffers of four small domains in run full-7 (design review S21), so the tree stage splits every clock net over 8 into parts of at most 8 under a buffer each, and stops on any left over.
 

@@ -812,7 +812,7 @@ Commits ``c3a5a31`` and ``28aa3bd`` changed the array row, the factor store and 
 
 ``make equiv-p1`` repeats the check for every RTL file that differs from ``24da64e``. It elaborates the block from its top at ``P = 1``, flattens each instance of a changed module with its submodules, models every clock gate as its latch and gate and leaves the SRAM macros as shared black boxes. A changed file that holds no single module of its own name fails the check, and ``make equiv-p1-fault`` shows it failing on an inverted clock-gate enable in the rotation CORDIC. The proof is by induction, and it shows that the two sides never part once they have agreed for five steps of the global clock (two and a half clock cycles), so the start from reset is not part of it.
 
-The outline is fixed from the synthesized netlist at 52% starting utilization of the L core:
+The outline is fixed from the frozen netlist at two targets: the channelizer's notch takes a quarter of the bounding box, and the netlist fills 52% of the L core at the floorplan. The notch is half the box in each direction, so the L core of ``s`` by ``s`` notch and 7.68 um by 7.56 um margins is ``(2s - 15.36)(2s - 15.12) - s^2``, and it must equal ``(A + M) / 0.52`` for the standard-cell area ``A`` with scan flops and the macro area ``M``. The frozen netlist has ``A`` = 1,363,055 um2 and ``M`` = 771,633 um2, so the L core is 4,105,169 um2 and ``s`` = 1,179.95 um, rounded to whole sites and rows.
 
 .. list-table::
    :header-rows: 1
@@ -820,14 +820,14 @@ The outline is fixed from the synthesized netlist at 52% starting utilization of
    * - quantity
      - value
    * - bounding box of the die
-     - 2,050.56 x 2,468.34 um (5,061,479 um2)
+     - 2,359.68 x 2,358.72 um (5,565,824 um2)
    * - notch
-     - 1,050.24 x 831.60 um
-   * - die area of the L
-     - 4,188,100 um2
+     - 1,179.84 x 1,179.36 um, 25.00% of the box
+   * - east arm width, north arm height
+     - 1,179.84 um, 1,179.36 um
    * - L core area, notch excluded
-     - 4,119,414 um2
+     - 4,102,692 um2
    * - starting utilization
-     - 51.7% (standard cells 1,358,331 um2 with scan flops, macros 771,633 um2)
+     - 51.97% (standard cells 1,360,715 um2 with scan flops, macros 771,633 um2)
 
-The figures come from the floorplan check on the floorplanned database of run full-1. The synthesized netlist asks for a north arm of 1,629.18 um at exactly 52%, and the outline keeps the 1,636.74 um of the earlier floorplans, two rows more, so that the placement and routing runs behind the figures stand.
+The figures come from the floorplan check on the floorplanned database of the frozen netlist (``make floorplan``, then ``scripts/check_floorplan.py``). The earlier floorplans kept the notch at its planned 1,050.24 x 831.60 um and grew the north arm to 1,636.74 um, so the notch was 17.3% of a 2,050.56 x 2,468.34 um box, and every run up to full-10 was made on that outline.

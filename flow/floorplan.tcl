@@ -230,7 +230,7 @@ proc pin_on_vertical_edge {name edge_x y inward} {
 }
 proc pin_on_north_edge {name x} {
   global pin_layer_horizontal_edge pin_depth height site_width
-  set x [expr {(floor($x / $site_width) + 0.5) * $site_width}]
+  set x [expr {round($x / $site_width) * $site_width}]
   place_pin -pin_name $name -layer $pin_layer_horizontal_edge -location [list $x [expr {$height - $pin_depth / 2}]] \
     -pin_size [list 0.3 $pin_depth] -placed_status
 }
@@ -243,9 +243,14 @@ foreach {name y} [spread {clk rst_n} [expr {$notch_height - 3 * $pin_corner_keep
   pin_on_vertical_edge $name $notch_width $y 1
 }
 
+# The outputs are centred on the inner corner's height, so that the combiner and the tracker
+# can take the east arm above A2 as well as the north arm. Kept to the north arm, they left
+# the east arm a quarter full and the north arm over the placed ceiling (design review S24).
 set east_pins [concat beam_valid beam_ready [bus beam_subband 4] [bus beam_frame 4] [bus beam_data 32] \
   phase_valid phase_lock [bus phase_value 32]]
-foreach {name y} [spread $east_pins $notch_height [expr {$f_y - $pin_corner_keepout}]] {
+set east_from [expr {$a2_y + $snapshot_height + $open_channel}]
+set east_to [expr {min(2 * $notch_height - $east_from, $f_y - $pin_corner_keepout)}]
+foreach {name y} [spread $east_pins $east_from $east_to] {
   pin_on_vertical_edge $name $width $y -1
 }
 

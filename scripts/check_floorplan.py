@@ -121,6 +121,11 @@ class Checker:
     def utilization(self):
         core_area = (self.core[2] - self.core[0]) * (self.core[3] - self.core[1])
         core_area -= (self.core_notch[2] - self.core_notch[0]) * (self.core_notch[3] - self.core_notch[1])
+        # The arms part at the notch's top: the east arm lies below it, the north arm above.
+        split = self.core_notch[3]
+        arms = {"east": (self.core_notch[2], self.core[1], self.core[2], split),
+                "north": (self.core[0], split, self.core[2], self.core[3])}
+        arm_used = {arm: 0 for arm in arms}
         cells = macros = placed = 0
         for inst in self.block.getInsts():
             master = inst.getMaster()
@@ -130,11 +135,23 @@ class Checker:
             elif not master.isFiller():
                 cells += area
                 placed += inst.isPlaced()
+            else:
+                continue
+            box = inst.getBBox()
+            arm = "east" if (box.yMin() + box.yMax()) / 2 < split else "north"
+            arm_used[arm] += area
         value = 100.0 * (cells + macros) / core_area
         if placed:
             stage = "placed"
             ceiling = self.settings["utilization_ceiling"]
             problems = [] if value <= ceiling else [f"{value:.1f}% is over the ceiling of {ceiling:.0f}%"]
+            shares = []
+            for arm, (x0, y0, x1, y1) in arms.items():
+                share = 100.0 * arm_used[arm] / ((x1 - x0) * (y1 - y0))
+                shares.append(f"{arm} arm {share:.1f}%")
+                if share > ceiling:
+                    problems.append(f"the {arm} arm is at {share:.1f}%, over the ceiling of {ceiling:.0f}%")
+            stage += f" ({', '.join(shares)})"
         else:
             stage = "starting"
             target, band = self.settings["utilization_target"], self.settings["utilization_band"]
