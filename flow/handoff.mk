@@ -16,15 +16,23 @@ VIEW_FILES = $(VIEWS_DIR)/abf.gds $(VIEWS_DIR)/abf.lef $(VIEWS_DIR)/abf.v $(VIEW
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/abf_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/abf_$(mode).sdc) $(VIEW_LIBERTY)
 
-.PHONY: views views-eco
+.PHONY: views views-eco check-views check-views-fault
 
 views: $(VIEW_FILES)
+	python3 scripts/check_views.py $(VIEWS_DIR) --database $(VIEWS_DB)
 
 # The ECO revision's database comes from a later stage, so its flow folder is named on the
 # command line.
 views-eco:
 	@test -n "$(ECO_FLOW_DIR)" || { echo "views-eco: set ECO_FLOW_DIR to the ECO revision's flow folder"; exit 1; }
 	$(MAKE) views REVISION=eco FLOW_DIR=$(ECO_FLOW_DIR)
+
+check-views:
+	python3 scripts/check_views.py $(VIEWS_DIR) --database $(VIEWS_DB)
+
+# The views check must fail on a copy of the views whose typical Liberty has lost snap_valid
+check-views-fault:
+	sh tests/check_views_bad_input.sh $(VIEWS_DIR) $(VIEWS_DB)
 
 # INPUT STAMPS
 # The flow's own outputs are never prerequisites here, or make would try to build them
