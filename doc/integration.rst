@@ -1,58 +1,217 @@
 abf integration notes
 =====================
 
-These notes are for the chip team that places ``abf``. The port contract is the interface specification, and the floorplan and clock plan give the sizes that are only summarized here.
+``abf`` is a flat hardened block in IHP SG13G2, with about 76,000 placed cells and nine kit SRAMs on an L-shaped outline. The channelizer, which feeds it, sits in the notch at the south-west corner. These notes are for the chip team that places, connects and times the block. The port contract is the interface specification, and the floorplan and clock plan give the derivations that are only summarized here.
+
+Outline and notch
+-----------------
+
+All coordinates are in um, with the origin at the notch's south-west corner, which is also the corner of the bounding box.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - bounding box
+     - 2,359.68 x 2,358.72 (5,565,824 um2)
+   * - notch
+     - 1,179.84 x 1,179.36 at the origin, 25.0% of the box
+   * - east arm
+     - x from 1,179.84 to 2,359.68, full height
+   * - north arm
+     - y from 1,179.36 to 2,358.72, full width
+   * - block area, notch excluded
+     - 4,174,368 um2
+
+The outline is sized from the frozen netlist (block specification, section "RTL freeze") and keeps the notch at half the box in each direction. The die in our database is the L itself, so nothing of ours is placed or routed in the notch, and the abstract leaves it free on every layer (see Views below).
+
+Pins
+----
+
+Every signal pin is 1 um deep into the block and 0.3 um wide, centred on a routing track. The snapshot, clock and reset pins face west into the notch, so the channelizer reaches them from inside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - position
+   * - notch edge, x = 1,179.84
+     - Metal3
+     - ``snap_*`` (199)
+     - y from 20 to 1,119.36
+   * - notch edge, x = 1,179.84
+     - Metal3
+     - ``clk``, ``rst_n``
+     - y 1,129.38 (``clk``) and 1,149.54 (``rst_n``), next to the inner corner
+   * - east edge, x = 2,359.68
+     - Metal3
+     - ``beam_*``, ``phase_*`` (76)
+     - y from 583.90 to 1,774.82, centred on the notch's top
+   * - north edge, y = 2,358.72
+     - Metal2
+     - ``ring_*``, ``scan_*`` (26)
+     - x from 634.08 to 1,128.96, between the factor store's first two macros
+
+The 303 signal pins are the ports of the interface specification.
+
+Power
+-----
+
+The block's supply pins are its TopMetal1 straps, VDD and VSS. They are 3.2 um wide and run north to south over the whole L, one VDD and one VSS in every 75.6 um, at an offset of 13.6 um, which gives 31 straps of each net. The block uses no layer above TopMetal1, and TopMetal2 is the chip's.
+
+- The chip's TopMetal2 straps are expected at the same 75.6 um pitch, each net at the x offset of its own TopMetal1 straps. They join ours with TopMetal2 to TopMetal1 vias where straps of one net cross, for example by ``add_pdn_connect`` in a macro grid over the block.
+- The SRAMs' ``VDD!`` and ``VDDARRAY!`` are both on VDD inside the block. There is no second supply.
+- The block's static IR drop is held to 3% of the supply on each rail, taken at those crossings, and the chip's own drop comes on top of it. The block's figure on this outline: see runs/signoff.csv.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - function
+     - in ``func``
+     - in ``shift``
+   * - ``clk``
+     - main clock
+     - 137.5 MHz (7.272 ns)
+     - 25 MHz
+   * - ``ring_clk``
+     - ring clock, asynchronous to ``clk``
+     - 25 MHz
+     - 25 MHz
+   * - ``rst_n``
+     - main reset, active low
+     - asynchronous assert, release synchronized to ``clk``
+     - held by the tester
+   * - ``ring_rst_n``
+     - ring reset, active low
+     - asynchronous assert, release synchronized to ``ring_clk``
+     - held by the tester
+   * - ``scan_en``, ``scan_mode``
+     - test controls
+     - 0
+     - 1
+
+Port budgets count from the mean clock arrival at the block's registers: 2.6 ns in and out on the snapshot port, 3.6 ns on the beam port and the ``clk`` scan ports, 3.3 ns on the phase port and 16 ns on the ring. The chip's tree must allow for the block's own insertion delay, which the timing views give at each corner. The clock plan expects a register mean of about 2.52 ns at the slow corner on this outline, against 2.875 ns measured on the earlier outline in run full-10.
+
+``rst_n`` needs ``clk`` running to release. ``ring_rst_n`` must stay low for at least 2 ``clk`` cycles with ``clk`` running. After a main reset the block asks the ring for its configuration, so ``snap_ready`` rises only once ``ring_clk`` runs and the ring is out of reset.
+
+Test
+----
+
+The block has 9 scan chains, 8 on ``clk`` and 1 on ``ring_clk``, never mixed, so no lockup latch is needed. ``scan_in[7:0]`` and ``scan_out[7:0]`` are the ``clk`` chains, cut to equal lengths, and ``scan_in[8]`` and ``scan_out[8]`` the ring chain (1,465 to 1,469 flops on each ``clk`` chain and 158 on the ring chain in run full-10). All scan ports are on the north edge. In shift mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 25 MHz. ``scan_mode`` bypasses the reset synchronizers, so the tester holds both resets.
+
+Revisions
+---------
+
+Two revisions of the block exist, the base and the late change, which rounds the forgetting term to nearest (block specification, section "Late change"). The late change keeps the outline, pins, macros and clock tree of the base, so the abstract is the same, but each revision ships its own netlist, GDS, parasitics and timing views.
+
+Software selects and tells the revisions apart through the register ring (interface specification, section "Register ring"). The ring's length and map are the same in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ring bit
+     - field
+     - base
+     - late change
+   * - 45
+     - ``round_enable``
+     - read back as written, no effect
+     - rounding on from the first read of the block after the update reaches ``clk``
+   * - 51
+     - ``round_active``
+     - reads 0
+     - the ``clk``-side rounding enable
+
+To find the revision, software writes ``round_enable`` as 1 with an update, waits for the next block to start, captures and reads bit 51. It reads 1 in the late change and 0 in the base. With ``round_enable`` at its default of 0 both revisions read 0, so the bit tells nothing until rounding has been asked for. Software that wants the base arithmetic in either revision leaves ``round_enable`` at 0.
 
 Views
 -----
 
-The hand-off views of each revision will be written into ``build/views/<revision>/`` by the make target ``views``. The flow's clock tree, routing and GDS stages are written but have not yet finished a run, so none of them is built yet. The hand-off holds:
+The hand-off views of a revision are built by make into ``build/views/<revision>/`` and are not committed. ``make views`` builds the base from ``build/flow/final.odb`` and its GDS, and ``make views-eco ECO_FLOW_DIR=<folder>`` builds the late change from the final database in that folder. ``FLOW_DIR``, ``REVISION`` and ``VIEWS_DIR`` can be set on the command line. The flow's outputs are read and never rebuilt by this target, and every step stops when its input is missing.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
-     - note
+     - content
    * - layout
      - ``abf.gds``
-     - from the routed database, with fill
+     - the flow's final GDS, with fill
    * - abstract
      - ``abf.lef``
-     - L outline, pins, TopMetal1 supply straps, obstructions on Metal1 to Metal5
-   * - timing
-     - ``abf_<corner>.lib``
-     - one Liberty file per corner, each written in a session of its own
+     - L outline, pins, TopMetal1 supply pins, obstructions on Metal1 to TopMetal1 over the L
    * - netlist
      - ``abf.v``
-     - the final netlist, with scan
+     - the final netlist without fill cells and supply ports, for timing and simulation
+   * - physical netlist
+     - ``abf_physical.v``
+     - every cell, fill included, with VDD and VSS connected, for LVS
    * - parasitics
      - ``abf_<corner>.spef``
-     - extracted from the routed database
+     - extracted from the routed database, one file per corner
    * - constraints
      - ``abf_func.sdc``, ``abf_shift.sdc``
-     - the block's own constraints by mode
+     - the block's constraints by mode, as read on the final database
+   * - timing
+     - ``abf_<mode>_<corner>.lib``
+     - one Liberty model per mode and corner
 
-Both revisions, the base and the late change, ship with their own views. The late change keeps the outline, pins, macros and clock tree of the base.
+``make views`` ends with a check of the views against the database and each other (``scripts/check_views.py``): every view is present, the netlist has the database's ports, every one of them is a pin of the abstract on the database's shape and layer and a pin of each Liberty model, the abstract's ``SIZE`` equals the die box, its supply pins are the database's TopMetal1 straps, its obstructions and ``OVERLAP`` outline cover the L and neither the notch nor TopMetal2, each Liberty model was written at its own corner and has ``clk`` and ``ring_clk`` as clock pins with setup and hold arcs and clock tree paths, each SPEF lists every port, and each SDC has both clocks and its mode's case analysis. ``make check-views-fault`` removes ``snap_valid`` from a copy of the typical functional model and expects the check to fail.
 
-Outline and pins
-----------------
+Abstract
+~~~~~~~~
 
-The block is an L. The channelizer sits in the notch at the south-west corner, and the block's snapshot pins face it along the notch's east side. Beam and phase pins are on the east edge, and ring and test pins on the north edge. Nothing of ours is placed or routed in the notch. The outline is fixed at RTL freeze.
+A LEF macro has a rectangular ``SIZE``, which is the bounding box. We keep the notch outside the block's outline rather than obstructing it, because the channelizer sits there and the 201 pins on the notch edge are reached only from the notch side. A fully obstructed notch, which is what ``write_abstract_lef`` gives on its own, would leave those pins unreachable and put the channelizer on our obstructions, and it would take TopMetal2 as well, since OpenROAD obstructs every layer outside the die polygon. The abstract therefore carries:
 
-Clocks and resets
------------------
+- an ``OVERLAP`` obstruction of the L's two arms, which is the outline for placement tools that read it. A tool that ignores ``OVERLAP`` sees the bounding box and must be allowed the channelizer's overlap with it.
+- obstructions of the same two arms on Metal1 to Metal5 and TopMetal1, and none in the notch or on TopMetal2.
 
-``clk`` runs at 137.5 MHz. ``ring_clk`` runs at 25 MHz and is asynchronous to ``clk``. Port budgets count from the mean clock arrival at the block's registers: 2.6 ns in and out on the snapshot port, 3.6 ns on the beam port, 3.3 ns on the phase port and 16 ns on the ring. The block's clock latency is reported with each run and must be balanced by the chip's tree.
+The abstract has no antenna values, because OpenROAD writes none. The chip's antenna check cannot see the gates behind our pins, so the chip should put an antenna diode (``sg13g2_antennanp``) beside each of the block's inputs and beside each gate that the block drives before global routing.
 
-The resets assert asynchronously and are released inside the block. ``rst_n`` needs ``clk`` running to release, and the first snapshot is accepted only after the block has fetched its configuration from the ring, so ``ring_clk`` must run and the ring must be out of reset.
+Parasitics and timing models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Power
------
+The platform has one set of OpenRCX rules. Each corner's SPEF is extracted with them from the final database in a session of its own, with the capacitance scaled as the ECO stage and sign-off scale it. Resistance is not scaled.
 
-The supply pins are the block's TopMetal1 straps, VDD and VSS, which run north to south at a 75.6 um pitch over the whole L. The chip's TopMetal2 straps must cross them at a 75.6 um pitch. The block's static IR budget is 3% of the supply on each rail, taken at those crossings, and the chip's own drop comes on top of it. TopMetal2 is the chip's, and the block has no signal above Metal5.
+.. list-table::
+   :header-rows: 1
 
-Test
-----
+   * - corner
+     - standard cells
+     - SRAMs
+     - capacitance
+   * - slow
+     - ``slow_1p08V_125C``
+     - ``slow_1p08V_125C``
+     - x 1.12
+   * - typical
+     - ``typ_1p20V_25C``
+     - ``typ_1p20V_25C``
+     - x 1.00
+   * - fast
+     - ``fast_1p32V_m40C``
+     - ``fast_1p32V_m55C``
+     - x 0.88
 
-The block has 9 scan chains, 8 on ``clk`` and 1 on ``ring_clk``, with their ports on the north edge. In shift mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 25 MHz. ``scan_mode`` bypasses the reset synchronizers, so the tester holds both resets.
+The SRAM views are the kit's own Liberty, since the platform's copies give the outputs a capacitance limit that no cell meets.
+
+The mode's SDC is read on the final database with the slow corner's SPEF and written back flat by OpenSTA, without ``set_driving_cell``. Its port budgets then refer to the register clock pin nearest the mean arrival at the slow corner, and the helper that finds it is no longer needed. These flat files carry no comments, and the reasons for each exception stand in the block's own SDC.
+
+Each Liberty model is written by ``write_timing_model`` in an OpenROAD session that loads only its corner's libraries, reads the flat SDC of its mode and then the corner's SPEF. One corner is loaded at a time, because with several loaded the fast model takes the slow corner's clock to output and hides hold misses at the top. The driving cell is left out because the model would count it into every arc. The model is written before any other timing command in its session, since after a timing update with the SDC's output loads in place it kept those loads in its output arcs (0.08 ns more on ``beam_valid`` in a trial).
+
+What the models leave out:
+
+- clock uncertainty, derates and the SDC's port delays and loads. The chip applies its own, and the output arcs are tables over the load.
+- arcs on ``scan_en`` and ``scan_mode``, which both modes hold by case analysis. A capture mode with ``scan_en`` low and ``scan_mode`` high is not modelled.
+- hold arcs on the resets, which both modes set aside. ``rst_n`` and ``ring_rst_n`` keep setup arcs only.
+- power and noise data. ``VDD`` and ``VSS`` appear as input pins without arcs.
+
+The chip times normal operation with the ``func`` models and scan shift at 25 MHz with the ``shift`` models.
