@@ -134,7 +134,7 @@ To find the revision, software writes ``round_enable`` as 1 with an update, wait
 Views
 -----
 
-The hand-off views of a revision are built by make into ``build/views/<revision>/`` and are not committed. ``make views`` builds the base from ``build/flow/final.odb`` and its GDS, and ``make views-eco ECO_FLOW_DIR=<folder>`` builds the late change from the final database in that folder. ``FLOW_DIR``, ``REVISION`` and ``VIEWS_DIR`` can be set on the command line. The flow's outputs are read and never rebuilt by this target, and every step stops when its input is missing.
+The hand-off views of a revision are built by make into ``build/views/<revision>/`` and are not committed. ``make views`` builds the base from ``build/flow/final.odb`` and its GDS, and ``make views-eco ECO_FLOW_DIR=<folder>`` builds the late change from the final database in that folder. ``FLOW_DIR``, ``REVISION`` and ``VIEWS_DIR`` can be set on the command line. The flow's outputs are read and never rebuilt by this target, and every step stops when its input is missing. No database of this outline has been routed yet (the release run of commit ``1946775`` stopped in global routing with an overflow of 2,290), so the views have only been built as trials, from its placed and tree databases with placement estimates in place of the SPEF (``VIEW_PARASITICS=placement``) and without a GDS.
 
 .. list-table::
    :header-rows: 1
@@ -205,7 +205,7 @@ The SRAM views are the kit's own Liberty, since the platform's copies give the o
 
 The mode's SDC is read on the final database with the slow corner's SPEF and written back flat by OpenSTA, without ``set_driving_cell``. Its port budgets then refer to the register clock pin nearest the mean arrival at the slow corner, and the helper that finds it is no longer needed. These flat files carry no comments, and the reasons for each exception stand in the block's own SDC.
 
-Each Liberty model is written by ``write_timing_model`` in an OpenROAD session that loads only its corner's libraries, reads the flat SDC of its mode and then the corner's SPEF. One corner is loaded at a time, because with several loaded the fast model takes the slow corner's clock to output and hides hold misses at the top. The driving cell is left out because the model would count it into every arc. The model is written before any other timing command in its session, since after a timing update with the SDC's output loads in place it kept those loads in its output arcs (0.08 ns more on ``beam_valid`` in a trial).
+Each Liberty model is written by ``write_timing_model`` in an OpenROAD session that loads only its corner's libraries, reads the flat SDC of its mode and then the corner's SPEF. One corner is loaded at a time, because with several loaded the fast model takes the slow corner's clock to output and hides hold misses at the top. The driving cell is left out because the model would count it into every arc. The model is written before any other timing command in its session, since after a timing update with the SDC's output loads in place it kept those loads in its output arcs (0.08 ns more on ``beam_valid`` in a trial on the placed database of commit ``1946775``).
 
 What the models leave out:
 
@@ -214,4 +214,4 @@ What the models leave out:
 - hold arcs on the resets, which both modes set aside. ``rst_n`` and ``ring_rst_n`` keep setup arcs only.
 - power and noise data. ``VDD`` and ``VSS`` appear as input pins without arcs.
 
-The chip times normal operation with the ``func`` models and scan shift at 25 MHz with the ``shift`` models.
+The chip times normal operation with the ``func`` models and scan shift at 25 MHz with the ``shift`` models. The two differ in the reset arcs, since ``scan_mode`` takes the resets straight to the flops, and elsewhere by less than 1 ps in a trial on the tree database of commit ``1946775``.

@@ -187,8 +187,8 @@ switch $view {
     # CONSTRAINTS
     # The mode's SDC is read on the slow corner's parasitics, so that its port budgets take
     # the register nearest the mean arrival as reference, and written back flat. The port
-    # driving cell is left out: write_timing_model would count it into every arc, and the
-    # chip puts its own drivers on the ports.
+    # driving cell is left out, because write_timing_model would count it into every arc and
+    # the chip puts its own drivers on the ports.
     set source constraints/abf_$mode.sdc
     require $source
     read_corner slow
