@@ -64,7 +64,7 @@ The block's supply pins are its TopMetal1 straps, VDD and VSS. They are 3.2 um w
 
 - The chip's TopMetal2 straps are expected at the same 75.6 um pitch, each net at the x offset of its own TopMetal1 straps. They join ours with TopMetal2 to TopMetal1 vias where straps of one net cross, for example by ``add_pdn_connect`` in a macro grid over the block.
 - The SRAMs' ``VDD!`` and ``VDDARRAY!`` are both on VDD inside the block. There is no second supply.
-- The block's static IR drop is held to 3% of the supply on each rail, taken at those crossings, and the chip's own drop comes on top of it. The block's figure on this outline: see runs/signoff.csv.
+- The block's static IR drop is held to 3% of the supply on each rail, taken at those crossings, and the chip's own drop comes on top of it. For the block's figure on this outline, see runs/signoff.csv.
 
 Clocks, resets and modes
 ------------------------
@@ -109,7 +109,7 @@ The block has 9 scan chains, 8 on ``clk`` and 1 on ``ring_clk``, never mixed, so
 Revisions
 ---------
 
-Two revisions of the block exist, the base and the late change, which rounds the forgetting term to nearest (block specification, section "Late change"). The late change keeps the outline, pins, macros and clock tree of the base, so the abstract is the same, but each revision ships its own netlist, GDS, parasitics and timing views.
+The block comes in two revisions, the base and the late change, which rounds the forgetting term to nearest (block specification, section "Late change"). The late change keeps the outline, pins, macros and clock tree of the base, so the abstract is the same, but each revision ships its own netlist, GDS, parasitics and timing views.
 
 Software selects and tells the revisions apart through the register ring (interface specification, section "Register ring"). The ring's length and map are the same in both.
 
