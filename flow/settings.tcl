@@ -70,7 +70,11 @@ set pin_channel [setting PIN_CHANNEL 140.0]   ;# two pin edges facing each other
 set open_channel 80.0                 ;# one pin edge facing logic
 set macro_halo 2.0                    ;# rows cut around each macro
 set well_clearance 2.5                ;# NW.b1 1.8 um plus both wells' overhang past their edges
-set mouth_depth [setting MOUTH_DEPTH 100.0]  ;# soft blockage at each channel's open end
+# Soft blockage over the whole length of each closed channel, so that global placement leaves
+# the channels to the macros' pin buffers and registers. With a 100 um blockage at the mouth
+# alone, the boundary unit's registers filled the B channel on the quarter-notch outline and
+# global routing overflowed there (2,290).
+set mouth_depth [setting MOUTH_DEPTH 784.48]
 set corner_depth [setting CORNER_DEPTH 60.0]  ;# soft blockage where the bus lane turns over A2
 set utilization_target 52.0
 set utilization_band 0.5           ;# on the floorplanned database
