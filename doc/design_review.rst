@@ -243,6 +243,11 @@ The outline was resized so that the notch takes a quarter of the box (notch 1,17
      - minor
      - The documents give the new outline and the database's figures.
      - this revision of the specification and the floorplan notes
+   * - S27
+     - Found by run full-11, not by the review. Global placement put the boundary unit's row-file registers inside the B channel (338 flops, 37% of its area; the soft blockage covered only the 100 um at its mouth), and the boundary unit filled the mouth's neighbourhood. The snapshot write bus, which runs from the input stage in the east arm round the inner corner and into the B channel, found no room: global routing stopped on 2,290 overflow, all but two edges over and around half B, most of them on edges of no capacity over the macros.
+     - serious
+     - A soft blockage over the whole length of each closed channel. A second trial of the same commit's parent with a 200 um mouth blockage and routability-driven global placement also routed with no overflow, but ended global routing with the term loop at -0.122 ns against +0.108 ns.
+     - run full-12 (15 flops left in the B channel, global route overflow 0 after the first route and every repair); trial mouth-1
 
 The cases that showed no fault, with the reviewer's figures:
 

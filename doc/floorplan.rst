@@ -126,7 +126,7 @@ Every macro is flush with a core edge or back to back with another one, so no sl
 
 Rows are cut 2 um around every macro. A row whose n-well side faces a macro edge closer than 2.5 um also gives up its sites along that macro, because the kit's NW.b1 rule (1.8 um of p-well between wells of different nets) fails against the SRAM's own well otherwise. On this outline the first row under the factor store faces the macros with its p-well, so no row gives up sites.
 
-The channels carry the capture and write registers of their macros, tie cells and later hold cells. A soft blockage 100 um deep covers the open end of each closed channel (the west end of the A channel and the east end of the B channel), so that global placement leaves the mouths to the routes into the channel. With 30 um the placer filled the B channel's mouth and global routing overflowed there (record "Placement timing after the first placements", Mapping). A third soft blockage, 60 um deep, covers the corner where the bus lane meets A2's pin edge, from the notch edge to 100 um past A2's west end. Every route between the A channel and the array turns there, and in run full-1 most of the global routing overflow sat in that corner. A gap under 280 um (twice the pin channel) between B0 and F0 would count as a channel and get a blockage too.
+The channels carry the macros' pin buffers, tie cells and later hold cells. A soft blockage covers each closed channel over its whole length (the A channel and the B channel), so that global placement puts no logic there and leaves the channel and its open end to the routes into it. With a blockage 100 um deep at the mouth alone, the first pass on the quarter-notch outline (run full-11) placed the boundary unit's row-file registers inside the B channel (338 flops, 37% of its area) and global routing overflowed by 2,290 over and around half B, where the snapshot write bus enters that channel (design review S27). Run full-12 blocks the whole channel: 15 flops stay there, the capture registers sit just outside the mouths, and global routing has no overflow. With 30 um the placer had filled the B channel's mouth on the earlier outline as well (record "Placement timing after the first placements", Mapping). A third soft blockage, 60 um deep, covers the corner where the bus lane meets A2's pin edge, from the notch edge to 100 um past A2's west end. Every route between the A channel and the array turns there, and in run full-1 most of the global routing overflow sat in that corner. A gap under 280 um (twice the pin channel) between B0 and F0 would count as a channel and get a blockage too.
 
 Every SRAM signal pin that is not tied gets a buffer (``sg13g2_buf_4``) 4 um in front of it before design repair, 1,155 in all. The placement estimate draws each net straight through the macros, but a net that reaches a pin edge facing away from its driver must go round the whole stack, and in run full-1 such detours gave 1.8 ns of slew on SRAM inputs and 312 fF on SRAM outputs, none of which showed before routing. With the buffer in front of the pin, the detour always ends at a standard cell, whose limits are four times wider, and design repair on the global routes takes care of its length.
 
@@ -211,7 +211,7 @@ We take ``d`` = 0.9 ns. Data hold then keeps about 0.1 ns at the slow corner wit
 
 The offset is built after clock tree synthesis by taking the macro clock pins off the register tree and driving them from a branch tapped 0.9 ns before the leaves, then checked at both corners. Each round of the taps reads the mean from a fresh placement estimate, since a mean read on stale parasitics after legalization came out 0.24 ns early and left the snapshot SRAMs 1.3 ns ahead in run full-7 (design review S20). A tap once tried is judged by the arrival measured on it, the last round keeps each SRAM's best, and the taps are settled a second time once the term and port rounds have moved the mean, since the term capture gates raised it by about 0.09 ns after the first settling and left half B up to 1.09 ns ahead in run full-8 (design review S23). The SRAMs' own clock wires are never taps for other buffers. Until then the flow times the macros with ideal clocks like the registers.
 
-Insertion delay. The tree builder balances every register to the farthest, so the register mean follows the longest route from the clock pin. The pin sits at the inner corner, the centre of the box, and the farthest sinks lie in the three far corners of the L, about 2,380 um away along the routes (the earlier outline had its north-west corner 2,713 um away). We expect, at the slow corner:
+Insertion delay. The tree builder balances every register of a clock net to its farthest, and most registers sit behind two clock gates in series: the core gate, which clocks the whole rotation array and factor store, and a storage or unit gate below it. Each gated clock net gets a tree of its own. From the clock pin, at the inner corner and so at the centre of the box, the farthest sinks lie in the three far corners of the L, about 2,380 um away along the routes (2,713 um on the earlier outline). At the slow corner we expect:
 
 .. list-table::
    :header-rows: 1
@@ -219,26 +219,25 @@ Insertion delay. The tree builder balances every register to the farthest, so th
    * - stage
      - derivation
      - ns
-   * - root buffer
-     - ``sg13g2_buf_16`` at the pin
-     - 0.15
-   * - trunk
-     - 2,380 um in 250 um steps, 9.5 ``sg13g2_buf_16`` each driving 41.6 fF of Metal4 and the next input (15.9 fF), 0.145 ns a step
-     - 1.38
-   * - branches
-     - about 12,000 sinks in clusters of 8, three levels of ``sg13g2_buf_8`` between trunk and leaves, about 0.17 ns each
-     - 0.50
-   * - leaf
-     - ``sg13g2_buf_4`` driving 8 clock pins and 60 um of wire (about 34 fF)
-     - 0.20
-   * - clock gate
-     - ``sg13g2_slgcp_1`` driving its cluster, on most registers
-     - 0.29
-   * - register mean
+   * - root and trunk to the core gate
+     - ``sg13g2_buf_16`` at the pin and one or two more, the core gate lying within 500 um of the pin
+     - 0.30
+   * - core gate
+     - ``sg13g2_slgcp_1`` driving the root of a tree of 3,623 registers and 129 gates
+     - 0.39
+   * - the core gate's tree
+     - about 3,750 sinks in clusters of 8 over the north arm, four levels of ``sg13g2_buf_16`` at 0.10 ns, and up to two more that balance it
+     - 0.60
+   * - storage gate and its tree
+     - ``sg13g2_slgcp_1`` (0.19 ns) and three levels of ``sg13g2_buf_16`` for its 48 registers
+     - 0.53
+   * - a register behind both gates
      -
-     - 2.52
+     - 1.82
 
-The same sum on the earlier outline gives 2.71 ns, against 2.875 ns measured in run full-10's sign-off, so about 0.17 ns of that tree came from what the sum leaves out: the repeaters on long leaves, the clock nets rebuilt round the macro stacks, and the term loop's leads and lags. The SRAM taps stay 0.9 ns ahead of whatever mean the tree gives, so a lower mean moves them with it and leaves the read and hold budgets above unchanged. What a lower mean gains is on the derates, which take 5% of the clock paths that part before the common point.
+For the registers of ungated nets the trunk replaces the gates: 2,380 um in 250 um steps, 9.5 ``sg13g2_buf_16`` at 0.145 ns each (41.6 fF of Metal4 and the next input of 15.9 fF), 1.38 ns, with three levels of branches (0.5 ns) and a leaf (0.2 ns) after it, about 2.1 ns. The tree builder then balances both kinds to the latest, and the term loop's capture gates hang 0.25 ns later still, so we expect a register mean of about 2.3 to 2.5 ns.
+
+Run full-12's tree came out at 2.834 ns (full-10: 2.793 ns on the earlier outline). Read on one term register (``core.internal_0.storage[10].term_real[5]``, placement estimate), the path is: pin 0.04, root and one trunk buffer 0.22, a leaf repeater 0.09, core gate 0.39, six buffers of the core gate's tree 0.73 (two of them balancing buffers, ``delaybuf_12_clk`` and ``delaybuf_13_clk``), the storage gate 0.19 and three buffers 0.35 ns, 2.10 ns in all. The difference from the sum above lies in the balancing buffers, which the tree builder adds to every branch that would arrive before the slowest, and in the slowest branches themselves, which run to the snapshot capture registers at the far end of the north arm (3.41 ns, ``snapshot_buffer.capture_b[135]``). A shorter trunk therefore did not lower the mean: the nested gates set it, and the balancing carries it to every register. The SRAM taps stay 0.9 ns ahead of whatever mean the tree gives, so the read and hold budgets above do not depend on it. What a lower mean would gain is on the derates, which take 5% of the clock paths that part before the common point.
 
 Term loop clocking. The internal unit's one-cycle term loop launches from the operand-control copies and the held values and ends on the gated term flops, and the tree joins the two sides only at the core gate. The tree stage hangs each control copy and each group of eight held values on a buffer of its own, moved to the tap where its flops arrive ``term_launch_lead`` (0.6 ns) before the register mean, and moves each of the unit's 36 term clock gates to the tap where its earliest flop arrives ``term_capture_lag`` (0.25 ns) after it. Both sides' other paths have slack to spare: 2.72 ns into the copies, 3.27 ns into the held values and 3.52 ns out of the term flops in run full-5's sign-off. The cost is hold on the loop's short paths: in run full-6 the tree reached leads of 0.47 to 0.68 ns and lags of 0.14 to 0.39 ns, and its hold repair put 632 buffers on the term flops' inputs (56 in full-5). The tree stage also gives every register or gate clock pin more than 300 um of routed length from its clock driver a repeater of its own at the pins' centre (27 in full-6), since a 520 um leaf broke the clock-pin slew limit in full-5. No clock net drives more than 8 loads, the kit's fanout limit: the tree builder, with a buffer every 250 um of trunk, hung 16 or 32 cluster buffers on the root buffers of four small domains in run full-7 (design review S21), so the tree stage splits every clock net over 8 into parts of at most 8 under a buffer each, and stops on any left over.
 
