@@ -803,6 +803,208 @@ Late change
 
 The late change rounds the forgetting term to nearest. Each stored component's adder carry-in becomes ``NAND(round_enable, forget_enable, T[k-1])``. ``round_enable`` is ring bit 45, which the base revision keeps as a pending flop in ``clk`` (``round_enable_pending`` in the configuration crossing, captured with the rest of the word but unused). The status path of bit 51 is kept as well: in the base its source is ``round_enable_pending`` gated by ``scan_mode``, which reads 0 in functional mode and keeps the status flops through synthesis, since a flop with a constant input is removed. The late change adds one ``clk`` flop that loads the pending bit at the first read of a block, like every other field. Status bit ``round_active`` reports that flop, and is 0 in the base, so software can tell the revisions apart (finding R12). The ring length and map are the same in both revisions. The base revision must close the term loop with at least 0.15 ns of setup slack at the slow corner so that the change closes without moving the clock tree, macros or pins.
 
+Planned size
+------------
+
+The plan estimated about 30,000 cells at ``P = 1``, with 13,000 for the internal unit, 6,000 for the boundary unit, 6,000 for the combiner and tracker and 5,000 for buffers, ring and control, about 4,900 flops and about 0.59 mm2 of synthesized standard-cell area. The frozen netlist's synthesis (make synth) gives 64,497 cells without buffers, 3,650 buffers more, 11,942 flops and 1,189,714 um2 of standard cells without buffers, or 1,363,055 um2 with scan flops. These figures replace the planned size. Cells and areas in the table leave out buffers and macros. The area with scan flops takes every flop as ``sg13g2_sdfrbpq_1`` (63.50 um2) in place of ``sg13g2_dfrbpq_1`` (48.99 um2). The rows follow the synthesis report by unit, which counts the clock gates in a row of their own and the boundary unit's register and saturation copies (67 cells, 18 flops) with the internal unit. The plan's line for buffers, ring and control is set against the sequencer, the ring and its crossings, the clock gates and the wrappers, and no row counts the buffers.
+
+.. list-table:: Synthesized size by unit, P = 1
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+     - area (um2)
+     - area with scan flops (um2)
+     - plan (cells)
+   * - internal unit
+     - 19,565
+     - 3,212
+     - 338,621
+     - 385,244
+     - 13,000
+   * - boundary unit
+     - 17,308
+     - 2,995
+     - 308,163
+     - 351,636
+     - 6,000
+   * - combiner and slicer
+     - 9,208
+     - 787
+     - 131,080
+     - 142,504
+     -
+   * - carrier tracker
+     - 5,576
+     - 1,520
+     - 125,721
+     - 147,784
+     -
+   * - combiner and tracker together
+     - 14,784
+     - 2,307
+     - 256,802
+     - 290,288
+     - 6,000
+   * - sequencer
+     - 1,169
+     - 371
+     - 29,129
+     - 34,514
+     -
+   * - register ring
+     - 508
+     - 120
+     - 9,239
+     - 10,981
+     -
+   * - configuration and status crossings
+     - 176
+     - 106
+     - 6,243
+     - 7,782
+     -
+   * - clock gates
+     - 162
+     - 0
+     - 4,997
+     - 4,997
+     -
+   * - synchronizers, SRAM wrappers and top level
+     - 85
+     - 31
+     - 2,009
+     - 2,459
+     -
+   * - ring, control and wrappers together
+     - 2,100
+     - 628
+     - 51,617
+     - 60,732
+     - 5,000
+   * - snapshot buffer
+     - 3,705
+     - 928
+     - 75,908
+     - 89,378
+     - not listed
+   * - input stage
+     - 606
+     - 397
+     - 23,128
+     - 28,891
+     - not listed
+   * - factor store
+     - 1,690
+     - 410
+     - 34,132
+     - 40,083
+     - not listed
+   * - core glue
+     - 4,739
+     - 1,065
+     - 101,344
+     - 116,802
+     - not listed
+   * - total
+     - 64,497
+     - 11,942
+     - 1,189,714
+     - 1,363,055
+     - about 30,000
+
+The block comes to 2.15 times the planned cells, 2.4 times the planned flops and 2.0 times the planned area. The flops alone take 11,942 x 48.99 = 585,024 um2, about the planned area of the whole block. The RTL leaves 10,145 of the 11,906 flops that remain in the flat netlist without reset (the other 36 counted flops are dropped when the netlist is flattened, see below). The kit has no flop without reset, so these are the same resettable flop with its reset pin on a tie-high cell, one for each unit, and they add only those 10 tie cells to the count. Submodule figures given as "about" come from synthesizing the submodule alone with the same script and are not part of the table.
+
+Reasons by unit
+^^^^^^^^^^^^^^^
+
+- Internal unit. The 36 stored terms are flops, 36 x 2 x 24 = 1,728 flops. Every term operation runs two complex products. The increment pipeline multiplies ``Q_i`` or ``G_i`` (18 bits) by ``X`` or the partial error (16 bits) as four radix-4 Booth products of 8 digits in two carry-save trees of 19 rows and two 35-bit prefix adders (about 6,050 cells, 337 flops). The innovation pipeline multiplies ``Pq_i`` (17 bits) by the old ``U_ij`` (24 bits) as four products of 9 digits in two trees of 21 rows and two 42-bit adders (about 9,640 cells, 539 flops). The one-cycle term loop has 6 copies of the 36-bit read select and 6 copies of the 5-bit operand control, 6 x 36 + 6 x 5 = 246 flops where one copy of each would take 41, and 12 copies of the saturation (6 groups of 6 term registers, real and imaginary) of 49 cells each, 588 cells. The held operand, the last written value and the weight port take 3 x 48 = 144 flops, the write enables 36 and the token pipeline 162. The unit's own flops are 1,728 + 539 + 337 + 246 + 162 + 144 + 36 + 2 = 3,194, the last 2 being the update valid and the saturation flag, and the row adds the boundary unit's 18.
+- Boundary unit. The eight diagonals are held as 26-bit sums, 8 x 26 = 208 flops, and the diagonal loop forms its update for both the raw and the saturated operand in two 26-bit prefix adders, beside a 24-bit adder for ``D - (D >> k)`` and 75 flops of loop control and operand. The row recursion (about 15,850 cells) has four 17 x 17 products in units A and B for ``Q``, ``E``, ``Pq``, ``L`` and ``G`` and one 24 x 17 product for ``C_i``, each with 9 radix-4 Booth digits, and prefix adders of 32, 32, 34, 33, 33 and 41 bits. The reciprocal takes about 3,500 of those cells with its normalization and four radix-4 SRT stages of two digits, each stage selecting five candidate next digits, and carries a 27-bit tag through 5 stages (135 of its 559 flops). The row files take 8 x (17 + 34 + 39 + 21) = 888 flops and the gain queues 19 entries x 41 bits = 779 flops and 20 pointer flops, for queue depths of 4, 3, 3, 2, 2, 2, 2 and 1 in rows 0 to 7. The flops add up to 208 + 75 + 888 + 799 + 547 + 478 = 2,995, where 547 are the reciprocal's own (its 12 interval flops sit in the internal unit's row) and 478 hold the row pipeline and the operands, Booth digits and carry-save sums of units A and B and of ``C_i``.
+- Combiner and slicer. The one complex multiply lane of ``P = 1`` forms four 24 x 16 products with 8 radix-4 Booth digits in two carry-save trees of 19 rows and 44 bits (about 3,000 cells per tree), followed by two 44-bit accumulating adders. The partial beams of all eight rows are held for the partial errors, 8 x 32 = 256 flops, and are read through an 8:1 port into two saturating 16-bit subtractors. The other 531 flops are the carry-save product registers (162), the running sum (88), the operands (80), the cosine and sine (32), the beam and correlation outputs (86), the reference (28) and the token pipeline (55). The two product trees alone come to about the 6,000 cells that the plan gave the combiner and tracker together.
+- Carrier tracker. The 16 frame accumulators take 16 x 2 x 24 = 768 flops behind 16 clock gates, with a 16:1 read of 48 bits, two saturating 24-bit adders and the pilot products (the correlator, about 1,960 cells and 922 flops). The vectoring CORDIC runs 16 iterations of two cycles on 27-bit ``x`` and ``y`` with registered shifted operands (about 1,100 cells, 133 flops). The loop filter keeps seven 32-bit words, 224 flops, and steps them on a shared 16-bit adder with a 32-bit arithmetic shifter (about 1,070 cells and 293 flops besides the detector). The rotation CORDIC runs 16 iterations of one cycle on 17-bit ``x`` and ``y`` (about 880 cells, 91 flops). Block configuration, counters and the serial forming of ``PP_f`` for the rotation service take the other 81 flops.
+- Sequencer. It keeps the cosine and sine of four tags, 4 x 32 = 128 flops, the records of the four snapshots in the wavefront (63 flops) and of the committed one (19), the 48-bit active configuration, 16 flops of request frames and 97 flops of tokens, counters and control.
+- Register ring and crossings. The ring holds 72 ring bits and the 48-bit shadow, 120 flops. The crossings hold the captured word (48 flops), the status word on both sides (2 x 24 = 48 flops) and 10 flops of handshake.
+- Clock gates. Of the 162 scan clock gates (30.84 um2 each), 37 are in the internal unit, 60 in the boundary unit, 24 at the innovation array, 27 in the tracker and 8 in the combiner. The snapshot buffer and the input stage have 2 each, and the core clock and the configuration capture one each.
+- Synchronizers, SRAM wrappers and top level. Six two-flop synchronizers take 12 flops and two reset synchronizers 4 flops with a multiplexer and a tie cell each. The nine SRAM wrappers take a tie-high, a tie-low and an inverter each (27 cells). The top level holds 15 flops for the sticky status bits, the block count and the beam-ready and ring pin registers.
+- Snapshot buffer. The two written maps take 2 x 256 = 512 flops with the write decoder and a set and clear for every bit. Each half has its own 192-bit capture register, 2 x 192 = 384 flops, so that no select sits between the macros and the capture. The 192-bit half select, the read-back search over the maps and 32 flops of fill and read control make up the rest.
+- Input stage. The pin register and the skid register hold 197 bits each (192 data, 4 sub-band, 1 frame start), 2 x 197 = 394 flops, beside 3 flops of control and a 197-bit output select.
+- Factor store. It holds three 48-bit capture registers (144 flops), the load registers of the term and weight ports (2 x 48 = 96), three 8-bit addresses (24), 16 visited bits and 130 flops of token pipelines, with the write-data and capture selects.
+- Core glue. The innovation array takes 3 slots x 8 antennas x 2 x 16 = 768 flops behind 24 clock gates, with a write select for every bit and two 24:1 read ports of 32 bits for the internal unit and the combiner. The beam FIFO takes 6 entries x 40 bits = 240 flops and 5 flops of control, the tracker port registers 48 flops and the status pulses 4.
+
+Cells without function
+^^^^^^^^^^^^^^^^^^^^^^
+
+We searched the unit counts and the flat netlist for cells that reach no flop, port or macro, flops that hold a constant, registers that repeat others and bits that are stored but never matter. The search compared the cell types of the units with those of the netlist, propagated constants over the netlist's flops to a fixpoint, traced back from the output ports and macro inputs without passing through constant nets, and compared the next-state logic of the flops structurally. It found 101 cells that serve no function, 0.16% of the count, in the first six rows below. The first four rows (50 cells) are counted in the units but are already absent from the flat netlist, which therefore carries 51 of them. The RTL is unchanged.
+
+.. list-table:: Candidates
+   :header-rows: 1
+
+   * - candidate
+     - RTL source
+     - cells
+     - finding
+   * - active configuration bits 47 to 35
+     - ``abf_sequencer``, ``cfg_active``
+     - 26 (13 flops, 13 multiplexers)
+     - The sequencer, the core and the tracker read 35 bits of the word. The cells are counted in the units and are absent from the flat netlist.
+   * - reserved bits 47 and 44 to 35 of the captured word
+     - ``abf_config_sync``, ``cfg_word``
+     - 11 flops
+     - No unit reads them. Counted in the units, absent from the flat netlist.
+   * - row field of the innovation tag, 3 bits in 4 stages
+     - ``abf_array_rotation``, ``tag_stage``, and ``innovation_row`` of ``abf_internal_unit``
+     - 12 flops
+     - Read only by an assertion in ``abf_core``. Counted in the units, absent from the flat netlist.
+   * - one inverter
+     - not traced
+     - 1
+     - The units hold one inverter more than the flat netlist.
+   * - reserved status bits 71 to 64 and 55 to 52 on both clock sides
+     - ``abf_config_sync``, ``status_hold`` and ``ring_status``
+     - 48 (24 flops, 24 multiplexers)
+     - The flops reset to 0 and load 0, since the constant fields enter through the crossing's ports. The same constants reduce 12 capture cells in ``abf_ring`` to inverters.
+   * - bit 1 of the carry word of ``C_i``
+     - ``abf_array_row``, ``ratio_carry_reg``
+     - 3 (a flop, its tie-low cell and a NAND of the adder)
+     - The bit is the majority of ``ratio_sum[0]``, ``ratio_carry[0]`` and ``ratio_borrow[0]``. The tree's carry word ends in 0, and ``ratio_sum[0]`` needs bit 0 of ``D - (D >> k)`` set where ``ratio_borrow[0]`` needs it clear. Mapping found the constant, and no flop optimization follows mapping.
+   * - repeated registers that are read
+     - see below
+     - 32 flops
+     - Equal next-state logic in the netlist.
+   * - term-loop forward
+     - ``abf_internal_unit`` and ``abf_boundary_unit``
+     - about 116
+     - Kept by the specification (section "Term loop") for any schedule table. No two consecutive operations of a unit name the same term at ``P = 1``, so the forward select is never set. It alone uses 13 flops and 20 other cells, and 83 cells would reduce to wires or inverters without it.
+   * - ``round_active`` status path
+     - ``abf_config_sync`` and ``abf``
+     - 7 (3 flops, 4 gates)
+     - Kept by the specification (section "Late change"). It reads 0 in functional mode.
+   * - bits fixed by the schedule or the value range
+     - ``abf_array_row``, ``abf_array_rotation``, ``abf_array_increment``
+     - 37 flops and a clock gate
+     - See below.
+
+The repeated registers, 32 flops, are these:
+
+- bit 25 of the boundary unit's 26-bit diagonal sums, which always equals bit 24 because ``D - (D >> k)`` and ``E`` are both 24-bit values, in the 8 stored sums, the last sum and the reciprocal's input (10 flops),
+- the committed record's sub-band and ``previous_subband`` in the sequencer (4 flops),
+- the combiner's ``index_stage`` and the factor store's ``weight_group_stage`` (9 flops),
+- the valid pipelines of the factor store and the internal unit (4 flops),
+- ``phase_lock`` and bit 3 of ``lock_count`` in the loop filter (1 flop),
+- bits 18 and 17 of the correlator's ``pending_real`` and ``pending_imag`` (2 flops),
+- bits 31 and 30 of the loop filter's ``scaled_error`` (1 flop),
+- one Booth digit bit of unit B's second lane, whose multiplier is always a mantissa with bit 16 clear (1 flop).
+
+Synthesis keeps them because they sit in different units or become equal only after mapping. The bits that the schedule or the value range fixes, 37 flops, are these:
+
+- row 0's likelihood entry, which only ever holds ``L_0 = 32768`` (17 flops and its clock gate),
+- bit 16 of the other seven likelihood entries and of the held product, since ``L`` stays below 2^16 (8 flops),
+- bits 3 to 0 of the innovation products, which a shift of ``1 + e_o``, at least 4, never selects (8 flops),
+- bits 1 to 0 of the increment products, which a shift of 14 or ``e_n - 1``, at least 2, never selects (4 flops).
+
+Synthesis cannot see these, since they rest on the schedule and on the bounds that the specification gives (sections "Reciprocal" and "One snapshot update").
+
 RTL freeze
 ----------
 
