@@ -1,0 +1,335 @@
+diff --git a/rtl/abf.sv b/rtl/abf.sv
+index 5409c22..fa2823b 100644
+--- a/rtl/abf.sv
++++ b/rtl/abf.sv
+@@ -122,6 +122,7 @@ module abf
+   logic        cfg_new;
+   logic        cfg_taken;
+   config_t     cfg_active;
++  logic        round_enable;
+   logic        trk_block_start;
+   logic        trk_rotate_request;
+   logic [3:0]  trk_rotate_frame;
+@@ -155,6 +156,8 @@ module abf
+     .cfg_new(cfg_new),
+     .cfg_taken(cfg_taken),
+     .cfg_active(cfg_active),
++    .round_enable_pending(round_enable_pending),
++    .round_enable(round_enable),
+     .trk_block_start(trk_block_start),
+     .trk_rotate_request(trk_rotate_request),
+     .trk_rotate_frame(trk_rotate_frame),
+@@ -299,13 +302,10 @@ module abf
+     end
+   end
+ 
+-  // round_active reads 0 in functional mode. It is fed through scan_mode
+-  // rather than tied off so that synthesis keeps its status registers, which
+-  // the late change drives from its own round_active register.
+   assign status.reserved_71_64 = 8'd0;
+   assign status.block_count = block_count;
+   assign status.reserved_55_52 = 4'd0;
+-  assign status.round_active = round_enable_pending && scan_mode;
++  assign status.round_active = round_enable;
+   assign status.phase_lock = phase_lock;
+   assign status.sat_seen = sat_seen;
+   assign status.dup_seen = dup_seen;
+diff --git a/rtl/abf_boundary_unit.sv b/rtl/abf_boundary_unit.sv
+index f421d4e..9dbcbc3 100644
+--- a/rtl/abf_boundary_unit.sv
++++ b/rtl/abf_boundary_unit.sv
+@@ -6,6 +6,7 @@ module abf_boundary_unit
+   input  logic              rst_n,
+   input  logic              scan_en,
+   input  logic [1:0]        forget_shift,
++  input  logic              round_enable,
+   input  logic              row_valid,
+   input  logic [2:0]        row_index,
+   input  logic [X_W-1:0]    row_sample_real,
+@@ -90,6 +91,7 @@ module abf_boundary_unit
+   logic            forward_select;
+   logic [ROWS-1:0] write_enable;
+   logic            forget_enable;
++  logic            round_select;         // round_enable beside the loop
+   logic            real_operation;
+   logic [1:0]      shift_select [3];
+ 
+@@ -101,6 +103,7 @@ module abf_boundary_unit
+       forward_select <= 1'b0;
+       write_enable <= '0;
+       forget_enable <= 1'b0;
++      round_select <= 1'b0;
+       real_operation <= 1'b0;
+       operation_valid <= 1'b0;
+       operation_row <= '0;
+@@ -111,6 +114,7 @@ module abf_boundary_unit
+       end
+       forward_select <= early_valid && !early_load && next_valid && next_row == early_row;
+       forget_enable <= next_valid && !next_load;
++      round_select <= round_enable;
+       real_operation <= next_valid && !next_load;
+       operation_valid <= next_valid;
+       operation_row <= next_row;
+@@ -188,6 +192,18 @@ module abf_boundary_unit
+     return ~(shifted & {TERM_W{enable}});
+   endfunction
+ 
++  // c = NAND(round_enable, forget_enable, T[k-1])
++  function automatic logic carry(input logic [TERM_W-1:0] term, input logic [1:0] select);
++    logic round_bit;
++    case (select)
++      2'd0: round_bit = term[3];
++      2'd1: round_bit = term[4];
++      2'd2: round_bit = term[5];
++      default: round_bit = term[7];
++    endcase
++    return !(round_select && forget_enable && round_bit);
++  endfunction
++
+   logic             carry_in [2];
+   logic [SUM_W-1:0] update [2];
+   logic             overflow;
+@@ -196,7 +212,7 @@ module abf_boundary_unit
+     logic [SUM_W-1:0] compress_sum;
+     logic [SUM_W-1:0] compress_carry;
+ 
+-    assign carry_in[v] = 1'b1;
++    assign carry_in[v] = carry(operand[v], shift_select[v]);
+ 
+     always_comb begin
+       logic [SUM_W-1:0] term_ext;
+@@ -221,11 +237,12 @@ module abf_boundary_unit
+ 
+   assign sum = held_overflow ? update[1] : update[0];
+ 
+-  // The forgetting-only sum D - (D >> k) feeds C_i, away from the loop
++  // The forgetting-only sum D - (D >> k) feeds C_i, away from the loop. It keeps the
++  // truncated forgetting term whether or not the update rounds, as C_i is defined on it.
+   abf_array_prefix_adder #(.WIDTH(TERM_W)) scaled_adder (
+     .a(read_value),
+     .b(forgetting(read_value, shift_select[2], forget_enable)),
+-    .carry_in(held_overflow ? carry_in[1] : carry_in[0]),
++    .carry_in(1'b1),
+     .sum(diagonal_scaled)
+   );
+ 
+diff --git a/rtl/abf_core.sv b/rtl/abf_core.sv
+index a7e06dc..a9b2697 100644
+--- a/rtl/abf_core.sv
++++ b/rtl/abf_core.sv
+@@ -17,6 +17,8 @@ module abf_core
+   input  logic         cfg_new,
+   output logic         cfg_taken,
+   output config_t      cfg_active,
++  input  logic         round_enable_pending,
++  output logic         round_enable,
+   output logic         trk_block_start,
+   output logic         trk_rotate_request,
+   output logic [3:0]   trk_rotate_frame,
+@@ -114,6 +116,8 @@ module abf_core
+     .cfg_new(cfg_new),
+     .cfg_taken(cfg_taken),
+     .cfg_active(cfg_active),
++    .round_enable_pending(round_enable_pending),
++    .round_enable(round_enable),
+     .issue_input_shift(issue_input_shift),
+     .trk_block_start(trk_block_start),
+     .trk_rotate_request(trk_rotate_request),
+@@ -271,6 +275,7 @@ module abf_core
+     .rst_n(rst_n),
+     .scan_en(scan_en),
+     .forget_shift(cfg_active.forget_shift),
++    .round_enable(round_enable),
+     .row_valid(row_valid),
+     .row_index(row_index),
+     .row_sample_real(row_sample_real),
+@@ -339,6 +344,7 @@ module abf_core
+     .rst_n(rst_n),
+     .scan_en(scan_en),
+     .forget_shift(cfg_active.forget_shift),
++    .round_enable(round_enable),
+     .op_valid(op_valid[0]),
+     .op_weight(op_weight[0]),
+     .op_load(op_load[0]),
+@@ -378,6 +384,7 @@ module abf_core
+       .rst_n(rst_n),
+       .scan_en(scan_en),
+       .forget_shift(cfg_active.forget_shift),
++      .round_enable(round_enable),
+       .op_valid(op_valid[1]),
+       .op_weight(op_weight[1]),
+       .op_load(op_load[1]),
+diff --git a/rtl/abf_internal_unit.sv b/rtl/abf_internal_unit.sv
+index 033d1d0..89b6701 100644
+--- a/rtl/abf_internal_unit.sv
++++ b/rtl/abf_internal_unit.sv
+@@ -8,6 +8,7 @@ module abf_internal_unit
+   input  logic              rst_n,
+   input  logic              scan_en,
+   input  logic [1:0]        forget_shift,
++  input  logic              round_enable,
+   // op token, four cycles ahead of the term update
+   input  logic              op_valid,
+   input  logic              op_weight,            // weight update: no forgetting term, no innovation
+@@ -168,6 +169,22 @@ module abf_internal_unit
+     );
+   end
+ 
++  // Each adder's carry-in has a control copy of its own, since every lane copy already drives
++  // eight loads. The tree stage finds these by their instance name and launches them early
++  // with the lane copies.
++  localparam int CARRY_ROUND = 3;
++
++  logic [3:0] carry_control [2];
++
++  for (genvar c = 0; c < 2; c++) begin : carry_control_copy
++    abf_array_register #(.WIDTH(4)) control_register (
++      .clk(clk),
++      .rst_n(rst_n),
++      .d({round_enable, control_next[CONTROL_FORGET], control_next[1:0]}),
++      .q(carry_control[c])
++    );
++  end
++
+   // TERM STORAGE
+   logic [TERM_W-1:0] stored_real [TERMS];
+   logic [TERM_W-1:0] stored_imag [TERMS];
+@@ -264,6 +281,18 @@ module abf_internal_unit
+     return forgotten;
+   endfunction
+ 
++  // c = NAND(round_enable, forget_enable, T[k-1]), with T[k-1] picked by one mux level
++  function automatic logic carry(input logic [TERM_W-1:0] term, input logic [3:0] control);
++    logic round_bit;
++    case (control[1:0])
++      2'd0: round_bit = term[3];
++      2'd1: round_bit = term[4];
++      2'd2: round_bit = term[5];
++      default: round_bit = term[7];
++    endcase
++    return !(control[CARRY_ROUND] && control[CONTROL_FORGET] && round_bit);
++  endfunction
++
+   logic              carry_in_real;
+   logic              carry_in_imag;
+   logic [SUM_W-1:0]  compress_sum_real;
+@@ -275,8 +304,8 @@ module abf_internal_unit
+   logic              overflow_real;
+   logic              overflow_imag;
+ 
+-  assign carry_in_real = 1'b1;
+-  assign carry_in_imag = 1'b1;
++  assign carry_in_real = carry(read_real, carry_control[0]);
++  assign carry_in_imag = carry(read_imag, carry_control[1]);
+ 
+   always_comb begin
+     logic [SUM_W-1:0] term_ext;
+diff --git a/rtl/abf_sequencer.sv b/rtl/abf_sequencer.sv
+index d93a8aa..b6d6c3e 100644
+--- a/rtl/abf_sequencer.sv
++++ b/rtl/abf_sequencer.sv
+@@ -20,6 +20,8 @@ module abf_sequencer
+   input  logic         cfg_new,
+   output logic         cfg_taken,
+   output config_t      cfg_active,
++  input  logic         round_enable_pending,
++  output logic         round_enable,          // rounding of the forgetting term, at the block's first read
+   output logic [1:0]   issue_input_shift,     // input scaling of the snapshot that issues
+   // carrier tracker
+   output logic         trk_block_start,
+@@ -516,12 +518,15 @@ module abf_sequencer
+       block_event <= 1'b0;
+       cfg_taken <= 1'b0;
+       cfg_active <= CONFIG_DEFAULT;
++      round_enable <= 1'b0;
+     end else begin
+       trk_block_start <= rb_ready && committed.block_first;
+       block_event <= rb_ready && committed.block_first;
+       cfg_taken <= rb_ready && committed.take_config;
+-      if (rb_ready && committed.take_config)
++      if (rb_ready && committed.take_config) begin
+         cfg_active <= cfg_word;
++        round_enable <= round_enable_pending;
++      end
+     end
+   end
+ 
+diff --git a/rtl/original/abf_boundary_unit.sv b/rtl/original/abf_boundary_unit.sv
+index d937037..90987cc 100644
+--- a/rtl/original/abf_boundary_unit.sv
++++ b/rtl/original/abf_boundary_unit.sv
+@@ -6,6 +6,7 @@ module abf_boundary_unit
+   input  logic              rst_n,
+   input  logic              scan_en,
+   input  logic [1:0]        forget_shift,
++  input  logic              round_enable,
+   input  logic              row_valid,
+   input  logic [2:0]        row_index,
+   input  logic [X_W-1:0]    row_sample_real,
+@@ -101,16 +102,19 @@ module abf_boundary_unit
+   end
+ 
+   // UPDATE LOOP
+-  // A load reads zero and takes no forgetting term, so its sum is the loaded value.
++  // A load reads zero and takes no forgetting term, so its sum is the loaded value. The
++  // scaled diagonal keeps the truncated forgetting term, as C_i is defined on it.
+   logic [TERM_W-1:0] read_value;
+   logic [SUM_W-1:0]  forget_value;
++  logic              carry_in;
+   logic [SUM_W-1:0]  sum;
+   logic              overflow;
+ 
+   assign read_value = real_operation ? term_diagonal[operation_row] : '0;
+   assign shift = forget_k(forget_shift);
+   assign forget_value = SUM_W'($signed(read_value) >>> shift);
+-  assign sum = SUM_W'($signed(read_value)) - forget_value + SUM_W'($signed(increment));
++  assign carry_in = !(round_enable && real_operation && read_value[shift - 4'd1]);
++  assign sum = SUM_W'($signed(read_value)) + ~forget_value + SUM_W'(carry_in) + SUM_W'($signed(increment));
+   assign overflow = $signed(sum) > $signed(SUM_W'(24'h7FFFFF)) || $signed(sum) < -$signed(SUM_W'(24'h7FFFFF)) - 1;
+   assign diagonal_new = overflow ? (sum[SUM_W-1] ? 24'h800000 : 24'h7FFFFF) : sum[TERM_W-1:0];
+   assign diagonal_scaled = read_value - forget_value[TERM_W-1:0];
+diff --git a/rtl/original/abf_internal_unit.sv b/rtl/original/abf_internal_unit.sv
+index 363c833..a7571e6 100644
+--- a/rtl/original/abf_internal_unit.sv
++++ b/rtl/original/abf_internal_unit.sv
+@@ -10,6 +10,7 @@ module abf_internal_unit
+   input  logic              scan_en,              // no clock gates in this form
+   /* verilator lint_on UNUSEDSIGNAL */
+   input  logic [1:0]        forget_shift,
++  input  logic              round_enable,
+   // op token, four cycles ahead of the term update
+   input  logic              op_valid,
+   input  logic              op_weight,            // weight update: no forgetting term, no innovation
+@@ -141,10 +142,12 @@ module abf_internal_unit
+   end
+ 
+   // UPDATE LOOP
+-  // T' = sat_24(T - (T >> k) + E), the forgetting term switched off for the weights.
++  // T' = sat_24(T + ~F(T) + c + E), the forgetting term switched off for the weights.
+   logic [TERM_W-1:0] read_real;
+   logic [TERM_W-1:0] read_imag;
+   logic [3:0]        shift;
++  logic              carry_in_real;
++  logic              carry_in_imag;
+   logic [SUM_W-1:0]  sum_real;
+   logic [SUM_W-1:0]  sum_imag;
+   logic              overflow_real;
+@@ -153,14 +156,16 @@ module abf_internal_unit
+   assign read_real = update_load ? load_real : term_real[update_term];
+   assign read_imag = update_load ? load_imag : term_imag[update_term];
+   assign shift = forget_k(forget_shift);
++  assign carry_in_real = !(round_enable && forget_enable && read_real[shift - 4'd1]);
++  assign carry_in_imag = !(round_enable && forget_enable && read_imag[shift - 4'd1]);
+ 
+   always_comb begin
+     logic [SUM_W-1:0] forget_real;
+     logic [SUM_W-1:0] forget_imag;
+     forget_real = forget_enable ? SUM_W'($signed(read_real) >>> shift) : '0;
+     forget_imag = forget_enable ? SUM_W'($signed(read_imag) >>> shift) : '0;
+-    sum_real = SUM_W'($signed(read_real)) - forget_real + SUM_W'($signed(increment_real));
+-    sum_imag = SUM_W'($signed(read_imag)) - forget_imag + SUM_W'($signed(increment_imag));
++    sum_real = SUM_W'($signed(read_real)) + ~forget_real + SUM_W'(carry_in_real) + SUM_W'($signed(increment_real));
++    sum_imag = SUM_W'($signed(read_imag)) + ~forget_imag + SUM_W'(carry_in_imag) + SUM_W'($signed(increment_imag));
+   end
+ 
+   assign overflow_real = $signed(sum_real) > $signed(SUM_W'(24'h7FFFFF)) || $signed(sum_real) < -$signed(SUM_W'(24'h7FFFFF)) - 1;
