@@ -13,6 +13,7 @@ all: place
 -include tb/equiv.mk
 -include flow/flow.mk
 -include tb/scan.mk
+-include eco/eco.mk
 
 test:
 	bash .ci/run
