@@ -4,13 +4,17 @@
 # one of them that exists must apply without fuzz. A patch left off the list stops the build.
 ECO_DIR = $(BUILD)/eco
 ECO_TREE = $(ECO_DIR)/tree
+ECO_BASE_TREE = $(ECO_DIR)/base
+ECO_FAULT_TREE = $(ECO_DIR)/fault
 ECO_ORDER = rtl model tb
 ECO_PATCHES = $(foreach name,$(ECO_ORDER),$(wildcard eco/$(name).patch))
 ECO_UNLISTED = $(filter-out $(ECO_PATCHES),$(wildcard eco/*.patch))
 ECO_COPY = Makefile design.json rtl model tb tests scripts flow constraints doc
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=build
+ECO_TRACE_BASE = $(PYTHON) eco/trace_base.py
 
-.PHONY: eco-tree eco-bench eco-trace-compare eco-trace-compare-fault
+.PHONY: eco-tree eco-bench eco-trace-compare eco-trace-compare-fault eco-trace-base \
+  eco-trace-base-fault eco-synth
 
 # Copies $(ECO_COPY) to folder $(1) and applies the patches $(2) in order. The tree is built
 # beside its place and moved in only once every patch has applied.
@@ -28,7 +32,7 @@ define eco_tree
 	mv $(1).new $(1)
 endef
 
-# The stamp holds the hash of the copied files and the patches, so the tree is rebuilt
+# The stamp holds the hash of the copied files and the patches, so the trees are rebuilt
 # only when one of them changes.
 $(ECO_DIR)/tree.stamp: FORCE
 	@mkdir -p $(@D)
@@ -40,6 +44,13 @@ $(ECO_DIR)/tree.stamp: FORCE
 $(ECO_DIR)/tree.done: $(ECO_DIR)/tree.stamp
 	rm -f $@
 	$(call eco_tree,$(ECO_TREE),$(ECO_PATCHES))
+	touch $@
+
+# The base side of the trace compare: every patch but the RTL's, so that both sides run the
+# same bench and cases
+$(ECO_DIR)/base.done: $(ECO_DIR)/tree.stamp
+	rm -f $@
+	$(call eco_tree,$(ECO_BASE_TREE),$(filter-out eco/rtl.patch,$(ECO_PATCHES)))
 	touch $@
 
 eco-tree: $(ECO_DIR)/tree.done
@@ -54,5 +65,24 @@ eco-trace-compare: $(ECO_DIR)/tree.done
 
 eco-trace-compare-fault: $(ECO_DIR)/tree.done
 	$(ECO_MAKE) -C $(ECO_TREE) trace-compare-fault
+
+# ECO AGAINST BASE
+# Port traces of the two revisions, run by run. A run that never writes round_enable must
+# give equal traces; a run that does is listed with its first difference.
+eco-trace-base: $(ECO_DIR)/tree.done $(ECO_DIR)/base.done
+	$(ECO_TRACE_BASE) --base $(ECO_BASE_TREE) --eco $(ECO_TREE)
+
+# The compare must fail once round_enable is stuck at 1 in the ECO revision
+eco-trace-base-fault: $(ECO_DIR)/base.done
+	$(call eco_tree,$(ECO_FAULT_TREE),$(ECO_PATCHES) tests/faults/eco_round_stuck.patch)
+	if $(ECO_TRACE_BASE) --base $(ECO_BASE_TREE) --eco $(ECO_FAULT_TREE) > $(ECO_DIR)/fault.log 2>&1; then \
+	  cat $(ECO_DIR)/fault.log; echo "ECO against base passed with round_enable stuck at 1"; exit 1; fi
+	grep -A2 "trace test=workload: first difference" $(ECO_DIR)/fault.log
+	grep "TRACE BASE FAIL" $(ECO_DIR)/fault.log
+
+# SYNTHESIS OF THE ECO REVISION
+eco-synth: $(ECO_DIR)/tree.done
+	$(ECO_MAKE) -C $(ECO_TREE) synth FLOW_DIR=$(abspath $(ECO_DIR))/flow FLOW_THREADS=$(FLOW_THREADS)
+	cat $(ECO_DIR)/flow/reports/synth_units.txt
 
 FORCE:
