@@ -35,7 +35,7 @@ index 5409c22..fa2823b 100644
    assign status.sat_seen = sat_seen;
    assign status.dup_seen = dup_seen;
 diff --git a/rtl/abf_boundary_unit.sv b/rtl/abf_boundary_unit.sv
-index f421d4e..9dbcbc3 100644
+index f421d4e..b216b4d 100644
 --- a/rtl/abf_boundary_unit.sv
 +++ b/rtl/abf_boundary_unit.sv
 @@ -6,6 +6,7 @@ module abf_boundary_unit
@@ -46,36 +46,12 @@ index f421d4e..9dbcbc3 100644
    input  logic              row_valid,
    input  logic [2:0]        row_index,
    input  logic [X_W-1:0]    row_sample_real,
-@@ -90,6 +91,7 @@ module abf_boundary_unit
-   logic            forward_select;
-   logic [ROWS-1:0] write_enable;
-   logic            forget_enable;
-+  logic            round_select;         // round_enable beside the loop
-   logic            real_operation;
-   logic [1:0]      shift_select [3];
- 
-@@ -101,6 +103,7 @@ module abf_boundary_unit
-       forward_select <= 1'b0;
-       write_enable <= '0;
-       forget_enable <= 1'b0;
-+      round_select <= 1'b0;
-       real_operation <= 1'b0;
-       operation_valid <= 1'b0;
-       operation_row <= '0;
-@@ -111,6 +114,7 @@ module abf_boundary_unit
-       end
-       forward_select <= early_valid && !early_load && next_valid && next_row == early_row;
-       forget_enable <= next_valid && !next_load;
-+      round_select <= round_enable;
-       real_operation <= next_valid && !next_load;
-       operation_valid <= next_valid;
-       operation_row <= next_row;
-@@ -188,6 +192,18 @@ module abf_boundary_unit
+@@ -188,6 +189,18 @@ module abf_boundary_unit
      return ~(shifted & {TERM_W{enable}});
    endfunction
  
-+  // c = NAND(round_enable, forget_enable, T[k-1])
-+  function automatic logic carry(input logic [TERM_W-1:0] term, input logic [1:0] select);
++  // c = NAND(round_enable, forget_enable, T[k-1]), with T[k-1] picked by one mux level
++  function automatic logic carry(input logic [TERM_W-1:0] term, input logic [1:0] select, input logic enable, input logic round);
 +    logic round_bit;
 +    case (select)
 +      2'd0: round_bit = term[3];
@@ -83,22 +59,22 @@ index f421d4e..9dbcbc3 100644
 +      2'd2: round_bit = term[5];
 +      default: round_bit = term[7];
 +    endcase
-+    return !(round_select && forget_enable && round_bit);
++    return !(round && enable && round_bit);
 +  endfunction
 +
    logic             carry_in [2];
    logic [SUM_W-1:0] update [2];
    logic             overflow;
-@@ -196,7 +212,7 @@ module abf_boundary_unit
+@@ -196,7 +209,7 @@ module abf_boundary_unit
      logic [SUM_W-1:0] compress_sum;
      logic [SUM_W-1:0] compress_carry;
  
 -    assign carry_in[v] = 1'b1;
-+    assign carry_in[v] = carry(operand[v], shift_select[v]);
++    assign carry_in[v] = carry(operand[v], shift_select[v], forget_enable, round_enable);
  
      always_comb begin
        logic [SUM_W-1:0] term_ext;
-@@ -221,11 +237,12 @@ module abf_boundary_unit
+@@ -221,11 +234,12 @@ module abf_boundary_unit
  
    assign sum = held_overflow ? update[1] : update[0];
  
@@ -160,7 +136,7 @@ index a7e06dc..a9b2697 100644
        .op_weight(op_weight[1]),
        .op_load(op_load[1]),
 diff --git a/rtl/abf_internal_unit.sv b/rtl/abf_internal_unit.sv
-index 033d1d0..89b6701 100644
+index 033d1d0..bcc0853 100644
 --- a/rtl/abf_internal_unit.sv
 +++ b/rtl/abf_internal_unit.sv
 @@ -8,6 +8,7 @@ module abf_internal_unit
@@ -171,35 +147,13 @@ index 033d1d0..89b6701 100644
    // op token, four cycles ahead of the term update
    input  logic              op_valid,
    input  logic              op_weight,            // weight update: no forgetting term, no innovation
-@@ -168,6 +169,22 @@ module abf_internal_unit
-     );
-   end
- 
-+  // Each adder's carry-in has a control copy of its own, since every lane copy already drives
-+  // eight loads. The tree stage finds these by their instance name and launches them early
-+  // with the lane copies.
-+  localparam int CARRY_ROUND = 3;
-+
-+  logic [3:0] carry_control [2];
-+
-+  for (genvar c = 0; c < 2; c++) begin : carry_control_copy
-+    abf_array_register #(.WIDTH(4)) control_register (
-+      .clk(clk),
-+      .rst_n(rst_n),
-+      .d({round_enable, control_next[CONTROL_FORGET], control_next[1:0]}),
-+      .q(carry_control[c])
-+    );
-+  end
-+
-   // TERM STORAGE
-   logic [TERM_W-1:0] stored_real [TERMS];
-   logic [TERM_W-1:0] stored_imag [TERMS];
-@@ -264,6 +281,18 @@ module abf_internal_unit
+@@ -264,6 +265,19 @@ module abf_internal_unit
      return forgotten;
    endfunction
  
-+  // c = NAND(round_enable, forget_enable, T[k-1]), with T[k-1] picked by one mux level
-+  function automatic logic carry(input logic [TERM_W-1:0] term, input logic [3:0] control);
++  // c = NAND(round_enable, forget_enable, T[k-1]), with T[k-1] picked by one mux level.
++  // Each adder takes its shift and enable from the copy of its lane 0.
++  function automatic logic carry(input logic [TERM_W-1:0] term, input logic [4:0] control, input logic round);
 +    logic round_bit;
 +    case (control[1:0])
 +      2'd0: round_bit = term[3];
@@ -207,20 +161,20 @@ index 033d1d0..89b6701 100644
 +      2'd2: round_bit = term[5];
 +      default: round_bit = term[7];
 +    endcase
-+    return !(control[CARRY_ROUND] && control[CONTROL_FORGET] && round_bit);
++    return !(round && control[CONTROL_FORGET] && round_bit);
 +  endfunction
 +
    logic              carry_in_real;
    logic              carry_in_imag;
    logic [SUM_W-1:0]  compress_sum_real;
-@@ -275,8 +304,8 @@ module abf_internal_unit
+@@ -275,8 +289,8 @@ module abf_internal_unit
    logic              overflow_real;
    logic              overflow_imag;
  
 -  assign carry_in_real = 1'b1;
 -  assign carry_in_imag = 1'b1;
-+  assign carry_in_real = carry(read_real, carry_control[0]);
-+  assign carry_in_imag = carry(read_imag, carry_control[1]);
++  assign carry_in_real = carry(read_real, operand_control[0], round_enable);
++  assign carry_in_imag = carry(read_imag, operand_control[TERM_W / LANE_GROUP], round_enable);
  
    always_comb begin
      logic [SUM_W-1:0] term_ext;
