@@ -14,6 +14,7 @@ all: place
 -include flow/flow.mk
 -include tb/scan.mk
 -include flow/handoff.mk
+-include eco/eco.mk
 
 test:
 	bash .ci/run
