@@ -83,3 +83,9 @@ max = 36
 figure = "block_overhead_cycles"
 value = "bench_block_cycles - 256 * bench_update_cycles"
 max = 576
+
+# Outline, fixed at RTL freeze: the bounding box of an L whose south-west notch takes a quarter
+# of the box, with the frozen netlist at 52% of the L core.
+[[goal]]
+figure = "die_area_um2"
+max = 5600000
