@@ -54,3 +54,5 @@ check-place-fault: floorplan
 
 early: place
 	signoff run signoff/abf.toml --early $(PLACED_DB) --out $(BUILD)/signoff/abf.early
+
+-include eco/checks.mk
