@@ -67,9 +67,18 @@ index 7a348bb..56e36ac 100644
 +    return RunResult(beams, phases, len(blocks), dup_seen, processor.sat_seen, used,
 +                     processor.round_active)
 diff --git a/model/convergence.py b/model/convergence.py
-index 1f98f4a..c582ed8 100644
+index 1f98f4a..8065576 100644
 --- a/model/convergence.py
 +++ b/model/convergence.py
+@@ -8,7 +8,7 @@ import numpy as np
+ 
+ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+ 
+-from abf_model import FRAMES, SUBBANDS, Config, Processor, fill_blocks
++from abf_model import FRAMES, SUBBANDS, Config, Processor, fill_blocks, initial_state
+ from float_rls import FloatRls, antenna_weights, to_complex
+ from scenario import Scenario, steering
+ 
 @@ -47,6 +47,12 @@ def db(value):
      return 10 * np.log10(value)
  
@@ -123,19 +132,20 @@ index 1f98f4a..c582ed8 100644
          if subband not in rls:
              continue
 -        rls[subband].update(to_complex(x, 2.0 ** -15), complex(*result.r) / 32768)
-+        old = previous.get(subband)
++        old = previous.get(subband, initial_state())
 +        previous[subband] = state
 +        reference = complex(*result.r) / 32768
 +        output = rls[subband].update(to_complex(x, 2.0 ** -15), reference)
          counts[subband] += 1
          if counts[subband] <= args.blocks * FRAMES - args.window:
              continue
-@@ -103,6 +117,17 @@ def main():
+@@ -103,6 +117,18 @@ def main():
              suppression[name].append(ratio)
              sinr[name].append(value)
  
 +        # A priori error against the reference, and the diagonals of rows 1 to 7
-+        output_error['fixed'].append(abs(reference - complex(*result.y) / 32768) ** 2 / abs(reference) ** 2)
++        fixed_output = complex(*result.y) / 32768
++        output_error['fixed'].append(abs(reference - fixed_output) ** 2 / abs(reference) ** 2)
 +        output_error['float'].append(abs(reference - output) ** 2 / abs(reference) ** 2)
 +        diagonals['fixed'].append(np.mean(state.d[1:]))
 +        diagonals['float'].append(np.mean(float_diagonals(rls[subband])[1:]))
@@ -148,7 +158,7 @@ index 1f98f4a..c582ed8 100644
      print('scenario: %d updates per sub-band, interferer %.0f dB and desired %.0f dB over noise '
            '(%.1f LSB rms), sub-bands %s, %s' % (args.blocks * FRAMES, args.inr, args.snr,
                                                  args.noise, pilots, cfg))
-@@ -113,6 +138,11 @@ def main():
+@@ -113,6 +139,11 @@ def main():
          ('sinr_fixed_db', db(np.mean(sinr['fixed']))),
          ('sinr_float_db', db(np.mean(sinr['float']))),
          ('sinr_optimum_db', db(np.mean([optimum_sinr(s, scenario) for s in pilots]))),
