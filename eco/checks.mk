@@ -19,7 +19,7 @@ eco-model-test-fault: $(ECO_DIR)/tree.done
 	cp -R model $(ECO_CHECKS)/model_fault/
 	cp rtl/abf_pkg.sv $(ECO_CHECKS)/model_fault/rtl/
 	cp $(ECO_TREE)/tests/test_model.py $(ECO_CHECKS)/model_fault/tests/
-	if cd $(ECO_CHECKS)/model_fault && $(PYTHON) -m pytest -q -p no:cacheprovider tests > ../model_fault.log 2>&1; then \
+	if (cd $(ECO_CHECKS)/model_fault && $(PYTHON) -m pytest -q -p no:cacheprovider tests) > $(ECO_CHECKS)/model_fault.log 2>&1; then \
 	  cat $(ECO_CHECKS)/model_fault.log; echo "the late change's model tests passed on the base model"; exit 1; fi
 	grep "FAILED tests/test_model.py::test_rounding_takes_effect_at_block_start" $(ECO_CHECKS)/model_fault.log
 	grep "FAILED tests/test_model.py::test_likelihood_weight_leaves_16_bits_at_k4" $(ECO_CHECKS)/model_fault.log
@@ -44,7 +44,7 @@ eco-vectors-check-fault: $(ECO_DIR)/tree.done
 # The late change's bench must fail the three rounding runs on the base RTL
 eco-bench-base-fault: $(ECO_DIR)/base.done
 	mkdir -p $(ECO_CHECKS)
-	if cd $(ECO_BASE_TREE) && $(PYTHON) tb/bench.py run > $(CURDIR)/$(ECO_CHECKS)/bench_fault.log 2>&1; then \
+	if (cd $(ECO_BASE_TREE) && $(PYTHON) tb/bench.py run) > $(ECO_CHECKS)/bench_fault.log 2>&1; then \
 	  cat $(ECO_CHECKS)/bench_fault.log; echo "the base RTL passed the rounding runs"; exit 1; fi
 	grep "test=round_midblock .*FAIL BENCH FAIL round_midblock: beam sample" $(ECO_CHECKS)/bench_fault.log
 	grep "test=round_reset_main .*FAIL BENCH FAIL round_reset_main: beam sample" $(ECO_CHECKS)/bench_fault.log
@@ -66,7 +66,7 @@ eco-bench-fault-%: $(ECO_DIR)/tree.done
 	mkdir -p $(ECO_CHECKS)/fault_$*
 	cp -R $(ECO_TREE)/design.json $(ECO_TREE)/rtl $(ECO_TREE)/tb $(ECO_TREE)/tests $(ECO_CHECKS)/fault_$*/
 	patch -d $(ECO_CHECKS)/fault_$* -p1 --batch --fuzz=0 < eco/faults/$*.patch
-	if cd $(ECO_CHECKS)/fault_$* && $(PYTHON) tb/bench.py run > bench.log 2>&1; then \
+	if (cd $(ECO_CHECKS)/fault_$* && $(PYTHON) tb/bench.py run) > $(ECO_CHECKS)/fault_$*/bench.log 2>&1; then \
 	  cat $(ECO_CHECKS)/fault_$*/bench.log; echo "the bench passed with fault $*"; exit 1; fi
 	grep "BENCH FAIL $(ECO_FAULT_SAYS_$*)" $(ECO_CHECKS)/fault_$*/bench.log
 
@@ -79,8 +79,8 @@ eco-round-off: $(ECO_DIR)/tree.done $(ECO_DIR)/base.done
 # Without the bit held clear, the three runs that write it must differ
 eco-round-off-fault: $(ECO_DIR)/tree.done $(ECO_DIR)/base.done
 	mkdir -p $(ECO_CHECKS)
-	if cd $(ECO_TREE) && $(PYTHON) tb/bench.py trace-compare --tree $(abspath $(ECO_BASE_TREE)) \
-	  --variant trace_tree_rounding > $(CURDIR)/$(ECO_CHECKS)/round_off_fault.log 2>&1; then \
+	if (cd $(ECO_TREE) && $(PYTHON) tb/bench.py trace-compare --tree $(abspath $(ECO_BASE_TREE)) \
+	  --variant trace_tree_rounding) > $(ECO_CHECKS)/round_off_fault.log 2>&1; then \
 	  cat $(ECO_CHECKS)/round_off_fault.log; echo "the revisions gave equal traces with rounding on"; exit 1; fi
 	grep -A2 "trace test=round_midblock: first difference" $(ECO_CHECKS)/round_off_fault.log
 	grep -A2 "trace test=round_reset_main: first difference" $(ECO_CHECKS)/round_off_fault.log

@@ -171,7 +171,7 @@ index 1f98f4a..8065576 100644
      ]
      for name, value in figures:
 diff --git a/model/gen_vectors.py b/model/gen_vectors.py
-index a527a8b..fb0bdb8 100644
+index a527a8b..bce9f8d 100644
 --- a/model/gen_vectors.py
 +++ b/model/gen_vectors.py
 @@ -24,13 +24,14 @@ WRITE, READ, MAIN_RESET, RING_RESET = 1, 2, 3, 4
@@ -422,6 +422,15 @@ index a527a8b..fb0bdb8 100644
  
  
  LANE_TURNS = (1, 1, 1j, -1, -1j, 1, 1j, -1)   # antenna m carries the symbol times LANE_TURNS[m]
+@@ -506,7 +606,7 @@ def lane_snapshot(rng, level, subband, frame_start=True):
+ 
+ def case_saturation():
+     case = Case('saturation')
+-    held = Config(forget_shift=3, input_shift=3, pilot_mask=0x0001)
++    held = Config(forget_shift=3, input_shift=3, pilot_mask=0x0001, round_enable=1)
+     case.write(0, held)
+     rng = random.Random(91)
+     levels = [2] + [2000] * 5 + [2] * 4                # peak input of each block in LSB
 @@ -522,9 +622,9 @@ def case_saturation():
      snapshots.append(lane_snapshot(rng, 2, 14))
      case.send(snapshots)
