@@ -2,12 +2,12 @@ deliberate test bug: the diagonals never round.
 
 --- a/rtl/abf_boundary_unit.sv
 +++ b/rtl/abf_boundary_unit.sv
-@@ -114,7 +114,7 @@
-       end
-       forward_select <= early_valid && !early_load && next_valid && next_row == early_row;
-       forget_enable <= next_valid && !next_load;
--      round_select <= round_enable;
-+      round_select <= 1'b0;
-       real_operation <= next_valid && !next_load;
-       operation_valid <= next_valid;
-       operation_row <= next_row;
+@@ -209,7 +209,7 @@
+     logic [SUM_W-1:0] compress_sum;
+     logic [SUM_W-1:0] compress_carry;
+ 
+-    assign carry_in[v] = carry(operand[v], shift_select[v], forget_enable, round_enable);
++    assign carry_in[v] = carry(operand[v], shift_select[v], forget_enable, 1'b0);
+ 
+     always_comb begin
+       logic [SUM_W-1:0] term_ext;
