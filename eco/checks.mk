@@ -41,7 +41,7 @@ eco-vectors-check-fault: $(ECO_DIR)/tree.done
 	grep "FAIL: round_reset_main/status.hex differs" $(ECO_CHECKS)/vectors_fault.log
 
 # BENCH
-# The late change's bench must fail the three rounding runs on the base RTL
+# The late change's bench must fail the four runs that write round_enable on the base RTL
 eco-bench-base-fault: $(ECO_DIR)/base.done
 	mkdir -p $(ECO_CHECKS)
 	if (cd $(ECO_BASE_TREE) && $(PYTHON) tb/bench.py run) > $(ECO_CHECKS)/bench_fault.log 2>&1; then \
@@ -49,7 +49,8 @@ eco-bench-base-fault: $(ECO_DIR)/base.done
 	grep "test=round_midblock .*FAIL BENCH FAIL round_midblock: beam sample" $(ECO_CHECKS)/bench_fault.log
 	grep "test=round_reset_main .*FAIL BENCH FAIL round_reset_main: beam sample" $(ECO_CHECKS)/bench_fault.log
 	grep "test=round_reset_ring .*FAIL BENCH FAIL round_reset_ring: beam sample" $(ECO_CHECKS)/bench_fault.log
-	grep "12 runs" $(ECO_CHECKS)/bench_fault.log
+	grep "test=saturation .*FAIL BENCH FAIL saturation: beam sample" $(ECO_CHECKS)/bench_fault.log
+	test $$(grep -c "FAIL BENCH FAIL" $(ECO_CHECKS)/bench_fault.log) = 4
 
 # It must also fail on each fault planted in the late change's RTL, with the message given
 ECO_BENCH_FAULTS = round_mid_block round_no_reset round_bit_k5 round_diagonal_off round_active_pending
@@ -76,7 +77,7 @@ eco-bench-fault-%: $(ECO_DIR)/tree.done
 eco-round-off: $(ECO_DIR)/tree.done $(ECO_DIR)/base.done
 	cd $(ECO_TREE) && $(PYTHON) tb/bench.py trace-compare --tree $(abspath $(ECO_BASE_TREE)) --round-off
 
-# Without the bit held clear, the three runs that write it must differ
+# Without the bit held clear, the four runs that write it must differ
 eco-round-off-fault: $(ECO_DIR)/tree.done $(ECO_DIR)/base.done
 	mkdir -p $(ECO_CHECKS)
 	if (cd $(ECO_TREE) && $(PYTHON) tb/bench.py trace-compare --tree $(abspath $(ECO_BASE_TREE)) \
@@ -85,6 +86,8 @@ eco-round-off-fault: $(ECO_DIR)/tree.done $(ECO_DIR)/base.done
 	grep -A2 "trace test=round_midblock: first difference" $(ECO_CHECKS)/round_off_fault.log
 	grep -A2 "trace test=round_reset_main: first difference" $(ECO_CHECKS)/round_off_fault.log
 	grep -A2 "trace test=round_reset_ring: first difference" $(ECO_CHECKS)/round_off_fault.log
+	grep -A2 "trace test=saturation: first difference" $(ECO_CHECKS)/round_off_fault.log
+	test $$(grep -c "first difference" $(ECO_CHECKS)/round_off_fault.log) = 4
 
 # CONVERGENCE
 eco-convergence: $(ECO_DIR)/tree.done
