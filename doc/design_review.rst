@@ -256,3 +256,28 @@ The cases that showed no fault, with the reviewer's figures:
 - The bus's turn of the corner. About 430 bits pass the inner corner: 192 write bits and about 17 address and control bits to half B, 192 read bits from half A to the array, and about 17 sequencer bits to half A. The 380 um lane offers 792 tracks on each of Metal2 and Metal4 (42% used after the adjustments), and about 897 horizontal tracks lie within 260 um above the corner for the 210 bits that turn west to half B.
 - Clock. From the ``clk`` pin the farthest SRAM clock pin is F0's at 1,983 um, and the farthest register corners lie 2,294 to 2,394 um away, against 2,713 um and 2,302 um on the earlier outline.
 - Power grid. The TopMetal1 straps cover both arms and the inner corner, the last straps leave 23 um to the core edge, and the Metal5 macro straps stay inside the macro outlines.
+
+Late change
+-----------
+
+The ECO revision's model and bench found two cases that the specification's bounds do not cover. Both arise only with ``round_enable`` set, and the numerics study recommends leaving it clear (convergence study, both revisions).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S28
+     - With rounding at k = 4 and zero input on a sub-band not yet visited, all eight diagonals step from 8 to 7 in one update, and the likelihood weight ``L`` reaches about 95,000, over its 16 bits. The specification says that ``L`` stays well inside 16 bits in the late change.
+     - serious (ECO revision)
+     - Open. Either the ECO revision saturates ``L`` at 65,535 or the interface limits rounding to k of 5 and more; to be decided with the numerics. Until then the ECO model stops on any ``L`` over 16 bits.
+     - the ECO model's stop; ECO run ``round_midblock`` (``L`` reaches 63,396)
+   * - S29
+     - With rounding at k = 4 a diagonal's exponent can reach 2, where the specification gives at least 3.
+     - minor
+     - The ECO RTL takes exponent 2 exactly as the model does; the specification's bound is to be corrected with S28.
+     - ``make eco-bench`` (12 of 12 bit for bit)
