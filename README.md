@@ -4,40 +4,44 @@
 
 <img src="runs/abf_routed.png" width="280" alt="abf routed">
 
-The picture is the routed GDS of run full-10 after its ECO round 2, drawn by `scripts/gds_image.py`: the notch at the south-west, snapshot half A in the east arm, half B and the factor store in the north arm, and the logic between them.
+The picture is the routed GDS of run full-12 after its ECO round, drawn by `scripts/gds_image.py`: the channelizer's notch at the south-west (a quarter of the box), snapshot half A in the east arm, half B and the factor store in the north arm, and the logic between them.
 
 ## Status
 
-**Run full-10 ends SIGNOFF PASS** (29 checks passed) on the frozen RTL (commit `24da64e`, specification, section "RTL freeze"); later RTL commits touch only the `P = 2` configuration, and `make equiv-p1` proves every module so changed equal to its frozen version at `P = 1`. Run full-10 took full-8's synthesis and placement (same inputs, same stamps) through the tree, routing, ECO, GDS and `signoff run --record` at commit `2389d1b`, whose tree settles the SRAM taps on measured arrivals and again against the final register mean (design review S23). Setup keeps +0.028 ns at the slow corner after two ECO rounds, hold +0.053 ns at the fast corner, and every other check passes in both modes at every corner; sign-off's own notes say that the kit's extra DRC rules and the density check were not run at this size. Still open: the cell count, off plan and under the ceiling (signoff/pending); a run from an empty build folder to sign-off at commit `6b2c4c9`, which fixes the routing stage's gate-diode step after run full-9 stopped in it (full-10 never reached that step). Figures below come from run full-10 unless a row names another run (runs/runs.csv; run records "Ninth and tenth full passes, with the settled SRAM taps", "Eighth full pass, with the fanout split and the fresh SRAM targets" and earlier). The level is flat, so its timing is already flat.
+**Run full-12 ends SIGNOFF PASS** (29 checks passed) on the frozen RTL (commit `24da64e`, specification, section "RTL freeze"), from an empty build folder: `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8` at commit `db0fb24` rebuilt every stage from committed files (synthesis, floorplan, placement, tree, global and detailed routing with its antenna rounds, the ECO stage, fill and GDS), then ran the floorplan check, the scan shift simulation of the final netlist and `signoff run --record`, in 2 hours. It is the first pass to close on the outline that the specification asks for: the notch takes 25.00% of a 2,359.68 x 2,358.72 um box (5,565,824 um2, under the 5,600,000 um2 goal) and the frozen netlist filled 51.97% of the L core at the floorplan. Setup keeps +0.156 ns at the slow corner after one ECO round, hold +0.051 ns at the fast corner, and the term loop +0.170 ns, above the 0.15 ns kept for the late change. Later RTL commits touch only the `P = 2` configuration, and `make equiv-p1` proves every module so changed equal to its frozen version at `P = 1`. Sign-off's own notes say that the kit's extra DRC rules and the density check were not run at this size. Figures below come from run full-12 unless a row names another run (runs/runs.csv; run record "Eleventh and twelfth full passes, on the quarter-notch outline" and earlier). The level is flat, so its timing is already flat.
+
+Open at this commit: the late change (its RTL, model and bench patches and function checks pass in CI, and its physical stage on the routed base is being written; design review S28 is open for the ECO revision's numerics), the hand-off views (scripted, `make views`, and tried only on unrouted databases so far), the removal of the 101 cells that the planned-size analysis found without function (specification, section "Planned size"), which is an RTL change and will need a closure run of its own, and the second track pattern on Metal1 to Metal5 (design review S25).
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| main clock, slow corner, setup at placement | 7.272 ns, 0.22 ns uncertainty, 5% OCV; -0.36 ns allowed | WNS -0.077 ns (ideal clocks, with the SRAM pin buffers) | full-7 | met |
-| term loop slack kept for the late change | at least 0.15 ns | +0.453 ns into the internal unit's 1,728 term-register data pins in sign-off (func, slow, extracted; from sign-off's timing table, `core.internal_0.held_imag[7]` to `storage[35].term_imag[1]`), +0.391 ns at the tree and +0.054 ns at global route, with the held values and control copies launched 0.6 ns early and the term clock gates hung 0.25 ns late (design review S9, S11, S17); full-5 read -0.163 ns | full-10 | met |
-| setup after routing, both modes | met at every corner | func: slow +0.028 ns (`snapshot_buffer.scan_subband[1]` to `half_a_1.macro/A_MEN`; -0.415 ns on the routed database, -0.016 ns after ECO round 1), typical +2.167 ns, fast +2.636 ns; shift +21.273 ns or more | full-10 | met |
-| hold after routing | met at every corner | +0.053 ns worst (both modes, fast), +0.125 ns (typical), +0.228 ns (slow) | full-10 | met |
-| pins' slew, capacitance and fanout | the kit's Liberty limits | met in both modes at every corner; fanout 8 at most (design review S21), capacitance 294.9 fF worst against 300 fF | full-10 | met |
-| clock trees | clock-pin slew at most 150 ps at typical; port-register skew at most 0.5 ns; SRAM clock pins about 0.9 ns ahead | slew 79.7 ps worst; register mean latency 2.875 ns (slow) in sign-off; port skew 0.449 ns (slow); SRAM leads at the tree 0.86 to 0.93 ns (full-8: 0.87 to 1.09 ns, design review S23) | full-10 | met |
-| routing | no overflow, no DRC or antenna violation | global route overflow 0 after the first route and each repair; detailed routing 0 violations after 50 minutes and 0 antenna nets after one round; both ECO rounds left none | full-10 | met |
-| DRC, LVS | clean | DRC clean on the 590 rules run (the kit's extra rules and density not run, as sign-off notes), LVS clean | full-10 | met |
-| static IR drop | at most 3% per rail | 0.258% worst rail (3.09 mV, VDD), VSS 0.070% | full-10 | met |
-| power on the workload | reported | 114.9 mW at the typical corner | full-10 | recorded |
-| RTL against the final netlist | proved equal | passes: every output, register, clock, reset and macro input proved equal; gate simulation passes | full-10 | met |
+| main clock, slow corner, setup at placement | 7.272 ns, 0.22 ns uncertainty, 5% OCV; -0.36 ns allowed | WNS -0.350 ns (ideal clocks; the capture registers lie beyond the soft-blocked channels) | full-12 | met |
+| term loop slack kept for the late change | at least 0.15 ns | +0.170 ns into the internal unit's term-register data pins in sign-off (func, slow, extracted; from sign-off's timing table, `core.internal_0.last_imag[15]` to `storage[25].term_imag[22]`), +0.088 ns at the tree and +0.108 ns at global route (full-10: +0.453 ns in sign-off) | full-12 | met |
+| setup after routing, both modes | met at every corner | func: slow +0.156 ns (`core.boundary.recursion.unit_b_operand[1][12]` to `unit_b_result[1][16]`; -0.094 ns on the routed database before the ECO), typical +2.147 ns, fast +2.603 ns; shift +21.434 ns or more | full-12 | met |
+| hold after routing | met at every corner | +0.051 ns worst (both modes, fast), +0.113 ns (typical), +0.209 ns (slow) | full-12 | met |
+| pins' slew, capacitance and fanout | the kit's Liberty limits | met in both modes at every corner; fanout 8 at most, capacitance 288.2 fF worst against 300 fF | full-12 | met |
+| clock trees | clock-pin slew at most 150 ps at typical; port-register skew at most 0.5 ns; SRAM clock pins about 0.9 ns ahead | slew 86.0 ps worst; register mean latency 2.912 ns (slow) in sign-off, 2.834 ns at the tree; port skew 0.358 ns (slow); SRAM leads at the tree 0.85 to 1.02 ns | full-12 | met |
+| routing | no overflow, no DRC or antenna violation | global route overflow 0 after the first route and each repair (full-11 stopped on 2,290, design review S27); detailed routing 0 violations after 24.7 minutes and 0 antenna nets after two rounds; the ECO round left none | full-12 | met |
+| DRC, LVS | clean | DRC clean on the 590 rules run (the kit's extra rules and density not run, as sign-off notes), LVS clean (251,039 instances, 93,710 nets, 305 ports) | full-12 | met |
+| static IR drop | at most 3% per rail | 0.099% worst rail (1.18 mV, VDD), VSS 0.086% | full-12 | met |
+| power on the workload | reported | 114.7 mW at the typical corner | full-12 | recorded |
+| RTL against the final netlist | proved equal | passes: every output, register, clock, reset and macro input proved equal; gate simulation passes | full-12 | met |
 | update rate | update_cycles x P <= 36 | 36 x 1 = 36 | bench workload | met |
 | block overhead | block_cycles - 256 x update_cycles <= 576 | 9,258 - 9,216 = 42 | bench workload | met |
-| cells at P = 1 | about 30,000 planned; locked `cells` 60,000, synthesized at most 1.5 times that | 68,097 synthesized, 76,285 placed with 10,457 buffers | full-7 | off plan, under the ceiling |
-| utilization on the L core | 52% at the start | 51.7% at the floorplan (run full-5), 60.7% of the L core after routing and ECO (floorplan check: cells 1,729,566 um2, macros 771,633 um2) | full-10 | met |
-| outline | L, notch about a quarter of the box | 2,050.56 x 2,468.34 um box (5,061,479 um2), 1,050.24 x 831.60 um notch, L core 4,119,414 um2 | full-1, full-2 | fixed at RTL freeze |
-| bench on RTL | every run passes | 12 of 12 (and 12 of 12 at `P = 2` with `make bench-p2`) | `make bench`, sign-off on full-10 | met |
+| cells at P = 1 | corrected to the frozen synthesis (specification, section "Planned size"), against about 30,000 planned; locked `cells` 60,000, synthesized at most 1.5 times that | 64,497 cells synthesized without buffers (68,097 with them; sign-off counts 64,414 without buffers and ties), 76,285 placed with 10,130 buffers | full-12 | met (corrected size) |
+| utilization on the L core | 52% at the start | 51.97% at the floorplan, 60.85% after routing and ECO (east arm 54.3%, north arm 64.1%; floorplan check: cells 1,724,765 um2, macros 771,633 um2) | full-12 | met |
+| outline | L, notch about a quarter of the box; die area at most 5,600,000 um2 | 2,359.68 x 2,358.72 um box (5,565,824 um2), 1,179.84 x 1,179.36 um notch (25.00%), L core 4,102,692 um2 | full-12 | met |
+| bench on RTL | every run passes | 12 of 12 (and 12 of 12 at `P = 2` with `make bench-p2`) | `make bench`, sign-off on full-12 | met |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 (3 survivors, listed below) | signoff --only mutants, in CI | met |
-| coverage | 90% lines and branches | 100% lines, 100% branches after the exclusions in signoff/coverage.toml | sign-off, in CI | met |
+| coverage | 90% lines and branches | 99.88% lines (1,707 of 1,709) and 99.84% branches (607 of 608) after the exclusions in signoff/coverage.toml; the `P == 1` branch of `abf_factor_store` (lines 51 and 52) is not reached | full-12 sign-off, in CI | met |
 | restructured loop units against plain forms | identical port traces | identical in all 12 runs | `make trace-compare` | met |
-| scan chains | 9 chains, 8 on clk and 1 on ring_clk, each shifting | 9 chains: 1,465 to 1,469 flops on clk and 158 on ring_clk, each passing a pattern at 40 ns on the final netlist | `scripts/scan_shift.py` on full-10 | met |
+| scan chains | 9 chains, 8 on clk and 1 on ring_clk, each shifting | 9 chains: 1,465 to 1,469 flops on clk and 158 on ring_clk, each passing a pattern at 40 ns on the final netlist | `scripts/scan_shift.py` on full-12 | met |
 | convergence against float RLS | stated figures | SINR 8.1 dB against 8.9 dB float and 9.0 dB optimum, 67.5 dB suppression | `python3 model/convergence.py` | recorded |
 
 Mutant survivors, each with the reason no test catches it: the boundary unit's `forget_enable` stuck at 1 (equivalent at the ports: the enable is low only in cycles whose held operand is zero), a copy of the boundary unit's shift select with no reset (equivalent: it differs only before the first clock edge after reset, when no operation runs), and a beam FIFO entry written while invalid (it changes `beam_data` only while `beam_valid` is low, which the interface leaves undefined). The first two rest on reasoning and on identical port traces, since sign-off's prover gave no verdict within its limit.
 
-Open items stand in `signoff/pending`, each with its figure.
+The late change's function sign-off (`make eco-signoff-function`) leaves the same three survivors, and one planted ECO fault was left out of its fault list because no run can reach it: the diagonal's rounding bit taken from the unsaturated sum, which differs only for a saturated diagonal, and a saturated diagonal is always reloaded before its next update. That rests on reasoning, not on a proof.
+
+`signoff/pending` is empty at this commit; the open items are those under Status.
 
 ## Running
 
@@ -45,7 +49,7 @@ The test command, which CI runs on every landing:
 
     bash .ci/run
 
-It runs the model's self-checks and the vector check, sign-off's lock, design, bench, coverage and mutant checks, the trace compare of the loop units against their plain forms (and its planted fault), the reset X-check (and a copy with a reset removed), the equivalence at `P = 1` of every module changed since the RTL freeze to its frozen version (and a copy with a clock-gate enable inverted), the flow through global and detailed placement with timing repair and its four bad inputs, the floorplan check (and its bad input), the scan shift simulation of the placed netlist (and a damaged copy), and sign-off's early check on the placed database. The function checks and the flow run side by side; the whole run took about 29 minutes on this machine at commit `e25538d` in a fresh clone with an empty HOME (16 passed, 0 failed). It ends with a line `N passed, N failed`.
+It runs the model's self-checks and the vector check, sign-off's lock, design, bench, coverage and mutant checks, the trace compare of the loop units against their plain forms (and its planted fault), the reset X-check (and a copy with a reset removed), the equivalence at `P = 1` of every module changed since the RTL freeze to its frozen version (and a copy with a clock-gate enable inverted), the late change's function checks on its patched copy (its own function sign-off with bench, coverage and mutants, the trace compare and its fault, the port traces with bit 45 held clear against the base's and its fault, and five planted faults in the ECO RTL), the flow through global and detailed placement with timing repair, the four bad inputs of global placement, the floorplan check and its two bad inputs (a port on the wrong edge, and the earlier outline's 17.3% notch), the antenna report reader's bad input, the scan shift simulation of the placed netlist (and a damaged copy), and sign-off's early check on the placed database. The function checks and the flow run side by side, and the checks that need only the floorplan run beside placement. In a fresh clone with an empty HOME, at commit `ec6a166`, the run took 1,120 s (18.7 minutes, 25 passed, 0 failed) while a release run was routing on 8 of the machine's 15 cores; at commit `13eb5d0`, before the late change's checks joined it, 783 s (19 passed). It ends with a line `N passed, N failed`.
 
 Other targets: `make bench`, `make bench-p2` (the bench on a copy at `P = 2`, which passes 12 of 12 runs since the tracker's `P = 2` schedule of commit `434166d`), `make trace-compare`, `make scan-shift`, `make vectors`, `make convergence`, `make synth`, `make floorplan`, `make place`, and for the back end `make cts`, `make route`, `make eco`, `make final`, `make gds` and `make signoff`, which runs the floorplan check, the scan shift simulation of the final netlist and the whole sign-off on the final database. `make signoff` puts the ECO stage between detailed routing and fill; `ECO=0` leaves it out, as run full-4 did. The ECO repairs on the kit's extraction scaled per corner, as sign-off extracts, with placement estimates for the nets that it changes (design review S18), and runs up to two rounds, stopping once setup keeps 0.15 ns and hold and capacitance are met; a failed second round leaves the first round's database, marked in the summary (run full-7: two rounds). `GRT_ALLOW_CONGESTION=1` lets a trial go on past global-route overflow, and `ROUTE_ALLOW_VIOLATIONS=1` lets it go on to GDS with routing violations on record.
 
