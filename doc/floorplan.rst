@@ -130,6 +130,24 @@ The channels carry the macros' pin buffers, tie cells and later hold cells. A so
 
 Every SRAM signal pin that is not tied gets a buffer (``sg13g2_buf_4``) 4 um in front of it before design repair, 1,155 in all. The placement estimate draws each net straight through the macros, but a net that reaches a pin edge facing away from its driver must go round the whole stack, and in run full-1 such detours gave 1.8 ns of slew on SRAM inputs and 312 fF on SRAM outputs, none of which showed before routing. With the buffer in front of the pin, the detour always ends at a standard cell, whose limits are four times wider, and design repair on the global routes takes care of its length.
 
+The late change adds its gates beside the term adders of the internal and boundary units (specification, section "Late change"), so those adders need free sites around them in the routed database. ``scripts/free_sites.py`` finds each unit's adder by walking three levels back from the data pins of its term registers, and counts the sites within 50 um of the adder's centre that no cell other than fill covers. The late change needs about 8 cells in the internal unit and up to about 110 in the boundary unit, mostly away from the loop; the script asks for at least 100 sites around each adder and fails on a database whose adders are not placed. Run full-12 gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - adder centre (um)
+     - free sites within 50 um, placed
+     - free sites within 50 um, final
+   * - internal unit
+     - 1,448.4, 2,013.6
+     - 1,269
+     - 410
+   * - boundary unit
+     - 906.0, 2,237.0
+     - 1,865
+     - 1,700
+
 The notch has no rows, since it lies outside the die polygon. A hard placement blockage and a routing obstruction on every routing layer cover it as well, so no tool puts anything there.
 
 Pins

@@ -42,7 +42,8 @@ def drivers(iterms):
 
 
 def adder_cells(block, pattern):
-    flops = [inst for inst in block.getInsts() if fnmatch.fnmatchcase(inst.getName().replace("\\", ""), pattern)]
+    flops = [inst for inst in block.getInsts() if inst.getMaster().isSequential()
+             and fnmatch.fnmatchcase(inst.getName().replace("\\", ""), pattern)]
     data_pins = [inst.findITerm("D") for inst in flops]
     level = drivers([pin for pin in data_pins if pin is not None])
     cells = set()
@@ -88,7 +89,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("database")
     parser.add_argument("--radius", type=float, default=50.0)
-    parser.add_argument("--minimum", type=int, default=1)
+    parser.add_argument("--minimum", type=int, default=100)   # about three times the late change's cells in a unit
     arguments = parser.parse_args()
     if not os.path.isfile(arguments.database):
         sys.exit(f"free_sites: FAIL, no database at {arguments.database}")
