@@ -273,11 +273,15 @@ module abf_array_row
   // M_n comes as a quotient and a late borrow, which subtracts D_i - (D_i >> k) once more
   // through a row added after the tree. The final add and the shift share T_i + 10, so
   // that C_i is ready for L_(i+1)'s tree.
+  // Bit 1 of the registered carry word is always 0 and has no flop: the tree's carry word
+  // ends in 0, and bit 0 of its sum needs bit 0 of D_i - (D_i >> k) set where the borrow
+  // row's needs it clear.
   logic [40:0] ratio_sum;
   logic [40:0] ratio_carry;
   logic [40:0] ratio_borrow;
   logic [40:0] ratio_sum_reg;
-  logic [40:0] ratio_carry_reg;
+  logic [40:2] ratio_carry_reg;
+  logic        ratio_borrow_reg;
   logic [40:0] ratio_product;
   logic [4:0]  ratio_exponent;
   logic [16:0] ratio;
@@ -297,14 +301,15 @@ module abf_array_row
 
   always_ff @(posedge clk) begin
     ratio_sum_reg <= ratio_sum ^ ratio_carry ^ ratio_borrow;
-    ratio_carry_reg <= {(ratio_sum[39:0] & ratio_carry[39:0]) | (ratio_sum[39:0] & ratio_borrow[39:0])
-                        | (ratio_carry[39:0] & ratio_borrow[39:0]), reciprocal_borrow};
+    ratio_carry_reg <= (ratio_sum[39:1] & ratio_carry[39:1]) | (ratio_sum[39:1] & ratio_borrow[39:1])
+                       | (ratio_carry[39:1] & ratio_borrow[39:1]);
+    ratio_borrow_reg <= reciprocal_borrow;
     ratio_exponent <= reciprocal_exponent;
   end
 
   abf_array_prefix_adder #(.WIDTH(41)) ratio_adder (
     .a(ratio_sum_reg),
-    .b(ratio_carry_reg),
+    .b({ratio_carry_reg, 1'b0, ratio_borrow_reg}),
     .carry_in(1'b0),
     .sum(ratio_product)
   );
