@@ -139,10 +139,22 @@ module abf_config_sync
   assign clear_sticky = captured && cfg_word.clear_sticky;
 
   // STATUS, MAIN CLOCK SIDE
+  // The reserved fields are tied to 0 here as well as at the top, so that synthesis of
+  // this unit finds their registers constant on both clock sides and keeps no flops.
   logic    status_request;
   logic    status_ack;
   logic    status_ack_seen;
+  status_t status_live;
   status_t status_hold;
+
+  always_comb begin
+    status_live = '0;
+    status_live.block_count = status.block_count;
+    status_live.round_active = status.round_active;
+    status_live.phase_lock = status.phase_lock;
+    status_live.sat_seen = status.sat_seen;
+    status_live.dup_seen = status.dup_seen;
+  end
 
   abf_sync status_ack_sync (
     .clk(clk),
@@ -157,7 +169,7 @@ module abf_config_sync
       status_hold <= '0;
     end else if (!status_request && !status_ack_seen) begin
       status_request <= 1'b1;
-      status_hold <= status;
+      status_hold <= status_live;
     end else if (status_request && status_ack_seen) begin
       status_request <= 1'b0;
     end

@@ -15,10 +15,19 @@ fail() {
 }
 trap 'echo "EQUIV FAIL: stopped at line $LINENO of $0"' ERR
 
+# ENCLOSING LEVELS
+# A module whose ports changed since the freeze cannot be matched with its frozen version, and
+# one whose reserved inputs the block ties off equals it only with those ties. Each is proven
+# as part of the module that instantiates it, and a change to the package with the whole block.
+declare -A enclosing=(
+  [abf_config_sync]=abf           # reserved status fields tied off at the top
+)
+
 # CHANGED FILES
-# Untracked files count as changed, because they have no frozen version to agree with.
-changed=$(git diff --name-only "$freeze" -- rtl/)
-untracked=$(git ls-files --others --exclude-standard -- rtl/)
+# Untracked files count as changed, because they have no frozen version to agree with. The
+# plain forms in rtl/original are no part of the block, and the trace compare checks them.
+changed=$(git diff --name-only "$freeze" -- rtl/ ':!rtl/original')
+untracked=$(git ls-files --others --exclude-standard -- rtl/ ':!rtl/original')
 modules=()
 for file in $(printf '%s\n' $changed $untracked | sort -u); do
   name=$(basename "$file" .sv)
@@ -26,16 +35,22 @@ for file in $(printf '%s\n' $changed $untracked | sort -u); do
   [ -f "$rtl_dir/$name.sv" ] || fail "$file is missing from $rtl_dir"
   git cat-file -e "$freeze:$file" 2>/dev/null || fail "$file has no version at $freeze"
   for version in "$(git show "$freeze:$file")" "$(cat "$rtl_dir/$name.sv")"; do
-    declared=$(grep -oE '^\s*module\s+\w+' <<< "$version" | awk '{print $2}' || true)
-    [ "$declared" = "$name" ] || fail "$file does not hold exactly the module $name (found: ${declared:-none})"
+    declared=$(grep -oE '^\s*(module|package)\s+\w+' <<< "$version" | awk '{print $2}' || true)
+    [ "$declared" = "$name" ] || fail "$file does not hold exactly the module or package $name (found: ${declared:-none})"
   done
-  modules+=("$name")
+  proven=$name
+  while [ -n "${enclosing[$proven]:-}" ]; do
+    proven=${enclosing[$proven]}
+  done
+  [ "$proven" = "$name" ] || echo "$name is proven as part of $proven"
+  modules+=("$proven")
 done
 if [ ${#modules[@]} -eq 0 ]; then
   echo "EQUIV PASS: no RTL file differs from $freeze"
   exit 0
 fi
-echo "changed modules: ${modules[*]}"
+mapfile -t modules < <(printf '%s\n' "${modules[@]}" | sort -u)
+echo "modules to prove: ${modules[*]}"
 
 # FREEZE SOURCES
 mkdir "$out/freeze"
@@ -86,4 +101,4 @@ while read -r name path work; do
 done < "$out/gate.instances"
 
 [ $failed -eq 0 ] || fail "$failed of $(wc -l < "$out/gate.instances") instances not proven equal to $freeze at P = 1"
-echo "EQUIV PASS: $(wc -l < "$out/gate.instances") instances of ${#modules[@]} changed modules equal to $freeze at P = 1"
+echo "EQUIV PASS: $(wc -l < "$out/gate.instances") instances of ${#modules[@]} modules equal to $freeze at P = 1"

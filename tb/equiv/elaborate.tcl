@@ -15,9 +15,15 @@ design -save block
 set list [open $out/$side.instances w]
 set instances {}
 foreach name $::env(MODULES) {
-  select -assert-min 1 "$name\$abf.*"
-  foreach instance [lsort [split [string trim [tee -q -s result.string select -list-mod "$name\$abf.*"]] \n]] {
-    set path [string range $instance [string length "$name\$"] end]
+  # The top is its own one instance
+  if {$name eq "abf"} {
+    set found {abf}
+  } else {
+    select -assert-min 1 "$name\$abf.*"
+    set found [lsort [split [string trim [tee -q -s result.string select -list-mod "$name\$abf.*"]] \n]]
+  }
+  foreach instance $found {
+    set path [expr {$instance eq "abf" ? "abf" : [string range $instance [string length "$name\$"] end]}]
     set work $out/[string map {[ _ ] _} $path]
     file mkdir $work
     puts $list "$name $path $work"
