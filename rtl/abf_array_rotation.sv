@@ -12,9 +12,9 @@ module abf_array_rotation
   input  logic [4:0]        rotation_shift,      // 1 + e_o
   input  logic [X_W-1:0]    sample_real,         // X^(i)_j
   input  logic [X_W-1:0]    sample_imag,
-  input  logic [CORE_SLOT_W+5:0] tag,            // carried with the operands
+  input  logic [CORE_SLOT_W+2:0] tag,            // carried with the operands
   output logic              done,                // result valid in this cycle, four cycles later
-  output logic [CORE_SLOT_W+5:0] done_tag,
+  output logic [CORE_SLOT_W+2:0] done_tag,
   output logic [X_W-1:0]    result_real,
   output logic [X_W-1:0]    result_imag
 );
@@ -79,7 +79,7 @@ module abf_array_rotation
   logic [4:0]     shift_stage [1:2];
   logic [X_W-1:0] sample_real_stage [0:3];
   logic [X_W-1:0] sample_imag_stage [0:3];
-  logic [CORE_SLOT_W+5:0] tag_stage [0:3];
+  logic [CORE_SLOT_W+2:0] tag_stage [0:3];
   logic [4:0]     shift_operand;
 
   always_ff @(posedge clk) begin

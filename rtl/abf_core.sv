@@ -192,7 +192,6 @@ module abf_core
   logic [X_W-1:0]        array_imag [ARRAY_SLOTS][ANTENNAS];
   logic [P-1:0]          innovation_valid;
   logic [P-1:0][CORE_SLOT_W-1:0] innovation_slot;
-  logic [P-1:0][2:0]     innovation_row;
   logic [P-1:0][2:0]     innovation_column;
   logic [P-1:0][X_W-1:0] innovation_real;
   logic [P-1:0][X_W-1:0] innovation_imag;
@@ -361,7 +360,6 @@ module abf_core
     .last_imag(last_imag[0]),
     .innovation_valid(innovation_valid[0]),
     .innovation_slot(innovation_slot[0]),
-    .innovation_row(innovation_row[0]),
     .innovation_column(innovation_column[0]),
     .innovation_real(innovation_real[0]),
     .innovation_imag(innovation_imag[0]),
@@ -400,7 +398,6 @@ module abf_core
       .last_imag(last_imag[1]),
       .innovation_valid(innovation_valid[1]),
       .innovation_slot(innovation_slot[1]),
-      .innovation_row(innovation_row[1]),
       .innovation_column(innovation_column[1]),
       .innovation_real(innovation_real[1]),
       .innovation_imag(innovation_imag[1]),
@@ -565,7 +562,8 @@ module abf_core
 
   // ROW START INVARIANTS
   // Row i > 0 starts in the cycle that its innovation leaves an internal unit, and a
-  // block's last snapshot is always its sub-band's last.
+  // block's last snapshot is always its sub-band's last. An innovation leaves its unit
+  // four core cycles after the unit names its row on rotation_row.
   logic running;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -575,17 +573,16 @@ module abf_core
       running <= 1'b1;
   end
 
-  logic row_sample_found;
-
-  always_comb begin
+  function automatic logic row_sample_found(input logic [P-1:0] valid, input logic [P-1:0][2:0] column,
+                                            input logic [P-1:0][2:0] row, input logic [2:0] index);
     row_sample_found = 1'b0;
     for (int unit = 0; unit < P; unit++)
-      row_sample_found = row_sample_found || (innovation_valid[unit] && innovation_column[unit] == row_index
-                                              && innovation_row[unit] == row_index - 3'd1);
-  end
+      row_sample_found = row_sample_found || (valid[unit] && column[unit] == index && row[unit] == index - 3'd1);
+  endfunction
 
-  assert property (@(posedge clk) disable iff (!running)
-    !(advance && row_valid && row_index != 3'd0) || row_sample_found);
+  assert property (@(posedge core_clk) disable iff (!running)
+    !(row_valid && row_index != 3'd0)
+    || row_sample_found(innovation_valid, innovation_column, $past(rotation_row, 4), row_index));
   assert property (@(posedge clk) disable iff (!running) !(rb_valid && rb_block_last && !rb_subband_last));
 
   // TRACKER AND STATUS PULSES

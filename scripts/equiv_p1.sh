@@ -21,6 +21,8 @@ trap 'echo "EQUIV FAIL: stopped at line $LINENO of $0"' ERR
 # as part of the module that instantiates it, and a change to the package with the whole block.
 declare -A enclosing=(
   [abf_config_sync]=abf           # reserved status fields tied off at the top
+  [abf_internal_unit]=abf_core    # no innovation row
+  [abf_array_rotation]=abf_internal_unit
 )
 
 # CHANGED FILES

@@ -34,7 +34,6 @@ module abf_internal_unit
   output logic [TERM_W-1:0] last_imag,
   output logic              innovation_valid,
   output logic [CORE_SLOT_W-1:0] innovation_slot,
-  output logic [2:0]        innovation_row,
   output logic [2:0]        innovation_column,
   output logic [X_W-1:0]    innovation_real,
   output logic [X_W-1:0]    innovation_imag,
@@ -183,7 +182,7 @@ module abf_internal_unit
   end
 
   // INNOVATION
-  logic [CORE_SLOT_W+5:0] innovation_tag;
+  logic [CORE_SLOT_W+2:0] innovation_tag;
 
   assign rotation_row = row_stage[4];
 
@@ -198,15 +197,14 @@ module abf_internal_unit
     .rotation_shift(rotation_shift),
     .sample_real(sample_real_stage[4]),
     .sample_imag(sample_imag_stage[4]),
-    .tag({slot_stage[4], row_stage[4], column_stage[4]}),
+    .tag({slot_stage[4], column_stage[4]}),
     .done(innovation_valid),
     .done_tag(innovation_tag),
     .result_real(innovation_real),
     .result_imag(innovation_imag)
   );
 
-  assign innovation_slot = innovation_tag[CORE_SLOT_W+5:6];
-  assign innovation_row = innovation_tag[5:3];
+  assign innovation_slot = innovation_tag[CORE_SLOT_W+2:3];
   assign innovation_column = innovation_tag[2:0];
 
   // WEIGHT PORT

@@ -44,8 +44,12 @@ if {[dict exists $tied_signals $name]} {
 # MATCHING
 # Cells that are identical on both sides are merged, before clk2fflogic turns every flop into
 # a loop that would keep them apart. An undefined value becomes a free one, the same on both
-# sides only where they share the logic.
-opt_clean
+# sides only where they share the logic. Each side is optimized first, keeping its don't-care
+# behaviour, and its flops are split into single bits, so that the bits that a narrower
+# register keeps are merged with the frozen side's although the two registers differ in name
+# or width.
+opt -keepdc
+simplemap t:$*ff*
 equiv_make gold gate equiv
 hierarchy -top equiv
 opt_merge
