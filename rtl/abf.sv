@@ -118,10 +118,10 @@ module abf
   end
 
   // CORE AND TRACKER
-  config_t     cfg_word;
+  block_config_t cfg_word;
   logic        cfg_new;
   logic        cfg_taken;
-  config_t     cfg_active;
+  block_config_t cfg_active;
   logic        trk_block_start;
   logic        trk_rotate_request;
   logic [3:0]  trk_rotate_frame;

@@ -7,7 +7,7 @@ module abf_config_sync
   input  logic    scan_en,
   input  logic    scan_mode,
   input  logic    ring_rst_pin_n,         // ring reset straight from its pin
-  output config_t cfg_word,
+  output block_config_t cfg_word,
   output logic    cfg_new,
   input  logic    cfg_taken,
   output logic    cfg_ready,
@@ -130,13 +130,16 @@ module abf_config_sync
   );
 
   // The held word takes no reset. After a main reset nothing reads it before
-  // the capture that raises cfg_ready.
+  // the capture that raises cfg_ready. The reserved bits are not held.
+  logic clear_sticky_held;
+
   always_ff @(posedge capture_clk) begin
-    cfg_word <= shadow;
+    cfg_word <= block_fields(shadow);
+    clear_sticky_held <= shadow.clear_sticky;
     round_enable_pending <= shadow.round_enable;
   end
 
-  assign clear_sticky = captured && cfg_word.clear_sticky;
+  assign clear_sticky = captured && clear_sticky_held;
 
   // STATUS, MAIN CLOCK SIDE
   // The reserved fields are tied to 0 here as well as at the top, so that synthesis of

@@ -46,6 +46,27 @@ package abf_pkg;
   // reserved, clear_sticky, round_enable, reserved, corr_threshold, ki_shift, kp_shift, pilot_mask, input_shift, forget_shift
   localparam config_t CONFIG_DEFAULT = {1'b0, 1'b0, 1'b0, 10'd0, 8'd16, 4'd6, 3'd2, 16'h8421, 2'd1, 2'd2};
 
+  // BLOCK CONFIGURATION (ring bits 34:0)
+  // The fields that take effect at the first read of a block, the only ones that leave the
+  // configuration crossing
+  typedef struct packed {
+    logic [7:0] corr_threshold;
+    logic [3:0] ki_shift;
+    logic [2:0] kp_shift;
+    logic [15:0] pilot_mask;
+    logic [1:0] input_shift;
+    logic [1:0] forget_shift;
+  } block_config_t;
+
+  function automatic block_config_t block_fields(input config_t word);
+    block_fields.corr_threshold = word.corr_threshold;
+    block_fields.ki_shift = word.ki_shift;
+    block_fields.kp_shift = word.kp_shift;
+    block_fields.pilot_mask = word.pilot_mask;
+    block_fields.input_shift = word.input_shift;
+    block_fields.forget_shift = word.forget_shift;
+  endfunction
+
   // STATUS WORD (ring bits 71:48)
   typedef struct packed {
     logic [7:0] reserved_71_64;

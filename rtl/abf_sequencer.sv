@@ -16,10 +16,10 @@ module abf_sequencer
   input  logic         rb_block_last,
   input  logic         rb_subband_last,
   // configuration
-  input  config_t      cfg_word,
+  input  block_config_t cfg_word,
   input  logic         cfg_new,
   output logic         cfg_taken,
-  output config_t      cfg_active,
+  output block_config_t cfg_active,
   output logic [1:0]   issue_input_shift,     // input scaling of the snapshot that issues
   // carrier tracker
   output logic         trk_block_start,
@@ -515,7 +515,7 @@ module abf_sequencer
       trk_block_start <= 1'b0;
       block_event <= 1'b0;
       cfg_taken <= 1'b0;
-      cfg_active <= CONFIG_DEFAULT;
+      cfg_active <= block_fields(CONFIG_DEFAULT);
     end else begin
       trk_block_start <= rb_ready && committed.block_first;
       block_event <= rb_ready && committed.block_first;

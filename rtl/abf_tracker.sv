@@ -6,7 +6,7 @@ module abf_tracker
   input  logic        rst_n,
   input  logic        scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  config_t     cfg_active,       // loop fields only
+  input  block_config_t cfg_active,     // loop fields only
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic        trk_block_start,
   input  logic        trk_rotate_request,

@@ -20,7 +20,11 @@ trap 'echo "EQUIV FAIL: stopped at line $LINENO of $0"' ERR
 # one whose reserved inputs the block ties off equals it only with those ties. Each is proven
 # as part of the module that instantiates it, and a change to the package with the whole block.
 declare -A enclosing=(
-  [abf_config_sync]=abf           # reserved status fields tied off at the top
+  [abf_pkg]=abf
+  [abf_config_sync]=abf           # reserved status fields tied off at the top, block configuration
+  [abf_core]=abf                  # block configuration
+  [abf_sequencer]=abf_core        # block configuration
+  [abf_tracker]=abf               # block configuration
   [abf_internal_unit]=abf_core    # no innovation row
   [abf_array_rotation]=abf_internal_unit
 )

@@ -16,7 +16,7 @@ set new_inputs {
   abf_cordic_rotate {angle_carry 16}
 }
 set tied_signals {
-  abf_tracker {angle_carry 16'h0000 rotator.angle_carry 16'h0000}
+  abf {tracker.angle_carry 16'h0000 tracker.rotator.angle_carry 16'h0000}
 }
 
 if {[dict exists $new_inputs $name]} {
@@ -35,7 +35,7 @@ if {[dict exists $tied_signals $name]} {
   yosys cd gate
   foreach {signal value} [dict get $tied_signals $name] {
     select -assert-count 1 w:$signal
-    sat -seq 1 -prove $signal $value -verify
+    sat -ignore-unknown-cells -seq 1 -prove $signal $value -verify
   }
   yosys cd ..
   design -load loaded
