@@ -810,7 +810,11 @@ The RTL is frozen at commit ``24da64e``, the last to change rtl/ or design.json.
 
 Commits ``c3a5a31`` and ``28aa3bd`` changed the array row, the factor store and the sequencer for the ``P = 2`` configuration, whose simulation failed. Every change sits behind ``P``, and a Yosys equivalence check of the three modules before and after shows ``P = 1`` unchanged. The later changes to the carrier tracker, its loop filter and both CORDICs, made for the eleven ``make bench-p2`` runs that failed the loop-step latency, sit behind ``P`` as well, and a Yosys equivalence check of the tracker with its submodules, with each clock gate modelled as its latch and gate, shows ``P = 1`` unchanged.
 
-``make equiv-p1`` repeats the check for every RTL file that differs from ``24da64e``. It elaborates the block from its top at ``P = 1``, flattens each instance of a changed module with its submodules, models every clock gate as its latch and gate and leaves the SRAM macros as shared black boxes. A changed file that holds no single module of its own name fails the check, and ``make equiv-p1-fault`` shows it failing on an inverted clock-gate enable in the rotation CORDIC. The proof is by induction, and it shows that the two sides never part once they have agreed for five steps of the global clock (two and a half clock cycles), so the start from reset is not part of it.
+``make equiv-p1`` repeats the check for every RTL file that differs from ``24da64e``. It elaborates the block from its top at ``P = 1``, flattens each instance of a changed module with its submodules, models every clock gate as its latch and gate and leaves the SRAM macros as shared black boxes. A module whose ports changed, or that equals its frozen version only with the ties that the block gives its inputs, is proven as part of the module that instantiates it, and a changed package with the whole block, as a table in ``scripts/equiv_p1.sh`` lists them. Each side is optimized alone with its don't-care behaviour kept, and its flops are split into bits, so that the bits that a narrower register keeps are matched with the frozen ones. The plain forms in rtl/original are no part of the block and are left to the trace compare. A changed file that holds no single module or package of its own name fails the check, and ``make equiv-p1-fault`` shows it failing on an inverted clock-gate enable in the rotation CORDIC. The proof is by induction, and it shows that the two sides never part once they have agreed for five steps of the global clock (two and a half clock cycles), so the start from reset is not part of it.
+
+Commits ``19318f1``, ``31b6280``, ``c47cb38`` and ``dc3be27`` remove the cells that the size analysis of the frozen netlist finds to serve no function (section "Planned size", table "Candidates"). Bit 1 of the registered carry word of ``C_i`` in the array row is always 0, and it no longer takes a flop, a tie cell and a NAND of the adder. The reserved status fields are tied to 0 inside the configuration crossing as well as at the top, so that synthesis of the crossing keeps none of their 24 flops on the two clock sides or their 24 hold multiplexers; they still read 0 at the ring. The captured word and the sequencer's active word hold only the block configuration, ring bits 34 to 0 (``block_config_t``), which takes 11 reserved flops from the one and 13 flops and 13 multiplexers from the other, and ``clear_sticky`` and the pending ``round_enable`` keep flops of their own. The innovation tag loses its row field, 12 flops. Its one reader, the row-start assertion in the core, keeps its check by taking the row from ``rotation_row`` four core cycles earlier, and the bench fails when that delay is three or five. The term-loop forward, the ``round_active`` status path, the repeated registers and the bits fixed by the schedule or the value range stay.
+
+``make equiv-p1`` proves the changed modules equal to the freeze at ``P = 1``, the crossing, core, sequencer, tracker and internal unit as part of the whole block (6 instances, the whole block in about a minute), and ``make equiv-p1-fault`` still fails on the rotation's cosine. ``make bench``, ``make bench-p2`` and ``make trace-compare`` pass all 12 runs, the port traces of the 12 bench runs are identical to those of commit ``13eb5d0`` before the change, and ``make xcheck-reset`` passes, as do sign-off's lock, design, bench, coverage and mutant checks (mutants 28 of 30 and 20 of 20). Synthesis gives 11,881 flops, 61 fewer, and 1,186,090 um2 without buffers, 3,624 um2 less (1,358,545 um2 with scan flops). It gives 64,516 cells without buffers, though, 19 more than the frozen netlist: the sequencer and the crossing lose 40 and 58 cells, but ABC maps the internal unit, the boundary unit and the tracker with 24, 48 and 45 more. Its mapping moves as far on changes that keep the logic, since the RTL of ``24da64e`` gives 64,404 cells with the same scripts. The outline stays as fixed from the frozen netlist.
 
 The outline is fixed from the frozen netlist at two targets: the channelizer's notch takes a quarter of the bounding box, and the netlist fills 52% of the L core at the floorplan. The notch is half the box in each direction, so the L core of ``s`` by ``s`` notch and 7.68 um by 7.56 um margins is ``(2s - 15.36)(2s - 15.12) - s^2``, and it must equal ``(A + M) / 0.52`` for the standard-cell area ``A`` with scan flops and the macro area ``M``. The frozen netlist has ``A`` = 1,363,055 um2 and ``M`` = 771,633 um2, so the L core is 4,105,169 um2 and ``s`` = 1,179.95 um, rounded to whole sites and rows.
 
