@@ -14,6 +14,7 @@ all: place
 -include flow/flow.mk
 -include tb/scan.mk
 -include eco/eco.mk
+-include flow/late.mk
 
 test:
 	bash .ci/run

@@ -1,0 +1,93 @@
+# LATE CHANGE
+# The ECO revision's layout is built in a folder of its own from the base's final routed
+# database, so that make keeps building the base from the frozen RTL. The late stage adds the
+# rounding logic and the round_enable flop and routes what it changed; the ECO rounds of
+# flow/eco.tcl follow only when its timing summary asks for them, then fill and GDS.
+LATE_DIR ?= $(BUILD)/flow_eco
+LATE_FROM ?= $(FLOW_DIR)/final.odb
+LATE_ROUTE ?= 1
+LATE_ENV = $(BACKEND_ENV) FLOW_DIR=$(LATE_DIR) LATE_FROM=$(LATE_FROM) LATE_ROUTE=$(LATE_ROUTE)
+LATE_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+LATE_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp
+LATE_NETLIST ?= $(LATE_DIR)/late.v
+LATE_EQUIV = $(PYTHON) scripts/netlist_equiv.py --gold $(ECO_DIR)/flow/synth.v --hold scan_en=0 --hold scan_mode=0 \
+  --skip 'scan_out*'
+
+.PHONY: late-change late-eco late-final late-gds late-equiv late-equiv-fault late-scan-shift
+
+late-change: $(LATE_DIR)/late.odb
+late-eco: $(LATE_DIR)/eco.odb
+late-final: $(LATE_DIR)/final.odb
+late-gds: $(LATE_DIR)/final.gds
+
+# CONTENT STAMPS
+define late_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(LATE_ENV)'; cat $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define late_run
+	@mkdir -p $(LATE_DIR)/logs
+	@echo "$(1): $(LATE_DIR)/logs/$(1).log"
+	@start=$$(date +%s); $(LATE_ENV) $(2) > $(LATE_DIR)/logs/$(1).log 2>&1 || { tail -40 $(LATE_DIR)/logs/$(1).log; exit 1; }; \
+	  echo "$(1): $$(( ($$(date +%s) - start + 30) / 60 )) min"
+endef
+
+$(LATE_DIR)/late.stamp: $(LATE_FROM) $(LATE_DIR)/late_round.v $(FUNC_SDC) flow/late_change.tcl flow/antennas.tcl \
+  $(OPENROAD_COMMON) flow/late.mk FORCE
+	$(late_stamp)
+$(LATE_DIR)/eco.stamp: $(LATE_DIR)/late.odb $(FUNC_SDC) flow/eco.tcl flow/antennas.tcl $(OPENROAD_COMMON) flow/late.mk FORCE
+	$(late_stamp)
+$(LATE_DIR)/final.stamp: $(LATE_DIR)/eco.odb $(FUNC_SDC) flow/finish.tcl $(OPENROAD_COMMON) flow/late.mk FORCE
+	$(late_stamp)
+$(LATE_DIR)/gds.stamp: $(LATE_DIR)/final.odb flow/gds.py flow/late.mk FORCE
+	$(late_stamp)
+
+# STAGES
+# The rounded sum of boundary update path 1 is mapped on its own and placed beside the loop.
+$(LATE_DIR)/late_round.v: flow/late_round.v flow/late.mk
+	@mkdir -p $(@D)/logs
+	yosys -q -l $(LATE_DIR)/logs/late_round.log -p "read_verilog flow/late_round.v; synth -top late_round -flatten; \
+	  abc -liberty $(LATE_LIBERTY) $(foreach cell,$(LATE_DONT_USE),-dont_use $(cell)); opt_clean -purge; \
+	  write_verilog -noattr -noexpr -nohex -nodec $@"
+
+$(LATE_DIR)/late.odb: $(LATE_DIR)/late.stamp
+	$(call late_run,late_change,openroad -no_init -exit flow/late_change.tcl)
+
+# eco.tcl reads its first round from route.odb of its folder. When the late stage's timing
+# needs no repair, its database goes on unchanged.
+$(LATE_DIR)/eco.odb: $(LATE_DIR)/eco.stamp
+	cp $(LATE_DIR)/late.odb $(LATE_DIR)/route.odb
+	@if grep -qx "eco_needed 1" $(LATE_DIR)/reports/late_summary.txt; then \
+	  echo "eco: $(LATE_DIR)/logs/eco.log"; \
+	  $(LATE_ENV) openroad -no_init -exit flow/eco.tcl > $(LATE_DIR)/logs/eco.log 2>&1 \
+	    || { tail -40 $(LATE_DIR)/logs/eco.log; exit 1; }; \
+	else \
+	  echo "eco: the late stage met setup, hold, slew and capacitance, no ECO round"; \
+	  cp $(LATE_DIR)/route.odb $@; echo "rounds 0" > $(LATE_DIR)/reports/eco_summary.txt; \
+	fi
+
+$(LATE_DIR)/final.odb: $(LATE_DIR)/final.stamp
+	$(call late_run,finish,FINISH_FROM=eco openroad -no_init -exit flow/finish.tcl)
+$(LATE_DIR)/final.gds: $(LATE_DIR)/gds.stamp
+	$(call late_run,gds,python3 flow/gds.py $(LATE_DIR)/final.def $(LATE_DIR)/final.gds)
+
+# CHECKS
+# The netlist of the late stage against the ECO revision's synthesis, register by register, in
+# the functional mode. LATE_NETLIST=$(LATE_DIR)/final.v checks the finished layout.
+late-equiv: eco-synth
+	$(LATE_EQUIV) --gate $(LATE_NETLIST) --out $(LATE_DIR)/equiv
+
+# The check must fail once the real adder's T[k-1] is picked with its two select bits swapped
+late-equiv-fault: eco-synth
+	@mkdir -p $(LATE_DIR)/equiv_fault
+	sed -e '/core.internal_0.real_adder.round_mux /,/);/{s/\.S0(/.SWAP(/;s/\.S1(/.S0(/;s/\.SWAP(/.S1(/}' \
+	  $(LATE_NETLIST) > $(LATE_DIR)/equiv_fault/gate.v
+	if $(LATE_EQUIV) --gate $(LATE_DIR)/equiv_fault/gate.v --out $(LATE_DIR)/equiv_fault \
+	  > $(LATE_DIR)/equiv_fault/run.log 2>&1; then \
+	  cat $(LATE_DIR)/equiv_fault/run.log; echo "equivalence passed with swapped selects"; exit 1; fi
+	grep "EQUIV FAIL: .*core.internal_0.storage" $(LATE_DIR)/equiv_fault/run.log
+
+late-scan-shift:
+	$(PYTHON) scripts/scan_shift.py --db $(LATE_DIR)/late.odb --simulator $(SCAN_SIMULATOR) --out $(BUILD)/scan/late

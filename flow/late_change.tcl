@@ -1,0 +1,864 @@
+source [file dirname [info script]]/views.tcl
+
+read_views
+read_db [setting LATE_FROM build/flow/final.odb]
+set ::clock_tree_built 1
+read_constraints [setting SDC_FILE constraints/abf_func.sdc]
+set_layer_rules
+set_thread_count $route_threads
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set reports $flow_dir/reports
+# LATE_ROUTE=0 takes a placed database without wires, such as the tree stage's, through the
+# netlist edits and the placement, and leaves the routing out.
+set route [setting LATE_ROUTE 1]
+set round_netlist [setting LATE_ROUND_NETLIST $flow_dir/late_round.v]
+set started [clock seconds]
+proc elapsed {step} {
+  puts [format "late_change: %s after %.1f min" $step [expr {([clock seconds] - $::started) / 60.0}]]
+}
+
+# DATABASE LOOK-UPS
+# Names in the database escape the brackets of the flattened hierarchy. Every look-up stops
+# the stage when it does not find exactly one match, since a guess could change the function.
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc only {what items} {
+  if {[llength $items] != 1} {
+    error "late_change: $what: [llength $items] found, one expected"
+  }
+  return [lindex $items 0]
+}
+
+proc find_net {name} {
+  set net [$::block findNet [db_name $name]]
+  if {$net eq "NULL"} {
+    error "late_change: no net $name"
+  }
+  return $net
+}
+
+proc find_inst {name} {
+  set inst [$::block findInst [db_name $name]]
+  if {$inst eq "NULL"} {
+    error "late_change: no instance $name"
+  }
+  return $inst
+}
+
+proc master_name {inst} {
+  return [[$inst getMaster] getName]
+}
+
+proc output_pin {inst} {
+  return [only "output of [$inst getName]" [lmap iterm [$inst getITerms] {
+    expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]]
+}
+
+proc driver_of {net} {
+  return [only "driver of [$net getName]" [lmap iterm [$net getITerms] {
+    expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]]
+}
+
+proc register_output {name} {
+  set net [[[find_inst $name] findITerm Q] getNet]
+  if {$net eq "NULL"} {
+    error "late_change: register $name drives nothing"
+  }
+  return $net
+}
+
+proc is_buffer {inst} {
+  return [regexp {^sg13g2_(buf|dlygate)} [master_name $inst]]
+}
+
+proc is_register {inst} {
+  return [expr {[[$inst getMaster] isBlock] || [regexp {^sg13g2_(s?df|dl|s?lgcp)} [master_name $inst]]}]
+}
+
+proc sinks {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+# Input pins that a net reaches through repair buffers and hold cells
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [sinks $net] {
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      lappend loads {*}[loads_of [[output_pin $inst] getNet]]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# The net behind a chain of buffers, up to a cell or a port
+proc source_of {net} {
+  while {![llength [$net getBTerms]]} {
+    set inst [[driver_of $net] getInst]
+    if {![is_buffer $inst]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return $net
+}
+
+proc sum_bits {bus first last} {
+  set names [dict create]
+  for {set bit $first} {$bit <= $last} {incr bit} {
+    dict set names [[find_net "$bus\[$bit\]"] getName] 1
+  }
+  return $names
+}
+
+# Whether the cell of a pin feeds one of the named nets before any register
+proc reaches {iterm targets} {
+  set queue [list [$iterm getInst]]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue inst]
+    if {[dict exists $seen [$inst getName]]} {
+      continue
+    }
+    dict set seen [$inst getName] 1
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      if {[dict exists $targets [[$output getNet] getName]]} {
+        return 1
+      }
+      foreach load [sinks [$output getNet]] {
+        if {![is_register [$load getInst]]} {
+          lappend queue [$load getInst]
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# Loads of a bit-0 net split into the carry chain, which reaches the higher sum bits, and the
+# sum bit's own readers
+proc split_loads {net targets {skip ""}} {
+  set carry {}
+  set result {}
+  foreach iterm [loads_of $net] {
+    if {[$iterm getInst] eq $skip} {
+      continue
+    }
+    if {[reaches $iterm $targets]} {
+      lappend carry $iterm
+    } else {
+      lappend result $iterm
+    }
+  }
+  return [list $carry $result]
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc mean {points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+# SEQUENCER ANCHORS
+set pending [register_output config_sync.round_enable_pending]
+set scan_mode [[$block findBTerm scan_mode] getNet]
+
+set status [find_net status\[3\]]
+set status_gate [[driver_of $status] getInst]
+set gate_inputs [lsort [lmap iterm [$status_gate getITerms] {
+  expr {[$iterm isInputSignal] ? [[source_of [$iterm getNet]] getName] : [continue]}}]]
+if {![string match sg13g2_and2_* [master_name $status_gate]]
+    || $gate_inputs ne [lsort [list [$pending getName] [$scan_mode getName]]]} {
+  error "late_change: status\[3\] is not round_enable_pending gated by scan_mode"
+}
+set status_loads [loads_of $status]
+
+# The load of a block's first read: the select of every configuration register's hold mux
+set config_registers [lmap inst [$block getInsts] {
+  expr {[string match core.sequencer.cfg_active* [$inst getName]] ? $inst : [continue]}}]
+set load_muxes {}
+set load_sources [dict create]
+foreach register $config_registers {
+  set mux [[driver_of [[$register findITerm D] getNet]] getInst]
+  if {[string match sg13g2_mux2_* [master_name $mux]]
+      && [source_of [[$mux findITerm A0] getNet]] eq [[$register findITerm Q] getNet]} {
+    lappend load_muxes $mux
+    dict set load_sources [[source_of [[$mux findITerm S] getNet]] getName] 1
+  }
+}
+only "source of the configuration load select" [dict keys $load_sources]
+
+# INTERNAL UNIT ANCHORS
+# Each loop adder forms bit 0 of its compressed sum and adds the carry-in. With the carry-in
+# at 1, bit 0 of the sum is that bit inverted, and the carry into bit 1 is the bit itself.
+set real_targets [sum_bits core.internal_0.real_adder.sum 1 25]
+set real_sum [find_net core.internal_0.real_adder.sum\[0\]]
+set real_inverter [[driver_of $real_sum] getInst]
+if {![string match sg13g2_inv_* [master_name $real_inverter]]} {
+  error "late_change: core.internal_0.real_adder.sum\[0\] comes from [master_name $real_inverter], not an inverter"
+}
+set real_compress [[$real_inverter findITerm A] getNet]
+lassign [split_loads $real_compress $real_targets $real_inverter] real_carry real_other
+if {![llength $real_carry] || [llength $real_other]} {
+  error "late_change: bit 0 of the real adder has [llength $real_carry] carry loads and [llength $real_other] others"
+}
+lassign [split_loads $real_sum $real_targets] real_carry_inverse real_readers
+if {![llength $real_carry_inverse] || ![llength $real_readers]} {
+  error "late_change: sum\[0\] of the real adder has [llength $real_carry_inverse] carry loads and [llength $real_readers] readers"
+}
+
+set imag_targets [sum_bits core.internal_0.imag_adder.sum 1 25]
+set imag_sum [find_net core.internal_0.imag_adder.sum\[0\]]
+set imag_xnor [[driver_of $imag_sum] getInst]
+if {![regexp {^sg13g2_xn?or2_} [master_name $imag_xnor]]} {
+  error "late_change: core.internal_0.imag_adder.sum\[0\] comes from [master_name $imag_xnor], not an exclusive or"
+}
+lassign [split_loads $imag_sum $imag_targets] imag_carry_inverse imag_readers
+if {![llength $imag_carry_inverse] || ![llength $imag_readers]} {
+  error "late_change: sum\[0\] of the imag adder has [llength $imag_carry_inverse] carry loads and [llength $imag_readers] readers"
+}
+
+# BOUNDARY UNIT ANCHORS
+# Update path 0 reaches the diagonal sum through the a21o that selects it, path 1 is folded
+# into a constant and the increment.
+set diagonal_targets [sum_bits core.boundary.recursion.diagonal_sum 1 25]
+set diagonal_select [[driver_of [find_net core.boundary.recursion.diagonal_sum\[0\]]] getInst]
+if {![string match sg13g2_a21o_* [master_name $diagonal_select]]} {
+  error "late_change: core.boundary.recursion.diagonal_sum\[0\] comes from [master_name $diagonal_select], not an a21o"
+}
+set path_compress [only "bit 0 of update path 0" [lmap pin {A1 A2} {
+  set net [[$diagonal_select findITerm $pin] getNet]
+  expr {[regexp {^sg13g2_xn?or2_} [master_name [[driver_of $net] getInst]]] ? $net : [continue]}}]]
+lassign [split_loads $path_compress $diagonal_targets $diagonal_select] path_carry_inverse path_other
+if {![llength $path_carry_inverse] || [llength $path_other]} {
+  error "late_change: bit 0 of update path 0 has [llength $path_carry_inverse] carry loads and [llength $path_other] others"
+}
+set path_result [only "update path 0 into the diagonal select" [lmap iterm [sinks $path_compress] {
+  expr {[$iterm getInst] eq $diagonal_select ? $iterm : [continue]}}]]
+
+set diagonal_drivers {}
+for {set bit 0} {$bit < 26} {incr bit} {
+  lappend diagonal_drivers [driver_of [find_net core.boundary.recursion.diagonal_sum\[$bit\]]]
+}
+
+# CLOCK LEAF
+# The new flop hangs on a leaf of the configuration registers with room under the kit's fanout
+# limit, the one nearest the adders and the status bit it feeds.
+set anchor [mean [list [center [[driver_of $pending] getInst]] \
+  [mean [lmap iterm $status_loads {center [$iterm getInst]}]] \
+  [center $real_inverter] [center $imag_xnor] [center $diagonal_select]]]
+set leaves [dict create]
+foreach register $config_registers {
+  set leaf [[$register findITerm CLK] getNet]
+  set driver [[driver_of $leaf] getInst]
+  if {[$leaf getSigType] eq "CLOCK" && [is_buffer $driver] && [llength [sinks $leaf]] < $cts_cluster_size} {
+    lassign [center $driver] x y
+    dict set leaves [$leaf getName] [expr {hypot($x - [lindex $anchor 0], $y - [lindex $anchor 1])}]
+  }
+}
+if {![dict size $leaves]} {
+  error "late_change: every clock leaf of the configuration registers has $cts_cluster_size sinks"
+}
+set leaf [$block findNet [lindex [lsort -real -stride 2 -index 1 $leaves] 0]]
+
+# SCAN CHAIN
+# The new flop follows a configuration register of its leaf in that register's chain.
+set predecessor ""
+foreach iterm [lsort -command {apply {{a b} {string compare [[$a getInst] getName] [[$b getInst] getName]}}} [sinks $leaf]] {
+  set register [$iterm getInst]
+  if {[lsearch -exact $config_registers $register] < 0} {
+    continue
+  }
+  set next [lmap load [loads_of [[$register findITerm Q] getNet]] {
+    expr {[[$load getMTerm] getName] eq "SCD" ? $load : [continue]}}]
+  if {[llength $next] == 1} {
+    set predecessor $register
+    set successor_scan [lindex $next 0]
+    break
+  }
+}
+if {$predecessor eq ""} {
+  error "late_change: no configuration register on [$leaf getName] is followed by a scan flop"
+}
+set scan_source [$successor_scan getNet]
+puts "late_change: clock leaf [$leaf getName], scan chain after [$predecessor getName],\
+  before [[$successor_scan getInst] getName]"
+
+# NETLIST EDITS
+# Nets whose pins change are noted by name for routing, as a removed net may be among them.
+set added {}
+set removed 0
+set touched [dict create]
+proc touch {net} {
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    dict set ::touched [$net getName] 1
+  }
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create $::block [db_name $name]]
+  if {$net eq "NULL"} {
+    error "late_change: net $name exists already"
+  }
+  touch $net
+  return $net
+}
+
+proc add_cell {name master connections} {
+  set cell [$::db findMaster $master]
+  if {$cell eq "NULL"} {
+    error "late_change: no master $master"
+  }
+  set inst [odb::dbInst_create $::block $cell [db_name $name]]
+  if {$inst eq "NULL"} {
+    error "late_change: instance $name exists already"
+  }
+  foreach {pin net} $connections {
+    [$inst findITerm $pin] connect $net
+    touch $net
+  }
+  lappend ::added $inst
+  return $inst
+}
+
+proc move_pin {iterm net} {
+  touch [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  touch $net
+}
+
+proc remove_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+  odb::dbInst_destroy $inst
+  incr ::removed
+}
+
+# New loads on an existing net go to the copy of it in its buffer tree nearest its own
+# driver that stays within the kit's fanout limit. With no such copy a new buffer on the net
+# takes them all.
+proc buffer_tree {net} {
+  set nets [list $net]
+  foreach iterm [sinks $net] {
+    if {[is_buffer [$iterm getInst]]} {
+      lappend nets {*}[buffer_tree [[output_pin [$iterm getInst]] getNet]]
+    }
+  }
+  return $nets
+}
+
+set fanout_buffers 0
+proc feed {net pins} {
+  global cts_cluster_size
+  if {[llength $pins] > $cts_cluster_size} {
+    for {set first 0} {$first < [llength $pins]} {incr first $cts_cluster_size} {
+      feed $net [lrange $pins $first [expr {$first + $cts_cluster_size - 1}]]
+    }
+    return
+  }
+  set copies {}
+  foreach copy [buffer_tree [source_of $net]] {
+    if {[llength [sinks $copy]] + [llength $pins] > $cts_cluster_size} {
+      continue
+    }
+    if {$copy eq $net} {
+      lappend copies $copy -1
+    } elseif {[llength [$copy getBTerms]] || [llength [$net getBTerms]]} {
+      lappend copies $copy 1e12
+    } else {
+      lassign [center [[driver_of $net] getInst]] x y
+      lassign [center [[driver_of $copy] getInst]] copy_x copy_y
+      lappend copies $copy [expr {hypot($copy_x - $x, $copy_y - $y)}]
+    }
+  }
+  if {[llength $copies]} {
+    set net [lindex [lsort -real -stride 2 -index 1 $copies] 0]
+  } elseif {[llength $pins] + ([llength [sinks $net]] >= $cts_cluster_size) <= $cts_cluster_size} {
+    set copy [new_net late_fanout_net_$::fanout_buffers]
+    set buffer [add_cell late_fanout_buffer_$::fanout_buffers sg13g2_buf_2 [list A $net X $copy]]
+    incr ::fanout_buffers
+    # A full net hands one load to the new buffer, a scan input where it has one, since the
+    # shift path has time to spare.
+    if {[llength [sinks $net]] > $cts_cluster_size} {
+      set loads [lmap iterm [sinks $net] {
+        expr {[[$iterm getMTerm] getName] eq "SCD" ? $iterm : [continue]}}]
+      if {![llength $loads]} {
+        lassign [center [[driver_of $net] getInst]] x y
+        set distances {}
+        foreach iterm [sinks $net] {
+          if {[$iterm getInst] eq $buffer} {
+            continue
+          }
+          lassign [center [$iterm getInst]] load_x load_y
+          lappend distances $iterm [expr {hypot($load_x - $x, $load_y - $y)}]
+        }
+        set loads [lindex [lsort -real -decreasing -stride 2 -index 1 $distances] 0]
+      }
+      move_pin [lindex $loads 0] $copy
+    }
+    set net $copy
+  } else {
+    error "late_change: [$net getName] has no room for [llength $pins] more loads"
+  }
+  foreach pin $pins {
+    $pin connect $net
+  }
+  touch $net
+}
+
+# A cell whose inputs come from existing nets is added with those pins open, and they are fed
+# once every cell is in, a net at a time.
+set pending_feeds [dict create]
+proc add_fed {name master connections feeds} {
+  global pending_feeds
+  set inst [add_cell $name $master $connections]
+  foreach {pin net} $feeds {
+    dict lappend pending_feeds [$net getName] [list $net [$inst findITerm $pin]]
+  }
+  return $inst
+}
+
+set base_instances [llength [$block getInsts]]
+set fill [llength [lmap inst [$block getInsts] {expr {[string match sg13g2_fill* [master_name $inst]] ? 1 : [continue]}}]]
+if {$fill} {
+  remove_fillers
+  set base_instances [expr {$base_instances - $fill}]
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getLocation]
+}
+
+if {$route} {
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+}
+
+# ROUND ENABLE
+# The flop loads round_enable_pending at a block's first read, like the configuration registers,
+# and takes their reset and scan enable.
+set round_enable [new_net core.sequencer.round_enable]
+set round_next [new_net core.sequencer.round_enable_next]
+set round_flop [add_fed core.sequencer.round_enable sg13g2_sdfrbpq_1 \
+  [list CLK $leaf D $round_next Q $round_enable SCD $scan_source] \
+  [list RESET_B [[$predecessor findITerm RESET_B] getNet] SCE [[$predecessor findITerm SCE] getNet]]]
+move_pin $successor_scan $round_enable
+
+lassign [center [[driver_of $leaf] getInst]] leaf_x leaf_y
+set distances {}
+foreach mux $load_muxes {
+  lassign [center $mux] x y
+  lappend distances $mux [expr {hypot($x - $leaf_x, $y - $leaf_y)}]
+}
+set load_mux [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+add_fed core.sequencer.round_enable_load sg13g2_mux2_1 \
+  [list A0 $round_enable X $round_next] \
+  [list A1 $pending S [[$load_mux findITerm S] getNet]]
+
+# Status bit round_active reports the flop, and the gate that held it at 0 goes.
+foreach iterm $status_loads {
+  move_pin $iterm $round_enable
+}
+foreach net [lreverse [buffer_tree $status]] {
+  remove_cell [[driver_of $net] getInst]
+  odb::dbNet_destroy $net
+}
+
+# INTERNAL UNIT
+# The carry-in is NAND(round_enable, forget_enable, T[k-1]). T[k-1] is picked from the lane's
+# operand by the shift select of control copy 0 (real) or 3 (imag), whose third bit is the
+# unit's forget_enable.
+set prefix core.internal_0.real_adder
+set round_bit [new_net $prefix.round_bit]
+set carry_in [new_net $prefix.carry_in]
+set carry [new_net $prefix.carry_1]
+set carry_inverse [new_net $prefix.carry_1_inverse]
+add_fed $prefix.round_mux sg13g2_mux4_1 [list X $round_bit] [list \
+  A0 [find_net core.internal_0.operand\[3\]] A1 [find_net core.internal_0.operand\[4\]] \
+  A2 [find_net core.internal_0.operand\[5\]] A3 [find_net core.internal_0.operand\[7\]] \
+  S0 [register_output core.internal_0.control_copy\[0\].control_register.q\[0\]] \
+  S1 [register_output core.internal_0.control_copy\[0\].control_register.q\[1\]]]
+add_fed $prefix.carry_nand sg13g2_nand3_1 [list A $round_enable C $round_bit Y $carry_in] \
+  [list B [register_output core.internal_0.control_copy\[0\].control_register.q\[2\]]]
+move_pin [$real_inverter findITerm Y] $carry_inverse
+move_pin [$real_inverter findITerm A] $carry
+add_cell $prefix.sum_xor sg13g2_xor2_1 [list A $real_compress B $carry_in X $real_sum]
+add_cell $prefix.carry_and sg13g2_and2_1 [list A $real_compress B $carry_in X $carry]
+foreach iterm $real_carry {
+  move_pin $iterm $carry
+}
+foreach iterm $real_carry_inverse {
+  move_pin $iterm $carry_inverse
+}
+
+set prefix core.internal_0.imag_adder
+set round_bit [new_net $prefix.round_bit]
+set round_term [new_net $prefix.round_term]
+set compress_inverse [new_net $prefix.compress_sum_0_inverse]
+set carry_inverse [new_net $prefix.carry_1_inverse]
+add_fed $prefix.round_mux sg13g2_mux4_1 [list X $round_bit] [list \
+  A0 [find_net core.internal_0.operand\[27\]] A1 [find_net core.internal_0.operand\[28\]] \
+  A2 [find_net core.internal_0.operand\[29\]] A3 [find_net core.internal_0.operand\[31\]] \
+  S0 [register_output core.internal_0.control_copy\[3\].control_register.q\[0\]] \
+  S1 [register_output core.internal_0.control_copy\[3\].control_register.q\[1\]]]
+add_fed $prefix.round_and sg13g2_and3_1 [list A $round_enable C $round_bit X $round_term] \
+  [list B [register_output core.internal_0.control_copy\[3\].control_register.q\[2\]]]
+move_pin [output_pin $imag_xnor] $compress_inverse
+add_cell $prefix.sum_xor sg13g2_xor2_1 [list A $compress_inverse B $round_term X $imag_sum]
+add_cell $prefix.carry_or sg13g2_or2_1 [list A $compress_inverse B $round_term X $carry_inverse]
+foreach iterm $imag_carry_inverse {
+  move_pin $iterm $carry_inverse
+}
+
+# BOUNDARY UNIT, UPDATE PATH 0
+set forget_enable [register_output core.boundary.real_operation]
+set prefix core.boundary.update_path\[0\].adder
+set round_bit [new_net $prefix.round_bit]
+set round_term [new_net $prefix.round_term]
+set sum [new_net $prefix.sum_0]
+set carry_inverse [new_net $prefix.carry_1_inverse]
+add_fed $prefix.round_mux sg13g2_mux4_1 [list X $round_bit] [list \
+  A0 [register_output core.boundary.held_value\[3\]] A1 [register_output core.boundary.held_value\[4\]] \
+  A2 [register_output core.boundary.held_value\[5\]] A3 [register_output core.boundary.held_value\[7\]] \
+  S0 [register_output core.boundary.shift_copy\[0\].select_register.q\[0\]] \
+  S1 [register_output core.boundary.shift_copy\[0\].select_register.q\[1\]]]
+add_fed $prefix.round_and sg13g2_and3_1 [list A $round_enable C $round_bit X $round_term] \
+  [list B $forget_enable]
+add_cell $prefix.sum_xor sg13g2_xor2_1 [list A $path_compress B $round_term X $sum]
+add_cell $prefix.carry_or sg13g2_or2_1 [list A $path_compress B $round_term X $carry_inverse]
+move_pin $path_result $sum
+foreach iterm $path_carry_inverse {
+  move_pin $iterm $carry_inverse
+}
+
+# BOUNDARY UNIT, UPDATE PATH 1
+# Path 1 adds the increment to the saturated diagonal with a carry-in of 1, which the rounding
+# clears when T[k-1] is set, and it is set for a positive saturated diagonal. The rounded sum
+# is formed beside the loop from the increment and path 1's shift select (flow/late_round.v,
+# synthesized by the make rule), and replaces the diagonal sum while rounding applies.
+set prefix core.boundary.update_path\[1\].round
+set stream [open $round_netlist]
+set text [read $stream]
+close $stream
+set round_nets [dict create]
+proc round_net {name} {
+  global prefix round_nets
+  if {![dict exists $round_nets $name]} {
+    if {[regexp {^_0*([0-9]+)_$} $name -> number]} {
+      dict set round_nets $name [new_net $prefix.net_$number]
+    } elseif {[regexp {^value\[([0-9]+)\]$} $name]} {
+      dict set round_nets $name [new_net $prefix.$name]
+    } else {
+      error "late_change: unexpected net $name in the rounded sum"
+    }
+  }
+  return [dict get $round_nets $name]
+}
+set round_cells 0
+foreach {match master name body} [regexp -all -inline {(sg13g2_\w+)\s+(\S+)\s*\(([^;]*)\);} $text] {
+  if {![regexp {^_0*([0-9]+)_$} $name -> number]} {
+    error "late_change: unexpected cell $name in the rounded sum"
+  }
+  set connections {}
+  set feeds {}
+  foreach {match pin net} [regexp -all -inline {\.(\w+)\(\s*([^()\s]+)\s*\)} $body] {
+    if {[regexp {^increment\[([0-9]+)\]$} $net -> bit]} {
+      lappend feeds $pin [register_output core.boundary.recursion.diagonal_increment\[$bit\]]
+    } elseif {[regexp {^shift_select\[([01])\]$} $net -> bit]} {
+      lappend feeds $pin [register_output core.boundary.shift_copy\[1\].select_register.q\[$bit\]]
+    } else {
+      lappend connections $pin [round_net $net]
+    }
+  }
+  add_fed $prefix.gate_$number $master $connections $feeds
+  incr round_cells
+}
+if {![regexp {assign\s+value\[25\]\s*=\s*value\[24\]\s*;} $text] || $round_cells < 20} {
+  error "late_change: $round_netlist is not the rounded sum"
+}
+set value [lmap bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 24} {
+  round_net value\[$bit\]}]
+
+# Rounding applies to a positive saturated diagonal: held bits 25 to 23 not all equal, bit 25
+# clear. Four copies of the last gate keep each select within the fanout limit.
+set overflow [new_net $prefix.overflow]
+set enable_inverse [new_net $prefix.enable_inverse]
+add_fed $prefix.overflow_or sg13g2_or2_1 [list X $overflow] [list \
+  A [register_output core.boundary.held_value\[24\]] B [register_output core.boundary.held_value\[23\]]]
+add_fed $prefix.enable_nand sg13g2_nand3_1 [list A $round_enable C $overflow Y $enable_inverse] \
+  [list B $forget_enable]
+set enables {}
+for {set copy 0} {$copy < 4} {incr copy} {
+  set enable [new_net $prefix.enable\[$copy\]]
+  add_fed $prefix.enable_nor\[$copy\] sg13g2_nor2_1 [list A $enable_inverse Y $enable] \
+    [list B [register_output core.boundary.held_value\[25\]]]
+  lappend enables $enable
+}
+for {set bit 0} {$bit < 26} {incr bit} {
+  set driver [lindex $diagonal_drivers $bit]
+  set diagonal [$driver getNet]
+  set truncated [new_net $prefix.truncated\[$bit\]]
+  move_pin $driver $truncated
+  add_cell $prefix.sum_mux\[$bit\] sg13g2_mux2_1 [list A0 $truncated A1 [lindex $value $bit] \
+    S [lindex $enables [expr {$bit / 7}]] X $diagonal]
+}
+
+# ROUND ENABLE TRUNK
+# The loop adders lie up to a millimetre from the sequencer, so a buffer beside the flop drives
+# their wire and the flop keeps only its neighbours.
+set trunk [new_net core.sequencer.round_enable_trunk]
+set round_buffer [add_cell core.sequencer.round_enable_buffer sg13g2_buf_8 [list A $round_enable X $trunk]]
+foreach iterm [sinks $round_enable] {
+  if {[string match core.internal_0.* [[$iterm getInst] getName]] || [string match core.boundary.* [[$iterm getInst] getName]]} {
+    move_pin $iterm $trunk
+  }
+}
+
+# Existing nets
+dict for {name entries} $pending_feeds {
+  feed [lindex $entries 0 0] [lmap entry $entries {lindex $entry 1}]
+}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      error "late_change: [$inst getName] has pin [[$iterm getMTerm] getName] open"
+    }
+  }
+}
+global_connect
+elapsed "[llength $added] cells added, $removed removed"
+
+# PLACEMENT
+# The flop sits among the sinks of its leaf. Every other new cell goes to the weighted centre
+# of the pins it connects to, each net counting 1/(pins - 1), and is moved there again as its
+# new neighbours settle. Detailed placement then legalizes the new cells with every other
+# cell held.
+set position [dict create]
+lassign [mean [lmap iterm [sinks $leaf] {expr {$iterm eq [$round_flop findITerm CLK] ? [continue] : [center [$iterm getInst]]}}]] x y
+dict set position [$round_flop getName] [list $x $y]
+dict set position [$round_buffer getName] [list $x $y]
+for {set pass 0} {$pass < 30} {incr pass} {
+  foreach inst $added {
+    if {$inst eq $round_flop || $inst eq $round_buffer} {
+      continue
+    }
+    set total 0.0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set others [lmap other [$net getITerms] {expr {$other eq $iterm ? [continue] : $other}}]
+      foreach other $others {
+        set neighbour [$other getInst]
+        if {[dict exists $position [$neighbour getName]]} {
+          lassign [dict get $position [$neighbour getName]] x y
+        } elseif {[dict exists $before [$neighbour getName]]} {
+          lassign [center $neighbour] x y
+        } else {
+          continue
+        }
+        set weight [expr {1.0 / [llength $others]}]
+        set total [expr {$total + $weight}]
+        set sum_x [expr {$sum_x + $weight * $x}]
+        set sum_y [expr {$sum_y + $weight * $y}]
+      }
+    }
+    if {$total > 0} {
+      dict set position [$inst getName] [list [expr {$sum_x / $total}] [expr {$sum_y / $total}]]
+    }
+  }
+}
+foreach inst $added {
+  if {![dict exists $position [$inst getName]]} {
+    error "late_change: [$inst getName] has no placed neighbour"
+  }
+  lassign [dict get $position [$inst getName]] x y
+  set master [$inst getMaster]
+  $inst setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
+  $inst setPlacementStatus PLACED
+}
+
+set new [dict create]
+foreach inst $added {
+  dict set new [$inst getName] 1
+}
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set moved 0
+dict for {name location} $before {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getLocation] ne $location} {
+    incr moved
+    foreach iterm [$inst getITerms] {
+      touch [$iterm getNet]
+    }
+  }
+}
+set displacement 0.0
+foreach inst $added {
+  lassign [dict get $position [$inst getName]] x y
+  lassign [center $inst] placed_x placed_y
+  set displacement [expr {max($displacement, hypot($placed_x - $x, $placed_y - $y) / $dbu)}]
+}
+set limit [expr {$base_instances / 100}]
+if {[llength $added] + $moved > $limit} {
+  error "late_change: [llength $added] cells added and $moved moved, over 1% of $base_instances"
+}
+
+# Every net that the stage changed keeps to the fanout limit
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [sinks $net]] > $cts_cluster_size} {
+    error "late_change: $name has [llength [sinks $net]] loads"
+  }
+}
+elapsed "placement, $moved cells moved, new cells up to [format %.1f $displacement] um from their targets"
+
+# ROUTING
+# Only the changed nets lose their wires, and the incremental route lays them again.
+set antenna_round 0
+set violations 0
+set antennas 0
+if {$route} {
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/late_congestion.rpt
+  set route_options [list -output_drc $reports/late_drc.rpt -verbose 1]
+  if {$route_end_iteration > 0} {
+    lappend route_options -droute_end_iter $route_end_iteration
+  }
+  detailed_route {*}$route_options
+  elapsed "incremental route"
+
+  # ANTENNAS
+  while {[check_antennas -report_file $reports/late_antennas.rpt] && $antenna_round < $antenna_rounds} {
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    detailed_route {*}$route_options
+    incr antenna_round
+    elapsed "antenna round $antenna_round"
+  }
+  source [file dirname [info script]]/antennas.tcl
+  set gate_rounds 0
+  while {[check_antennas -report_file $reports/late_antennas.rpt] && $gate_rounds < 2} {
+    if {![protect_gates $reports/late_antennas.rpt $route_options]} {
+      error "late_change: the antenna check fails but its report marks no gate pin VIOLATED"
+    }
+    incr gate_rounds
+    elapsed "gate diode round $gate_rounds"
+  }
+  set violations [drt::detailed_route_num_drvs]
+  set antennas [ant::antenna_violation_count]
+}
+
+# RESULT
+set result [expr {($violations || $antennas) && !$route_allow_violations ? "late_failed" : "late"}]
+write_db $flow_dir/$result.odb
+write_verilog $flow_dir/$result.v
+if {$result eq "late_failed"} {
+  puts stderr "late_change: $violations routing and $antennas antenna violations left, see $reports/late_drc.rpt"
+  exit 1
+}
+
+# TIMING
+# The routed result is extracted as the ECO stage extracts it, each corner in a session of its
+# own, and the ECO rounds follow only where setup, hold or capacitance need them. Without
+# wires the placement's estimate stands in.
+set kit_rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set corner_rc_factors {slow 1.12 fast 0.88}
+if {$route} {
+  dict for {corner factor} $corner_rc_factors {
+    set spef $flow_dir/late_rc_$corner.spef
+    set script $flow_dir/late_rc_$corner.tcl
+    set stream [open $script w]
+    puts $stream [join [list \
+      "source [file normalize [file dirname [info script]]]/views.tcl" \
+      read_views \
+      "read_db $flow_dir/late.odb" \
+      "define_process_corner -ext_model_index 0 X" \
+      "extract_parasitics -ext_model_file $kit_rcx_rules" \
+      "adjust_rc -cc_factor $factor -gndc_factor $factor" \
+      "write_spef $spef"] \n]
+    close $stream
+    exec openroad -no_init -exit $script >@ stdout 2>@ stderr
+    read_spef -corner $corner $spef
+  }
+} else {
+  estimate_parasitics -placement
+}
+set setup_slow [worst_slack -max -corner slow]
+set hold_slow [worst_slack -min -corner slow]
+set hold_fast [worst_slack -min -corner fast]
+set capacitance [sta::max_capacitance_violation_count]
+set slew [sta::max_slew_violation_count]
+set eco_needed [expr {$setup_slow < 0 || $hold_slow < 0 || $hold_fast < 0 || $capacitance || $slew}]
+report_checks -from [get_pins core.sequencer.round_enable/CLK] -path_delay max \
+  -fields {slew capacitance fanout} -digits 3 > $reports/late_round_enable.rpt
+report_checks -through [get_pins core.sequencer.round_enable_load/X] -path_delay max -digits 3 \
+  >> $reports/late_round_enable.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $reports/late_worst.rpt
+
+set stream [open $reports/late_summary.txt w]
+puts $stream "base_instances $base_instances"
+puts $stream "cells_added [llength $added]"
+puts $stream "cells_moved $moved"
+puts $stream "cells_removed $removed"
+puts $stream "fill_removed $fill"
+puts $stream "fanout_buffers $fanout_buffers"
+puts $stream "nets_changed [dict size $touched]"
+puts $stream "nets_rerouted [expr {$route ? [dict size $touched] : 0}]"
+puts $stream [format "displacement_um %.1f" $displacement]
+puts $stream "drc_violations $violations"
+puts $stream "antenna_violations $antennas"
+puts $stream "antenna_rounds $antenna_round"
+puts $stream [format "setup_wns_slow_ns %.3f" $setup_slow]
+puts $stream [format "setup_wns_fast_ns %.3f" [worst_slack -max -corner fast]]
+puts $stream [format "hold_wns_slow_ns %.3f" $hold_slow]
+puts $stream [format "hold_wns_fast_ns %.3f" $hold_fast]
+puts $stream [format "round_enable_slack_ns %.3f" [get_property [get_pins core.sequencer.round_enable/CLK] slack_max]]
+puts $stream "capacitance_violations $capacitance"
+puts $stream "slew_violations $slew"
+puts $stream "eco_needed $eco_needed"
+close $stream
+puts [read [open $reports/late_summary.txt]]
+elapsed "done"
