@@ -45,11 +45,14 @@ $(LATE_DIR)/gds.stamp: $(LATE_DIR)/final.odb flow/gds.py flow/late.mk FORCE
 	$(late_stamp)
 
 # STAGES
-# The rounded sum of boundary update path 1 is mapped on its own and placed beside the loop.
-$(LATE_DIR)/late_round.v: flow/late_round.v flow/late.mk
+# The rounded sum of boundary update path 1 is mapped on its own, with synthesis's delay
+# script (2.25 ns against 3.26 ns with Yosys's own), and placed beside the loop.
+$(LATE_DIR)/late_round.v: flow/late_round.v flow/abc_delay.script flow/late.mk
 	@mkdir -p $(@D)/logs
+	printf 'set_driving_cell sg13g2_buf_4\nset_load 0.01\n' > $(LATE_DIR)/late_round.constr
 	yosys -q -l $(LATE_DIR)/logs/late_round.log -p "read_verilog flow/late_round.v; synth -top late_round -flatten; \
-	  abc -liberty $(LATE_LIBERTY) $(foreach cell,$(LATE_DONT_USE),-dont_use $(cell)); opt_clean -purge; \
+	  abc -liberty $(LATE_LIBERTY) $(foreach cell,$(LATE_DONT_USE),-dont_use $(cell)) \
+	  -constr $(LATE_DIR)/late_round.constr -script flow/abc_delay.script; opt_clean -purge; \
 	  write_verilog -noattr -noexpr -nohex -nodec $@"
 
 $(LATE_DIR)/late.odb: $(LATE_DIR)/late.stamp

@@ -314,7 +314,11 @@ proc touch {net} {
   }
 }
 
+# Verilog gives nets and instances one name space, so neither may take the other's name.
 proc new_net {name} {
+  if {[$::block findInst [db_name $name]] ne "NULL"} {
+    error "late_change: net $name would take an instance's name"
+  }
   set net [odb::dbNet_create $::block [db_name $name]]
   if {$net eq "NULL"} {
     error "late_change: net $name exists already"
@@ -327,6 +331,9 @@ proc add_cell {name master connections} {
   set cell [$::db findMaster $master]
   if {$cell eq "NULL"} {
     error "late_change: no master $master"
+  }
+  if {[$::block findNet [db_name $name]] ne "NULL"} {
+    error "late_change: instance $name would take a net's name"
   }
   set inst [odb::dbInst_create $::block $cell [db_name $name]]
   if {$inst eq "NULL"} {
@@ -460,7 +467,7 @@ if {$route} {
 # ROUND ENABLE
 # The flop loads round_enable_pending at a block's first read, like the configuration registers,
 # and takes their reset and scan enable.
-set round_enable [new_net core.sequencer.round_enable]
+set round_enable [new_net core.boundary.round_enable]
 set round_next [new_net core.sequencer.round_enable_next]
 set round_flop [add_fed core.sequencer.round_enable sg13g2_sdfrbpq_1 \
   [list CLK $leaf D $round_next Q $round_enable SCD $scan_source] \
@@ -836,7 +843,7 @@ report_checks -from [get_pins core.sequencer.round_enable/CLK] -path_delay max \
   -fields {slew capacitance fanout} -digits 3 > $reports/late_round_enable.rpt
 report_checks -through [get_pins core.sequencer.round_enable_load/X] -path_delay max -digits 3 \
   >> $reports/late_round_enable.rpt
-report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $reports/late_worst.rpt
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew capacitance fanout} > $reports/late_worst.rpt
 
 set stream [open $reports/late_summary.txt w]
 puts $stream "base_instances $base_instances"
