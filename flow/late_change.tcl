@@ -495,25 +495,53 @@ foreach net [lreverse [buffer_tree $status]] {
 }
 
 # INTERNAL UNIT
-# The carry-in is NAND(round_enable, forget_enable, T[k-1]). T[k-1] is picked from the lane's
-# operand by the shift select of control copy 0 (real) or 3 (imag), whose third bit is the
-# unit's forget_enable.
+# T bits come from the operand nets ahead of the buffers, hold cells and inverters of their
+# branch: in some runs the branch into the rotation's old-value register carries hold cells,
+# which the rounding must not inherit (run t1's tree: 0.72 ns on operand[3]). A bit so found
+# inverted gets an inverter of its own.
+proc operand_bit {bit} {
+  set net [find_net core.internal_0.operand\[$bit\]]
+  set inverted 0
+  while {![llength [$net getBTerms]]} {
+    set inst [[driver_of $net] getInst]
+    if {[string match sg13g2_inv_* [master_name $inst]]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![is_buffer $inst]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  if {!$inverted} {
+    return $net
+  }
+  set copy [new_net core.internal_0.operand_early\[$bit\]]
+  add_fed core.internal_0.operand_inverter\[$bit\] sg13g2_inv_1 [list Y $copy] [list A $net]
+  return $copy
+}
+
+# The carry-in is c = NAND(round_enable, forget_enable, T[k-1]). T[k-1] is picked from the
+# lane's operand by the shift select of control copy 0 (real) or 3 (imag), whose third bit is
+# the unit's forget_enable. With P the compressed sum's bit 0, bit 0 becomes P ^ c and the
+# carry into bit 1 P & c. The carry takes one AO gate after the picked bit, since the term
+# loop ends through it, and round_enable and forget_enable, both early, are joined first.
 set prefix core.internal_0.real_adder
 set round_bit [new_net $prefix.round_bit]
+set round_forget [new_net $prefix.round_forget]
 set carry_in [new_net $prefix.carry_in]
+set compress_inverse [new_net $prefix.compress_sum_0_inverse]
 set carry [new_net $prefix.carry_1]
 set carry_inverse [new_net $prefix.carry_1_inverse]
 add_fed $prefix.round_mux sg13g2_mux4_1 [list X $round_bit] [list \
-  A0 [find_net core.internal_0.operand\[3\]] A1 [find_net core.internal_0.operand\[4\]] \
-  A2 [find_net core.internal_0.operand\[5\]] A3 [find_net core.internal_0.operand\[7\]] \
+  A0 [operand_bit 3] A1 [operand_bit 4] A2 [operand_bit 5] A3 [operand_bit 7] \
   S0 [register_output core.internal_0.control_copy\[0\].control_register.q\[0\]] \
   S1 [register_output core.internal_0.control_copy\[0\].control_register.q\[1\]]]
-add_fed $prefix.carry_nand sg13g2_nand3_1 [list A $round_enable C $round_bit Y $carry_in] \
+add_fed $prefix.round_and sg13g2_and2_1 [list A $round_enable X $round_forget] \
   [list B [register_output core.internal_0.control_copy\[0\].control_register.q\[2\]]]
-move_pin [$real_inverter findITerm Y] $carry_inverse
-move_pin [$real_inverter findITerm A] $carry
+add_cell $prefix.carry_nand sg13g2_nand2_1 [list A $round_forget B $round_bit Y $carry_in]
+move_pin [$real_inverter findITerm Y] $compress_inverse
 add_cell $prefix.sum_xor sg13g2_xor2_1 [list A $real_compress B $carry_in X $real_sum]
-add_cell $prefix.carry_and sg13g2_and2_1 [list A $real_compress B $carry_in X $carry]
+add_cell $prefix.carry_aoi sg13g2_a21oi_1 [list A1 $round_forget A2 $round_bit B1 $compress_inverse Y $carry]
+add_cell $prefix.carry_ao sg13g2_a21o_1 [list A1 $round_forget A2 $round_bit B1 $compress_inverse X $carry_inverse]
 foreach iterm $real_carry {
   move_pin $iterm $carry
 }
@@ -521,27 +549,33 @@ foreach iterm $real_carry_inverse {
   move_pin $iterm $carry_inverse
 }
 
+# The imag adder's exclusive or gives P inverted.
 set prefix core.internal_0.imag_adder
 set round_bit [new_net $prefix.round_bit]
+set round_forget [new_net $prefix.round_forget]
 set round_term [new_net $prefix.round_term]
 set compress_inverse [new_net $prefix.compress_sum_0_inverse]
 set carry_inverse [new_net $prefix.carry_1_inverse]
 add_fed $prefix.round_mux sg13g2_mux4_1 [list X $round_bit] [list \
-  A0 [find_net core.internal_0.operand\[27\]] A1 [find_net core.internal_0.operand\[28\]] \
-  A2 [find_net core.internal_0.operand\[29\]] A3 [find_net core.internal_0.operand\[31\]] \
+  A0 [operand_bit 27] A1 [operand_bit 28] A2 [operand_bit 29] A3 [operand_bit 31] \
   S0 [register_output core.internal_0.control_copy\[3\].control_register.q\[0\]] \
   S1 [register_output core.internal_0.control_copy\[3\].control_register.q\[1\]]]
-add_fed $prefix.round_and sg13g2_and3_1 [list A $round_enable C $round_bit X $round_term] \
+add_fed $prefix.round_and sg13g2_and2_1 [list A $round_enable X $round_forget] \
   [list B [register_output core.internal_0.control_copy\[3\].control_register.q\[2\]]]
+add_cell $prefix.term_and sg13g2_and2_1 [list A $round_forget B $round_bit X $round_term]
 move_pin [output_pin $imag_xnor] $compress_inverse
 add_cell $prefix.sum_xor sg13g2_xor2_1 [list A $compress_inverse B $round_term X $imag_sum]
-add_cell $prefix.carry_or sg13g2_or2_1 [list A $compress_inverse B $round_term X $carry_inverse]
+add_cell $prefix.carry_ao sg13g2_a21o_1 [list A1 $round_forget A2 $round_bit B1 $compress_inverse X $carry_inverse]
 foreach iterm $imag_carry_inverse {
   move_pin $iterm $carry_inverse
 }
 
 # BOUNDARY UNIT, UPDATE PATH 0
+# As the imag adder, with P inverted on the net into the diagonal select
 set forget_enable [register_output core.boundary.real_operation]
+set boundary_round_forget [new_net core.boundary.round_forget]
+add_fed core.boundary.round_and sg13g2_and2_1 [list A $round_enable X $boundary_round_forget] \
+  [list B $forget_enable]
 set prefix core.boundary.update_path\[0\].adder
 set round_bit [new_net $prefix.round_bit]
 set round_term [new_net $prefix.round_term]
@@ -552,10 +586,9 @@ add_fed $prefix.round_mux sg13g2_mux4_1 [list X $round_bit] [list \
   A2 [register_output core.boundary.held_value\[5\]] A3 [register_output core.boundary.held_value\[7\]] \
   S0 [register_output core.boundary.shift_copy\[0\].select_register.q\[0\]] \
   S1 [register_output core.boundary.shift_copy\[0\].select_register.q\[1\]]]
-add_fed $prefix.round_and sg13g2_and3_1 [list A $round_enable C $round_bit X $round_term] \
-  [list B $forget_enable]
+add_cell $prefix.term_and sg13g2_and2_1 [list A $boundary_round_forget B $round_bit X $round_term]
 add_cell $prefix.sum_xor sg13g2_xor2_1 [list A $path_compress B $round_term X $sum]
-add_cell $prefix.carry_or sg13g2_or2_1 [list A $path_compress B $round_term X $carry_inverse]
+add_cell $prefix.carry_ao sg13g2_a21o_1 [list A1 $boundary_round_forget A2 $round_bit B1 $path_compress X $carry_inverse]
 move_pin $path_result $sum
 foreach iterm $path_carry_inverse {
   move_pin $iterm $carry_inverse
@@ -615,8 +648,7 @@ set overflow [new_net $prefix.overflow]
 set enable_inverse [new_net $prefix.enable_inverse]
 add_fed $prefix.overflow_or sg13g2_or2_1 [list X $overflow] [list \
   A [register_output core.boundary.held_value\[24\]] B [register_output core.boundary.held_value\[23\]]]
-add_fed $prefix.enable_nand sg13g2_nand3_1 [list A $round_enable C $overflow Y $enable_inverse] \
-  [list B $forget_enable]
+add_cell $prefix.enable_nand sg13g2_nand2_1 [list A $boundary_round_forget B $overflow Y $enable_inverse]
 set enables {}
 for {set copy 0} {$copy < 4} {incr copy} {
   set enable [new_net $prefix.enable\[$copy\]]
