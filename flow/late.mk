@@ -13,7 +13,7 @@ LATE_NETLIST ?= $(LATE_DIR)/late.v
 LATE_EQUIV = $(PYTHON) scripts/netlist_equiv.py --gold $(ECO_DIR)/flow/synth.v --hold scan_en=0 --hold scan_mode=0 \
   --skip 'scan_out*'
 
-.PHONY: late-change late-eco late-final late-gds late-equiv late-equiv-fault late-scan-shift
+.PHONY: late-change late-eco late-final late-gds late-equiv late-equiv-fault late-change-fault late-scan-shift
 
 late-change: $(LATE_DIR)/late.odb
 late-eco: $(LATE_DIR)/eco.odb
@@ -91,6 +91,15 @@ late-equiv-fault: eco-synth
 	  > $(LATE_DIR)/equiv_fault/run.log 2>&1; then \
 	  cat $(LATE_DIR)/equiv_fault/run.log; echo "equivalence passed with swapped selects"; exit 1; fi
 	grep "EQUIV FAIL: .*core.internal_0.storage" $(LATE_DIR)/equiv_fault/run.log
+
+# The stage must stop on a clone of the imag adder's bit-0 gate
+late-change-fault: $(LATE_DIR)/late_round.v
+	@mkdir -p $(LATE_DIR)/fault
+	if $(LATE_ENV) FLOW_DIR=$(LATE_DIR)/fault LATE_ROUND_NETLIST=$(LATE_DIR)/late_round.v \
+	  LATE_EDIT=tests/faults/late_clone.tcl openroad -no_init -exit flow/late_change.tcl \
+	  > $(LATE_DIR)/fault/late_change.log 2>&1; then \
+	  tail -20 $(LATE_DIR)/fault/late_change.log; echo "the late stage took a cloned gate"; exit 1; fi
+	grep "late_change: .* has a clone, .*_clone, " $(LATE_DIR)/fault/late_change.log
 
 late-scan-shift:
 	$(PYTHON) scripts/scan_shift.py --db $(LATE_DIR)/late.odb --simulator $(SCAN_SIMULATOR) --out $(BUILD)/scan/late

@@ -2,6 +2,10 @@ source [file dirname [info script]]/views.tcl
 
 read_views
 read_db [setting LATE_FROM build/flow/final.odb]
+# A script given in LATE_EDIT damages this session's copy, to see the look-ups stop
+if {[setting LATE_EDIT ""] ne ""} {
+  source $::env(LATE_EDIT)
+}
 set ::clock_tree_built 1
 read_constraints [setting SDC_FILE constraints/abf_func.sdc]
 set_layer_rules
@@ -77,19 +81,25 @@ proc is_buffer {inst} {
 }
 
 proc is_register {inst} {
-  return [expr {[[$inst getMaster] isBlock] || [regexp {^sg13g2_(s?df|dl|s?lgcp)} [master_name $inst]]}]
+  return [expr {[[$inst getMaster] isBlock] || [regexp {^sg13g2_(s?df|dl[hl]|s?lgcp)} [master_name $inst]]}]
+}
+
+proc is_diode {inst} {
+  return [string match sg13g2_antennanp* [master_name $inst]]
 }
 
 proc sinks {net} {
   return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 }
 
-# Input pins that a net reaches through repair buffers and hold cells
+# Input pins that a net reaches through repair buffers and hold cells, antenna diodes aside
 proc loads_of {net} {
   set loads {}
   foreach iterm [sinks $net] {
     set inst [$iterm getInst]
-    if {[is_buffer $inst]} {
+    if {[is_diode $inst]} {
+      continue
+    } elseif {[is_buffer $inst]} {
       lappend loads {*}[loads_of [[output_pin $inst] getNet]]
     } else {
       lappend loads $iterm
@@ -178,12 +188,35 @@ proc mean {points} {
   return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
 }
 
+# Timing repair may have cloned a gate, and a clone would keep the base function on its share
+# of the loads. Cells of the same family on the same input nets count as clones.
+proc family {inst} {
+  return [regsub {_[0-9]+$} [master_name $inst] ""]
+}
+
+proc inputs_of {inst} {
+  return [lsort [lmap iterm [$inst getITerms] {
+    expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? [[$iterm getNet] getName] : [continue]}}]]
+}
+
+proc no_clone {inst {edited {}}} {
+  set inputs [inputs_of $inst]
+  foreach iterm [sinks [$::block findNet [lindex $inputs 0]]] {
+    set other [$iterm getInst]
+    if {$other ne $inst && [lsearch -exact $edited $other] < 0
+        && [family $other] eq [family $inst] && [inputs_of $other] eq $inputs} {
+      error "late_change: [$inst getName] has a clone, [$other getName], whose loads would keep the base function"
+    }
+  }
+  return $inst
+}
+
 # SEQUENCER ANCHORS
 set pending [register_output config_sync.round_enable_pending]
 set scan_mode [[$block findBTerm scan_mode] getNet]
 
 set status [find_net status\[3\]]
-set status_gate [[driver_of $status] getInst]
+set status_gate [no_clone [[driver_of $status] getInst]]
 set gate_inputs [lsort [lmap iterm [$status_gate getITerms] {
   expr {[$iterm isInputSignal] ? [[source_of [$iterm getNet]] getName] : [continue]}}]]
 if {![string match sg13g2_and2_* [master_name $status_gate]]
@@ -212,11 +245,12 @@ only "source of the configuration load select" [dict keys $load_sources]
 # at 1, bit 0 of the sum is that bit inverted, and the carry into bit 1 is the bit itself.
 set real_targets [sum_bits core.internal_0.real_adder.sum 1 25]
 set real_sum [find_net core.internal_0.real_adder.sum\[0\]]
-set real_inverter [[driver_of $real_sum] getInst]
+set real_inverter [no_clone [[driver_of $real_sum] getInst]]
 if {![string match sg13g2_inv_* [master_name $real_inverter]]} {
   error "late_change: core.internal_0.real_adder.sum\[0\] comes from [master_name $real_inverter], not an inverter"
 }
 set real_compress [[$real_inverter findITerm A] getNet]
+no_clone [[driver_of $real_compress] getInst]
 lassign [split_loads $real_compress $real_targets $real_inverter] real_carry real_other
 if {![llength $real_carry] || [llength $real_other]} {
   error "late_change: bit 0 of the real adder has [llength $real_carry] carry loads and [llength $real_other] others"
@@ -228,7 +262,7 @@ if {![llength $real_carry_inverse] || ![llength $real_readers]} {
 
 set imag_targets [sum_bits core.internal_0.imag_adder.sum 1 25]
 set imag_sum [find_net core.internal_0.imag_adder.sum\[0\]]
-set imag_xnor [[driver_of $imag_sum] getInst]
+set imag_xnor [no_clone [[driver_of $imag_sum] getInst]]
 if {![regexp {^sg13g2_xn?or2_} [master_name $imag_xnor]]} {
   error "late_change: core.internal_0.imag_adder.sum\[0\] comes from [master_name $imag_xnor], not an exclusive or"
 }
@@ -241,13 +275,14 @@ if {![llength $imag_carry_inverse] || ![llength $imag_readers]} {
 # Update path 0 reaches the diagonal sum through the a21o that selects it, path 1 is folded
 # into a constant and the increment.
 set diagonal_targets [sum_bits core.boundary.recursion.diagonal_sum 1 25]
-set diagonal_select [[driver_of [find_net core.boundary.recursion.diagonal_sum\[0\]]] getInst]
+set diagonal_select [no_clone [[driver_of [find_net core.boundary.recursion.diagonal_sum\[0\]]] getInst]]
 if {![string match sg13g2_a21o_* [master_name $diagonal_select]]} {
   error "late_change: core.boundary.recursion.diagonal_sum\[0\] comes from [master_name $diagonal_select], not an a21o"
 }
 set path_compress [only "bit 0 of update path 0" [lmap pin {A1 A2} {
   set net [[$diagonal_select findITerm $pin] getNet]
   expr {[regexp {^sg13g2_xn?or2_} [master_name [[driver_of $net] getInst]]] ? $net : [continue]}}]]
+no_clone [[driver_of $path_compress] getInst]
 lassign [split_loads $path_compress $diagonal_targets $diagonal_select] path_carry_inverse path_other
 if {![llength $path_carry_inverse] || [llength $path_other]} {
   error "late_change: bit 0 of update path 0 has [llength $path_carry_inverse] carry loads and [llength $path_other] others"
@@ -255,9 +290,14 @@ if {![llength $path_carry_inverse] || [llength $path_other]} {
 set path_result [only "update path 0 into the diagonal select" [lmap iterm [sinks $path_compress] {
   expr {[$iterm getInst] eq $diagonal_select ? $iterm : [continue]}}]]
 
+# Synthesis drives sign bits 24 and 25 from twin gates, and both are edited.
 set diagonal_drivers {}
 for {set bit 0} {$bit < 26} {incr bit} {
   lappend diagonal_drivers [driver_of [find_net core.boundary.recursion.diagonal_sum\[$bit\]]]
+}
+set diagonal_cells [lmap driver $diagonal_drivers {$driver getInst}]
+foreach inst $diagonal_cells {
+  no_clone $inst $diagonal_cells
 }
 
 # CLOCK LEAF
@@ -368,7 +408,7 @@ proc remove_cell {inst} {
 proc buffer_tree {net} {
   set nets [list $net]
   foreach iterm [sinks $net] {
-    if {[is_buffer [$iterm getInst]]} {
+    if {[string match sg13g2_buf_* [master_name [$iterm getInst]]]} {
       lappend nets {*}[buffer_tree [[output_pin [$iterm getInst]] getNet]]
     }
   }
