@@ -49,6 +49,8 @@ It runs the model's self-checks and the vector check, sign-off's lock, design, b
 
 Other targets: `make bench`, `make bench-p2` (the bench on a copy at `P = 2`, which passes 12 of 12 runs since the tracker's `P = 2` schedule of commit `434166d`), `make trace-compare`, `make scan-shift`, `make vectors`, `make convergence`, `make synth`, `make floorplan`, `make place`, and for the back end `make cts`, `make route`, `make eco`, `make final`, `make gds` and `make signoff`, which runs the floorplan check, the scan shift simulation of the final netlist and the whole sign-off on the final database. `make signoff` puts the ECO stage between detailed routing and fill; `ECO=0` leaves it out, as run full-4 did. The ECO repairs on the kit's extraction scaled per corner, as sign-off extracts, with placement estimates for the nets that it changes (design review S18), and runs up to two rounds, stopping once setup keeps 0.15 ns and hold and capacitance are met; a failed second round leaves the first round's database, marked in the summary (run full-7: two rounds). `GRT_ALLOW_CONGESTION=1` lets a trial go on past global-route overflow, and `ROUTE_ALLOW_VIOLATIONS=1` lets it go on to GDS with routing violations on record.
 
+The late change (specification, section "Late change") is a layout of its own, built from the base's final routed database in build/flow_eco: `make late-gds` runs flow/late_change.tcl, which edits the netlist, legalizes the new cells with every other cell held and routes the changed nets again, then the ECO rounds of flow/eco.tcl when the late stage's extracted timing asks for them, fill and GDS (`LATE_FROM` names another start, `LATE_ROUTE=0` takes a placed database through the edits alone). `make late-equiv` proves the late netlist equal to the ECO synthesis of `make eco-synth`, `make late-scan-shift` shifts every chain of the late database, and `make late-equiv-fault` and `make late-change-fault` show the proof and the stage's look-ups failing on a bad input.
+
 Tools the project needs, all installed on the machine: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), Yosys with read_slang, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog 13, KLayout, Python 3 with pytest (installed by `.ci/run` from requirements.txt), and the IHP SG13G2 kit in `$PDK_ROOT` with the flow platform files in `$FLOW_HOME`.
 
 ## Layout of the repository
