@@ -344,13 +344,14 @@ puts "late_change: clock leaf [$leaf getName], scan chain after [$predecessor ge
   before [[$successor_scan getInst] getName]"
 
 # NETLIST EDITS
-# Nets whose pins change are noted by name for routing, as a removed net may be among them.
+# Nets whose pins change are noted by name for routing, as a removed net may be among them,
+# with their load count before the first change.
 set added {}
 set removed 0
 set touched [dict create]
 proc touch {net} {
-  if {$net ne "NULL" && ![$net isSpecial]} {
-    dict set ::touched [$net getName] 1
+  if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $::touched [$net getName]]} {
+    dict set ::touched [$net getName] [llength [sinks $net]]
   }
 }
 
@@ -380,8 +381,8 @@ proc add_cell {name master connections} {
     error "late_change: instance $name exists already"
   }
   foreach {pin net} $connections {
-    [$inst findITerm $pin] connect $net
     touch $net
+    [$inst findITerm $pin] connect $net
   }
   lappend ::added $inst
   return $inst
@@ -389,9 +390,9 @@ proc add_cell {name master connections} {
 
 proc move_pin {iterm net} {
   touch [$iterm getNet]
+  touch $net
   $iterm disconnect
   $iterm connect $net
-  touch $net
 }
 
 proc remove_cell {inst} {
@@ -468,10 +469,10 @@ proc feed {net pins} {
   } else {
     error "late_change: [$net getName] has no room for [llength $pins] more loads"
   }
+  touch $net
   foreach pin $pins {
     $pin connect $net
   }
-  touch $net
 }
 
 # A cell whose inputs come from existing nets is added with those pins open, and they are fed
@@ -821,10 +822,11 @@ if {[llength $added] + $moved > $limit} {
   error "late_change: [llength $added] cells added and $moved moved, over 1% of $base_instances"
 }
 
-# Every net that the stage changed keeps to the fanout limit
-foreach name [dict keys $touched] {
+# Every net that gained loads keeps to the fanout limit
+dict for {name loads} $touched {
   set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [sinks $net]] > $cts_cluster_size} {
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"
+      && [llength [sinks $net]] > max($loads, $cts_cluster_size)} {
     error "late_change: $name has [llength [sinks $net]] loads"
   }
 }
