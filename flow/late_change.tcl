@@ -680,8 +680,11 @@ foreach {match master name body} [regexp -all -inline {(sg13g2_\w+)\s+(\S+)\s*\(
 if {![regexp {assign\s+value\[25\]\s*=\s*value\[24\]\s*;} $text] || $round_cells < 20} {
   error "late_change: $round_netlist is not the rounded sum"
 }
-set value [lmap bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 24} {
-  round_net value\[$bit\]}]
+# Bit 25 repeats the sign, bit 24
+set value {}
+for {set bit 0} {$bit < 26} {incr bit} {
+  lappend value [round_net value\[[expr {min($bit, 24)}]\]]
+}
 
 # Rounding applies to a positive saturated diagonal: held bits 25 to 23 not all equal, bit 25
 # clear. Four copies of the last gate keep each select within the fanout limit.
