@@ -15,6 +15,7 @@ all: place
 -include tb/scan.mk
 -include flow/handoff.mk
 -include eco/eco.mk
+-include flow/late.mk
 
 test:
 	bash .ci/run

@@ -1,11 +1,11 @@
 diff --git a/rtl/abf.sv b/rtl/abf.sv
-index 5409c22..fa2823b 100644
+index 7404511..7764cb9 100644
 --- a/rtl/abf.sv
 +++ b/rtl/abf.sv
 @@ -122,6 +122,7 @@ module abf
    logic        cfg_new;
    logic        cfg_taken;
-   config_t     cfg_active;
+   block_config_t cfg_active;
 +  logic        round_enable;
    logic        trk_block_start;
    logic        trk_rotate_request;
@@ -90,13 +90,13 @@ index f421d4e..b216b4d 100644
    );
  
 diff --git a/rtl/abf_core.sv b/rtl/abf_core.sv
-index a7e06dc..a9b2697 100644
+index 5d4a4b6..068b5c8 100644
 --- a/rtl/abf_core.sv
 +++ b/rtl/abf_core.sv
 @@ -17,6 +17,8 @@ module abf_core
    input  logic         cfg_new,
    output logic         cfg_taken,
-   output config_t      cfg_active,
+   output block_config_t cfg_active,
 +  input  logic         round_enable_pending,
 +  output logic         round_enable,
    output logic         trk_block_start,
@@ -111,7 +111,7 @@ index a7e06dc..a9b2697 100644
      .issue_input_shift(issue_input_shift),
      .trk_block_start(trk_block_start),
      .trk_rotate_request(trk_rotate_request),
-@@ -271,6 +275,7 @@ module abf_core
+@@ -270,6 +274,7 @@ module abf_core
      .rst_n(rst_n),
      .scan_en(scan_en),
      .forget_shift(cfg_active.forget_shift),
@@ -119,7 +119,7 @@ index a7e06dc..a9b2697 100644
      .row_valid(row_valid),
      .row_index(row_index),
      .row_sample_real(row_sample_real),
-@@ -339,6 +344,7 @@ module abf_core
+@@ -338,6 +343,7 @@ module abf_core
      .rst_n(rst_n),
      .scan_en(scan_en),
      .forget_shift(cfg_active.forget_shift),
@@ -127,7 +127,7 @@ index a7e06dc..a9b2697 100644
      .op_valid(op_valid[0]),
      .op_weight(op_weight[0]),
      .op_load(op_load[0]),
-@@ -378,6 +384,7 @@ module abf_core
+@@ -376,6 +382,7 @@ module abf_core
        .rst_n(rst_n),
        .scan_en(scan_en),
        .forget_shift(cfg_active.forget_shift),
@@ -136,7 +136,7 @@ index a7e06dc..a9b2697 100644
        .op_weight(op_weight[1]),
        .op_load(op_load[1]),
 diff --git a/rtl/abf_internal_unit.sv b/rtl/abf_internal_unit.sv
-index 033d1d0..bcc0853 100644
+index dd8830e..10459b2 100644
 --- a/rtl/abf_internal_unit.sv
 +++ b/rtl/abf_internal_unit.sv
 @@ -8,6 +8,7 @@ module abf_internal_unit
@@ -147,7 +147,7 @@ index 033d1d0..bcc0853 100644
    // op token, four cycles ahead of the term update
    input  logic              op_valid,
    input  logic              op_weight,            // weight update: no forgetting term, no innovation
-@@ -264,6 +265,19 @@ module abf_internal_unit
+@@ -263,6 +264,19 @@ module abf_internal_unit
      return forgotten;
    endfunction
  
@@ -167,7 +167,7 @@ index 033d1d0..bcc0853 100644
    logic              carry_in_real;
    logic              carry_in_imag;
    logic [SUM_W-1:0]  compress_sum_real;
-@@ -275,8 +289,8 @@ module abf_internal_unit
+@@ -274,8 +288,8 @@ module abf_internal_unit
    logic              overflow_real;
    logic              overflow_imag;
  
@@ -179,13 +179,13 @@ index 033d1d0..bcc0853 100644
    always_comb begin
      logic [SUM_W-1:0] term_ext;
 diff --git a/rtl/abf_sequencer.sv b/rtl/abf_sequencer.sv
-index d93a8aa..b6d6c3e 100644
+index 1a0dcdb..12b9fe0 100644
 --- a/rtl/abf_sequencer.sv
 +++ b/rtl/abf_sequencer.sv
 @@ -20,6 +20,8 @@ module abf_sequencer
    input  logic         cfg_new,
    output logic         cfg_taken,
-   output config_t      cfg_active,
+   output block_config_t cfg_active,
 +  input  logic         round_enable_pending,
 +  output logic         round_enable,          // rounding of the forgetting term, at the block's first read
    output logic [1:0]   issue_input_shift,     // input scaling of the snapshot that issues
@@ -194,7 +194,7 @@ index d93a8aa..b6d6c3e 100644
 @@ -516,12 +518,15 @@ module abf_sequencer
        block_event <= 1'b0;
        cfg_taken <= 1'b0;
-       cfg_active <= CONFIG_DEFAULT;
+       cfg_active <= block_fields(CONFIG_DEFAULT);
 +      round_enable <= 1'b0;
      end else begin
        trk_block_start <= rb_ready && committed.block_first;
@@ -243,7 +243,7 @@ index d937037..90987cc 100644
    assign diagonal_new = overflow ? (sum[SUM_W-1] ? 24'h800000 : 24'h7FFFFF) : sum[TERM_W-1:0];
    assign diagonal_scaled = read_value - forget_value[TERM_W-1:0];
 diff --git a/rtl/original/abf_internal_unit.sv b/rtl/original/abf_internal_unit.sv
-index 363c833..a7571e6 100644
+index 1be10b7..eabbf17 100644
 --- a/rtl/original/abf_internal_unit.sv
 +++ b/rtl/original/abf_internal_unit.sv
 @@ -10,6 +10,7 @@ module abf_internal_unit
@@ -254,7 +254,7 @@ index 363c833..a7571e6 100644
    // op token, four cycles ahead of the term update
    input  logic              op_valid,
    input  logic              op_weight,            // weight update: no forgetting term, no innovation
-@@ -141,10 +142,12 @@ module abf_internal_unit
+@@ -140,10 +141,12 @@ module abf_internal_unit
    end
  
    // UPDATE LOOP
@@ -268,7 +268,7 @@ index 363c833..a7571e6 100644
    logic [SUM_W-1:0]  sum_real;
    logic [SUM_W-1:0]  sum_imag;
    logic              overflow_real;
-@@ -153,14 +156,16 @@ module abf_internal_unit
+@@ -152,14 +155,16 @@ module abf_internal_unit
    assign read_real = update_load ? load_real : term_real[update_term];
    assign read_imag = update_load ? load_imag : term_imag[update_term];
    assign shift = forget_k(forget_shift);
