@@ -935,7 +935,7 @@ Reasons by unit
 Cells without function
 ^^^^^^^^^^^^^^^^^^^^^^
 
-We searched the unit counts and the flat netlist for cells that reach no flop, port or macro, flops that hold a constant, registers that repeat others and bits that are stored but never matter. The search compared the cell types of the units with those of the netlist, propagated constants over the netlist's flops to a fixpoint, traced back from the output ports and macro inputs without passing through constant nets, and compared the next-state logic of the flops structurally. It found 101 cells that serve no function, 0.16% of the count, in the first six rows below. The first four rows (50 cells) are counted in the units but are already absent from the flat netlist, which therefore carries 51 of them. The RTL is unchanged.
+We searched the unit counts and the flat netlist for cells that reach no flop, port or macro, flops that hold a constant, registers that repeat others and bits that are stored but never matter. The search compared the cell types of the units with those of the netlist, propagated constants over the netlist's flops to a fixpoint, traced back from the output ports and macro inputs without passing through constant nets, and compared the next-state logic of the flops structurally. It found 101 cells that serve no function, 0.16% of the count, in the first six rows below. The first four rows (50 cells) are counted in the units but are already absent from the flat netlist, which therefore carries 51 of them. All 101 were removed from the RTL after this analysis (section "RTL freeze"), and the size above is that of the frozen RTL before the removal. The trimmed RTL synthesizes to 64,516 cells without buffers (3,634 buffers more), 11,881 flops and 1,186,090 um2 without buffers, or 1,358,545 um2 with scan flops: 61 flops and 4,510 um2 less, and 19 cells more, since the logic mapper then maps the internal unit, the boundary unit and the tracker differently (the RTL of commit ``24da64e`` itself maps to 64,404 cells with the same scripts, 93 fewer than the later commits that changed only the ``P = 2`` configuration).
 
 .. list-table:: Candidates
    :header-rows: 1
