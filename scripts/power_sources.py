@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Prints the [power] sources of signoff/abf.toml: the crossings of the block's TopMetal1 straps
+"""Prints the [power] sources of signoff/abf_block.toml: the crossings of the block's TopMetal1 straps
 with the chip's TopMetal2 straps, which run east to west at the block's own strap pitch.
 
 Usage: openroad -python -exit scripts/power_sources.py build/flow/pdn.odb
