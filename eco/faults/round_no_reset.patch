@@ -5,7 +5,7 @@ deliberate test bug: the main reset leaves round_enable as it was, so round_acti
 @@ -518,7 +518,6 @@
        block_event <= 1'b0;
        cfg_taken <= 1'b0;
-       cfg_active <= CONFIG_DEFAULT;
+       cfg_active <= block_fields(CONFIG_DEFAULT);
 -      round_enable <= 1'b0;
      end else begin
        trk_block_start <= rb_ready && committed.block_first;
