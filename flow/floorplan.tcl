@@ -23,10 +23,14 @@ set core_top [expr {$height - $core_margin_y}]
 set core [list $inner_x $core_margin_y $core_right $core_margin_y $core_right $core_top \
   $core_margin_x $core_top $core_margin_x $inner_y $inner_x $inner_y]
 initialize_floorplan -die_area $die -core_area $core -site $site
-source $platform_dir/make_tracks.tcl
+# One track pattern per layer, on the cells' grid: 0.48 um across and 0.42 um up. Added to
+# the platform's own pattern, it left two patterns on each of Metal1 to Metal5 (design review
+# S25). The top metals carry no signal and keep the platform's pitches.
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0 -x_pitch $site_width -y_offset 0 -y_pitch 0.42
 }
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set_layer_rules
 
 set block [ord::get_db_block]
