@@ -236,8 +236,8 @@ The outline was resized so that the notch takes a quarter of the box (notch 1,17
    * - S25
      - The north pins were snapped to ``(floor(x / 0.48) + 0.5) x 0.48``, half a pitch off every Metal2 track. The floorplan also keeps two track patterns on each of Metal1 to Metal5, the kit's own and ours (0.48 um in x, 0.42 um in y), so most snapshot pins lie off the kit's pattern.
      - minor
-     - The north pins are snapped to the 0.48 um grid. The two patterns are left as they are for now: every run so far has routed clean on them, and one pattern per layer changes the router's tracks everywhere, so it is judged on a routing trial before a release run takes it.
-     - run full-11's routing (pins); the track patterns are open
+     - The north pins are snapped to the 0.48 um grid. The floorplan now makes one pattern per layer on the cells' grid, after trial tracks-1 routed full-12's database with it and met exactly full-12's violation count at every iteration of detailed routing, so the second pattern had never reached the router.
+     - run full-12's routing (pins); trial tracks-1 (track patterns)
    * - S26
      - The documents still gave the earlier outline (the specification's outline table), a well-clearance split under the factor store that the new rows no longer need (the first row under it now faces the macros with its p-well), a 240 um channel threshold where the script uses twice the pin channel (280 um), and 548.72 um of logic between B0 and F0 where the database has 549.12 um.
      - minor
