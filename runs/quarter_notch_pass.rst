@@ -205,6 +205,11 @@ Against run full-10
 
 The term loop keeps +0.170 ns in sign-off, from ``core.internal_0.last_imag[15]`` to ``storage[25].term_imag[22]`` (func, slow, extracted, from sign-off's timing table), above the 0.15 ns kept for the late change but 0.28 ns less than full-10's. Its worst paths start at the last written value (``last_imag``, ``last_real``), which launches at the register mean, where full-10's started at the held values, which launch 0.6 ns early. We have not yet traced why the last-value paths lost the margin on this placement; the late change's carry paths join the same adders, so the ECO revision's stage must be judged against this +0.170 ns.
 
+Trial tracks-1 (design review S25)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The floorplan had made the platform's track pattern and then ours on each of Metal1 to Metal5. Trial tracks-1 ran full-12's commit with one pattern per layer from an empty build folder. Global routing ended on full-12's figures, and detailed routing met full-12's violation count at every iteration (26,636, 6,687, 5,699, 133, 2, 2, 0 in the first passes, then 316, 21, 7, 0 in the first antenna round), so the second pattern never reached the router. The trial was stopped there, and the floorplan keeps the single pattern.
+
 What failed or went unchecked
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
