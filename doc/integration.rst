@@ -134,7 +134,7 @@ To find the revision, software writes ``round_enable`` as 1 with an update, wait
 Views
 -----
 
-The hand-off views of a revision are built by make into ``build/views/<revision>/`` and are not committed. ``make views`` builds the base from ``build/flow/final.odb`` and its GDS, and ``make views-eco ECO_FLOW_DIR=<folder>`` builds the late change from the final database in that folder. ``FLOW_DIR``, ``REVISION`` and ``VIEWS_DIR`` can be set on the command line. The flow's outputs are read and never rebuilt by this target, and every step stops when its input is missing. No database of this outline has been routed yet (the release run of commit ``1946775`` stopped in global routing with an overflow of 2,290), so the views have only been built as trials, from its placed and tree databases with placement estimates in place of the SPEF (``VIEW_PARASITICS=placement``) and without a GDS.
+The hand-off views of a revision are built by make into ``build/views/<revision>/`` and are not committed. ``make views`` builds the base from ``build/flow/final.odb`` and its GDS, and ``make views-eco ECO_FLOW_DIR=<folder>`` builds the late change from the final database in that folder. ``FLOW_DIR``, ``REVISION`` and ``VIEWS_DIR`` can be set on the command line. The flow's outputs are read and never rebuilt by this target, and every step stops when its input is missing. The base views were built from the final database and GDS of run full-12 (``make views FLOW_DIR=<full-12's flow folder>``, 7 minutes on 4 threads, one OpenROAD session at a time), and the views check passed 18 of 18: the netlist's 303 ports, the abstract's size, pins, supply straps and L obstructions, six Liberty models with 305 pins and 425 setup and hold arcs each, three SPEF files of 93,000 nets and the two SDC files. Those views are of the RTL before the trim (specification, section "RTL freeze"), and the late change's views wait for its signed-off layout.
 
 .. list-table::
    :header-rows: 1
