@@ -203,7 +203,7 @@ The platform has one set of OpenRCX rules. Each corner's SPEF is extracted with 
 
 The SRAM views are the kit's own Liberty, since the platform's copies give the outputs a capacitance limit that no cell meets.
 
-The mode's SDC is read on the final database with the slow corner's SPEF and written back flat by OpenSTA, without ``set_driving_cell``. Its port budgets then refer to the register clock pin nearest the mean arrival at the slow corner, and the helper that finds it is no longer needed. These flat files carry no comments, and the reasons for each exception stand in the block's own SDC.
+The mode's SDC is read on the final database with the slow corner's SPEF and written back flat by OpenSTA, without ``set_driving_cell``. Its port budgets then refer to the register clock pin nearest the mean arrival at the slow corner, and no procedure is needed to find it. These flat files carry no comments, and the reasons for each exception stand in the block's own SDC.
 
 Each Liberty model is written by ``write_timing_model`` in an OpenROAD session that loads only its corner's libraries, reads the flat SDC of its mode and then the corner's SPEF. One corner is loaded at a time, because with several loaded the fast model takes the slow corner's clock to output and hides hold misses at the top. The driving cell is left out because the model would count it into every arc. The model is written before any other timing command in its session, since after a timing update with the SDC's output loads in place it kept those loads in its output arcs (0.08 ns more on ``beam_valid`` in a trial on the placed database of commit ``1946775``).
 
