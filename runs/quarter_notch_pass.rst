@@ -210,10 +210,19 @@ Trial tracks-1 (design review S25)
 
 The floorplan had made the platform's track pattern and then ours on each of Metal1 to Metal5. Trial tracks-1 ran full-12's commit with one pattern per layer from an empty build folder. Global routing ended on full-12's figures, and detailed routing met full-12's violation count at every iteration (26,636, 6,687, 5,699, 133, 2, 2, 0 in the first passes, then 316, 21, 7, 0 in the first antenna round), so the second pattern never reached the router. The trial was stopped there, and the floorplan keeps the single pattern.
 
+Run full-13 (commit ``15aa2f4``): the trimmed RTL, stopped in the ECO stage
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make signoff`` from an empty build folder on the RTL without the 101 cells of no function. The floorplan check read 51.93% of the L core, placement -0.180 ns with ideal clocks (arms 50.9% and 59.5%), the tree a register mean of 2.767 ns and WNS -0.269 ns, global routing no overflow, -0.214 ns and hold +0.050 ns at the fast corner, and detailed routing reached no violation in 19.9 minutes with two antenna rounds. The term loop read +0.064 ns at the tree and +0.024 ns at global routing (full-12: +0.088 and +0.108 ns). Extracted, the routed database read -0.376 ns at ``core.boundary.recursion.unit_b_code[0][15]``, 24 endpoints, and ECO round 1 stopped in its setup repair::
+
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+The repair's buffering and cloning moves read the routed nets' segments, and one of them met a pin with no segment at its position after the design-repair buffers of the same round. No ECO database was written, so full-13 has no sign-off; its ECO stage is to be fixed and the run repeated.
+
 What failed or went unchecked
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-- Run full-11 stopped in global routing (above).
+- Run full-11 stopped in global routing, and run full-13 in the ECO stage (above).
 - Trial mouth-1's detailed routing was stopped by choice, so its routed figures are unknown.
 - The kit's extra DRC rules and the density check were not run, as sign-off notes at this size.
 - The clock-tree derivation in the floorplan notes expected a register mean of about 2.3 to 2.5 ns; the tree gave 2.834 ns, for the reasons given there (balancing buffers behind the nested gates).

@@ -61,3 +61,4 @@ mouth-1,RTL of 24da64e on the quarter-notch outline (full-11's commit with 200 u
 full-12,RTL of 24da64e on the quarter-notch outline (every stage from an empty build folder at db0fb24: closed channels soft-blocked over their whole length),sign-off,0.156,0.000,0.051,0,0,1724765,76285,"make signoff in 2 h 0 min; placement WNS -0.350 (ideal clocks), 15 flops in the B channel; tree 17 min, register mean 2.834 ns, SRAM leads 0.85 to 1.02 ns, WNS -0.444, 660 hold buffers; global route 5 min, overflow 0, -0.126/-0.298, hold +0.050 fast, term loop +0.108; detailed route 43 min (26,636 to 0 in 24.7 min, two antenna rounds); ECO extracted -0.094 then round 1 +0.156 (20 cells, 49 nets); SIGNOFF PASS 29 checks; term loop +0.170; hold +0.051 fast; IR 0.099% VDD; 114.7 mW; utilization 60.85% (east arm 54.3%, north arm 64.1%)"
 late-1,the late change on full-12's final database (flow/late_change.tcl at a749906's parent branch; ECO RTL rebased since),late stage to GDS (trial),0.092,,0.050,,0,,,"151 cells added, 0 moved, 1 removed, 240 nets routed again with 0 DRC and 0 antenna violations (19 min, 4 threads); extracted after the stage -0.102 ns, ECO round 1 +0.075 and round 2 +0.092 by estimate, hold +0.050 fast; 0.17% of the base's 93,200 instances changed; new flop on clknet_leaf_33_clk_regs after core.sequencer.cfg_active[0] in chain 3 (1,470 flops); scan shift passes on all 9 chains; late netlist proved equal to the ECO synthesis by a script since removed in favour of sign-off's own check; no sign-off run"
 tracks-1,full-12's commit with one track pattern per routing layer (every stage from an empty build folder; commit 3773561 on a branch merged since),detailed route (trial),-0.126,-0.298,0.050,0,,,,"global route figures equal to full-12's; detailed routing gave full-12's violation count at every iteration (26,636, 6,687, 5,699, 133, 2, 2, 0, then 316, 21, 7, 0 in the first antenna round), so the second pattern never reached the router; stopped in the antenna rounds to free its cores"
+full-13,trimmed RTL (every stage from an empty build folder at 15aa2f4),ECO (stopped),-0.376,,0.050,0,0,1552689,76351,"floorplan 51.93% of the L core; placement WNS -0.180 (ideal clocks), arms 50.9% and 59.5%; tree register mean 2.767 ns, WNS -0.269, term loop +0.064; global route 5 min, overflow 0, -0.214/-0.669, hold +0.050 fast, term loop +0.024; detailed route 32.9 min (27,122 to 0 in 19.9 min, antennas 19, 2, 0); ECO extracted -0.376 ns at core.boundary.recursion.unit_b_code[0][15], 24 endpoints; round 1 stopped in setup repair with GRT-0703 (no routing segment at a pin), so no ECO database and no sign-off"

@@ -10,7 +10,7 @@ The picture is the routed GDS of run full-12 after its ECO round, drawn by `scri
 
 **Run full-12 ends SIGNOFF PASS** (29 checks passed) on the frozen RTL (commit `24da64e`, specification, section "RTL freeze"), from an empty build folder: `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8` at commit `db0fb24` rebuilt every stage from committed files (synthesis, floorplan, placement, tree, global and detailed routing with its antenna rounds, the ECO stage, fill and GDS), then ran the floorplan check, the scan shift simulation of the final netlist and `signoff run --record`, in 2 hours. It is the first pass to close on the outline that the specification asks for: the notch takes 25.00% of a 2,359.68 x 2,358.72 um box (5,565,824 um2, under the 5,600,000 um2 goal) and the frozen netlist filled 51.97% of the L core at the floorplan. Setup keeps +0.156 ns at the slow corner after one ECO round, hold +0.051 ns at the fast corner, and the term loop +0.170 ns, above the 0.15 ns kept for the late change. Run full-12 signed off the RTL before commit `19318f1`. Commits `19318f1` to `dc3be27` then removed the 101 cells that the planned-size analysis found without function (specification, sections "Planned size" and "RTL freeze"); `make equiv-p1` proves the whole block equal to the frozen RTL at `P = 1`, and the bench, the trace compare and `make bench-p2` pass unchanged, but no layout of the trimmed RTL has been built yet, so the figures below are those of the RTL before the trim. Sign-off's own notes say that the kit's extra DRC rules and the density check were not run at this size. Figures below come from run full-12 unless a row names another run (runs/runs.csv; run record "Eleventh and twelfth full passes, on the quarter-notch outline" and earlier). The level is flat, so its timing is already flat.
 
-Open at this commit: a closure run of the trimmed RTL from an empty build folder; the late change, whose RTL, model and bench patches and function checks pass in CI and whose physical stage (flow/late_change.tcl) ran on full-12's routed database in trial late-1 (151 cells added, none moved, +0.092 ns by estimate after two ECO rounds) but has not been signed off yet; design review S28, open for the ECO revision's numerics; and the hand-off views of the trimmed base and of the late change (`make views` on full-12's final database built all of them in 7 minutes and its check passed 18 of 18, but those are of the RTL before the trim). The floorplan keeps one track pattern per layer since trial tracks-1 (design review S25), which routed exactly as full-12.
+Open at this commit: a closure run of the trimmed RTL from an empty build folder (run full-13 of commit `15aa2f4` routed it with no violation but stopped in ECO round 1's setup repair with GRT-0703 at -0.376 ns extracted, and its term loop read +0.024 ns at global routing against full-12's +0.108 ns); the late change, whose RTL, model and bench patches and function checks pass in CI and whose physical stage (flow/late_change.tcl) ran on full-12's routed database in trial late-1 (151 cells added, none moved, +0.092 ns by estimate after two ECO rounds) but has not been signed off yet; design review S28, open for the ECO revision's numerics; and the hand-off views of the trimmed base and of the late change (`make views` on full-12's final database built all of them in 7 minutes and its check passed 18 of 18, but those are of the RTL before the trim). The floorplan keeps one track pattern per layer since trial tracks-1 (design review S25), which routed exactly as full-12.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
