@@ -1,16 +1,16 @@
 diff --git a/rtl/abf.sv b/rtl/abf.sv
-index 7404511..7764cb9 100644
 --- a/rtl/abf.sv
 +++ b/rtl/abf.sv
-@@ -122,6 +122,7 @@ module abf
+@@ -122,6 +122,8 @@
    logic        cfg_new;
    logic        cfg_taken;
    block_config_t cfg_active;
++  logic        round_enable_pending;
 +  logic        round_enable;
    logic        trk_block_start;
    logic        trk_rotate_request;
    logic [3:0]  trk_rotate_frame;
-@@ -155,6 +156,8 @@ module abf
+@@ -155,6 +157,8 @@
      .cfg_new(cfg_new),
      .cfg_taken(cfg_taken),
      .cfg_active(cfg_active),
@@ -19,7 +19,15 @@ index 7404511..7764cb9 100644
      .trk_block_start(trk_block_start),
      .trk_rotate_request(trk_rotate_request),
      .trk_rotate_frame(trk_rotate_frame),
-@@ -299,13 +302,10 @@ module abf
+@@ -232,7 +236,6 @@
+   logic    transfer_idle;
+   logic    transfer_start;
+   logic    clear_sticky;
+-  logic    round_enable_pending;
+ 
+   abf_ring ring (
+     .clk(ring_clk),
+@@ -299,13 +302,10 @@
      end
    end
  

@@ -63,8 +63,18 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.stamp
 	$(call backend_run,gds,python3 flow/gds.py $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds)
 
 # SIGN-OFF
-# Every check runs even when an earlier one fails, so that one run gives every open item.
-signoff: $(FLOW_DIR)/final.gds
+# make signoff builds and signs off both revisions: the base from the frozen RTL, then the
+# late change on the base's final database (flow/late.mk). The ECO revision's sign-off runs
+# even when the base's fails, and every check runs even when an earlier one fails, so that one
+# run gives every open item.
+.PHONY: signoff-base signoff-eco
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+signoff-base: $(FLOW_DIR)/final.gds
 	status=0; \
 	python3 scripts/check_floorplan.py $(FLOW_DIR)/final.odb || status=1; \
 	python3 scripts/scan_shift.py --db $(FLOW_DIR)/final.odb --simulator verilator --out $(BUILD)/scan/final || status=1; \

@@ -213,7 +213,12 @@ repair_capacitance
 # sequence still unbuffers and clones; run full-5's the same). The second round of run full-7
 # needed only resizes to go from -0.120 to +0.150 ns, and full-8's so limited reached +0.155 ns
 # by its estimate with 5 resizes and 5 pin swaps.
-set setup_options [expr {$round > 1 ? {-sequence sizeup,swap} : ""}]
+# No round removes a buffer. Removing one merges the global routes of the nets on its two sides,
+# and a route taken from the routed database need not end on each pin's position: run full-13's
+# first round stopped so at its first move (GRT-0703, at -0.376 ns), after design repair had
+# added 6 buffers. Full-12's first round closed with resizes, pin swaps and 8 new buffers and no
+# removal.
+set setup_options [expr {$round > 1 ? {-sequence sizeup,swap} : {-skip_buffer_removal}}]
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 {*}$setup_options
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations

@@ -80,6 +80,18 @@ late-signoff: late-gds eco-synth $(ECO_DIR)/signoff/design.json
 	signoff run signoff/abf_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/abf_eco -j $(SIGNOFF_JOBS) \
 	  -D flow=$(FLOW_DIR) -D flow_eco=$(LATE_DIR)
 
+# The ECO revision's part of make signoff: the floorplan check and the scan shift simulation of
+# its final database (every chain, the one that takes round_enable one flop longer than the
+# base's), the reset X-check of its RTL, and sign-off with signoff/abf_eco.toml.
+signoff-eco: late-gds eco-synth $(ECO_DIR)/signoff/design.json
+	status=0; \
+	python3 scripts/check_floorplan.py $(LATE_DIR)/final.odb || status=1; \
+	python3 scripts/scan_shift.py --db $(LATE_DIR)/final.odb --simulator verilator --out $(BUILD)/scan/eco_final || status=1; \
+	$(ECO_MAKE) -C $(ECO_TREE) xcheck-reset || status=1; \
+	signoff run signoff/abf_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/abf_eco -j $(SIGNOFF_JOBS) \
+	  -D flow=$(FLOW_DIR) -D flow_eco=$(LATE_DIR) || status=1; \
+	exit $$status
+
 # The stage must stop on a clone of the imag adder's bit-0 gate
 late-change-fault: $(LATE_DIR)/late_round.v
 	@mkdir -p $(LATE_DIR)/fault
