@@ -274,10 +274,10 @@ The ECO revision's model and bench found two cases that the specification's boun
    * - S28
      - With rounding at k = 4 and zero input on a sub-band not yet visited, all eight diagonals step from 8 to 7 in one update, and the likelihood weight ``L`` reaches about 95,000, over its 16 bits. The specification says that ``L`` stays well inside 16 bits in the late change.
      - serious (ECO revision)
-     - Open. Either the ECO revision saturates ``L`` at 65,535 or the interface limits rounding to k of 5 and more; to be decided with the numerics. Until then the ECO model stops on any ``L`` over 16 bits.
-     - the ECO model's stop; ECO run ``round_midblock`` (``L`` reaches 63,396)
+     - Decided for the interface, with no RTL change: rounding is supported with ``forget_shift`` 1 to 3 (k = 5, 6 and 8), and software leaves ``round_enable`` clear with ``forget_shift`` 0 (specification, section "Late change"; interface, ring bit 45). At k = 5 the rounded diagonal settles at 15, where the base settles at k = 4, so ``L`` keeps the base's range. Saturating ``L`` in the ECO revision was set aside: it adds a 16-bit compare to the row recursion's L cycle of both units' copies and a path to the late stage, for a setting that the convergence figures already advise against (rounding is the worse numerics at both input scalings; convergence notes, section "Rounding and truncation"). The ECO model still stops on any ``L`` over 16 bits, so a case outside the supported settings that overflows cannot pass unnoticed.
+     - the ECO model's stop; ECO run ``round_midblock``, which also crosses the edge once with ``forget_shift`` 0 and rounding on (``L`` reaches 63,396, bit for bit with the model)
    * - S29
      - With rounding at k = 4 a diagonal's exponent can reach 2, where the specification gives at least 3.
      - minor
-     - The ECO RTL takes exponent 2 exactly as the model does; the specification's bound is to be corrected with S28.
+     - The ECO RTL takes exponent 2 exactly as the model does. With rounding limited to k of 5 and more (S28) the bound of at least 3 holds again, and the specification states it so.
      - ``make eco-bench`` (12 of 12 bit for bit)

@@ -242,7 +242,7 @@ An update is taken only when the previous transfer to ``clk`` has completed, whi
    * - 45
      - ``round_enable``
      - 0
-     - round the forgetting term; read back as written; no effect in the base revision
+     - round the forgetting term; read back as written; no effect in the base revision. Supported with ``forget_shift`` 1 to 3 only: leave it clear with ``forget_shift`` 0 (specification, section "Late change")
    * - 46
      - ``clear_sticky``
      - 0

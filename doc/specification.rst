@@ -121,7 +121,7 @@ For a diagonal term ``D > 0`` the boundary unit forms ``inv(D) = (M, e)``:
 - ``N = (D << (23 - e)) >> 8``, which lies in [2^15, 2^16),
 - ``M = min(floor(2^31 / N), 65535)``.
 
-Then ``2^16 / D`` is about ``M * 2^-e``. A diagonal term never falls below ``min(D_init, 2^k - 1)``, because ``D >> k`` is zero below ``2^k`` and the increment is never negative, so ``e`` is at least 3 (zero input at ``k = 4`` settles at 15).
+Then ``2^16 / D`` is about ``M * 2^-e``. A diagonal term never falls below ``min(D_init, 2^k - 1)``, because ``D >> k`` is zero below ``2^k`` and the increment is never negative, so ``e`` is at least 3 (zero input at ``k = 4`` settles at 15). With the late change's rounding the floor is ``2^(k-1) - 1``, which is 15 at ``k = 5``; rounding is therefore supported only with ``forget_shift`` 1 to 3 (section "Late change").
 
 One snapshot update
 ^^^^^^^^^^^^^^^^^^^
@@ -135,7 +135,7 @@ Boundary operation of row i:
 - ``E_i = (Qr_i * Xr - Qi_i * Xi) >> 14`` (never negative)
 - ``D_i' = sat_24(D_i - (D_i >> k) + E_i)`` (the term update with the forgetting term)
 - ``(M_n, e_n) = inv(D_i')``
-- ``C_i = ((D_i - (D_i >> k)) * M_n) >> (1 + e_n)``, the ratio ``lambda * D_old / D_new`` at 2^-15, 16 bits unsigned (at most 32,768 in the base revision; the late change's rounded diagonal can take it a few percent above, and ``L`` then stays well inside 16 bits)
+- ``C_i = ((D_i - (D_i >> k)) * M_n) >> (1 + e_n)``, the ratio ``lambda * D_old / D_new`` at 2^-15, 16 bits unsigned (at most 32,768 in the base revision; the late change's rounded diagonal can take it a few percent above; with ``forget_shift`` 1 to 3, the settings for which rounding is supported, ``L`` then stays inside 16 bits)
 - ``L_(i+1) = (L_i * C_i) >> 15``
 - rotation parameter ``Pq_i = (X * M_o) >> 15`` (complex, 17 bits) with exponent ``e_o``
 - gain ``G_i = (Q_i * M_n) >> 15`` (complex, 18 bits) with exponent ``e_n``
@@ -801,7 +801,7 @@ All flops are scan flops in 9 chains, 8 on ``clk`` and 1 on ``ring_clk``, never 
 Late change
 -----------
 
-The late change rounds the forgetting term to nearest. Each stored component's adder carry-in becomes ``NAND(round_enable, forget_enable, T[k-1])``. ``round_enable`` is ring bit 45, which the base revision keeps as a pending flop in ``clk`` (``round_enable_pending`` in the configuration crossing, captured with the rest of the word but unused). The status path of bit 51 is kept as well: in the base its source is ``round_enable_pending`` gated by ``scan_mode``, which reads 0 in functional mode and keeps the status flops through synthesis, since a flop with a constant input is removed. The late change adds one ``clk`` flop that loads the pending bit at the first read of a block, like every other field. Status bit ``round_active`` reports that flop, and is 0 in the base, so software can tell the revisions apart (finding R12). The ring length and map are the same in both revisions. The base revision must close the term loop with at least 0.15 ns of setup slack at the slow corner so that the change closes without moving the clock tree, macros or pins.
+The late change rounds the forgetting term to nearest. Each stored component's adder carry-in becomes ``NAND(round_enable, forget_enable, T[k-1])``. ``round_enable`` is ring bit 45, which the base revision keeps as a pending flop in ``clk`` (``round_enable_pending`` in the configuration crossing, captured with the rest of the word but unused). The status path of bit 51 is kept as well: in the base its source is ``round_enable_pending`` gated by ``scan_mode``, which reads 0 in functional mode and keeps the status flops through synthesis, since a flop with a constant input is removed. The late change adds one ``clk`` flop that loads the pending bit at the first read of a block, like every other field. Status bit ``round_active`` reports that flop, and is 0 in the base, so software can tell the revisions apart (finding R12). Rounding is supported with ``forget_shift`` 1 to 3 (``k`` = 5, 6 and 8), and software leaves ``round_enable`` clear with ``forget_shift`` 0: at ``k = 4`` the rounded diagonal can fall to 7 (exponent 2), and zero input on a sub-band not yet visited then takes ``L`` past its 16 bits (design review S28). The block does not guard the setting; the convergence figures advise leaving rounding off in any case. The ring length and map are the same in both revisions. The base revision must close the term loop with at least 0.15 ns of setup slack at the slow corner so that the change closes without moving the clock tree, macros or pins.
 
 Planned size
 ------------
