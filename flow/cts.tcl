@@ -959,31 +959,38 @@ foreach net [clock_nets] {
     }
   }
 }
-estimate_parasitics -placement
-set late_leaves [dict create]
-set limits [dict create]
-foreach domain {clk ring_clk} {
-  set limit [expr {[mean_clock_arrival $domain slow] + $port_tolerance}]
-  dict for {pin corners} [dict get [::clock_arrival::latencies] $domain] {
-    set cell [get_full_name [get_cells -of_objects $pin]]
-    if {![dict exists $port_registers $cell] || [sta::time_sta_ui [dict get $corners slow]] <= $limit} {
-      continue
-    }
-    if {![dict exists $clock_iterms [get_full_name $pin]]} {
-      continue
-    }
-    set iterm [dict get $clock_iterms [get_full_name $pin]]
-    set driver [driver_of [$iterm getNet]]
-    if {$driver ne "" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-      dict lappend late_leaves [[$driver getInst] getName] $iterm
-      dict set limits [[$driver getInst] getName] $limit
+# The leaves of port registers that arrive more than tolerance after the register mean, with
+# a target 0.1 ns earlier than that
+proc late_port_leaves {tolerance} {
+  global port_registers clock_iterms block
+  estimate_parasitics -placement
+  set late_leaves [dict create]
+  set limits [dict create]
+  foreach domain {clk ring_clk} {
+    set limit [expr {[mean_clock_arrival $domain slow] + $tolerance}]
+    dict for {pin corners} [dict get [::clock_arrival::latencies] $domain] {
+      set cell [get_full_name [get_cells -of_objects $pin]]
+      if {![dict exists $port_registers $cell] || [sta::time_sta_ui [dict get $corners slow]] <= $limit} {
+        continue
+      }
+      if {![dict exists $clock_iterms [get_full_name $pin]]} {
+        continue
+      }
+      set iterm [dict get $clock_iterms [get_full_name $pin]]
+      set driver [driver_of [$iterm getNet]]
+      if {$driver ne "" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        dict lappend late_leaves [[$driver getInst] getName] $iterm
+        dict set limits [[$driver getInst] getName] $limit
+      }
     }
   }
+  set leaves {}
+  dict for {name pins} $late_leaves {
+    lappend leaves [list [$block findInst $name] $pins [expr {[dict get $limits $name] - 0.1}] ""]
+  }
+  return $leaves
 }
-set leaves {}
-dict for {name pins} $late_leaves {
-  lappend leaves [list [$block findInst $name] $pins [expr {[dict get $limits $name] - 0.1}] ""]
-}
+set leaves [late_port_leaves $port_tolerance]
 set leaves [settle_taps $leaves "port leaves"]
 
 # A tree buffer left with no load goes, and the one above it if that empties too.
@@ -1018,6 +1025,16 @@ foreach entry $taps {
   [lindex $entry 2] setPlacementStatus FIRM
 }
 elapsed "SRAM taps settled again"
+
+# PORT REGISTERS AGAIN
+# An SRAM driver moved onto a tap slows the leaves that tap already drives: in runs full-14
+# and f15 no port leaf was late before the SRAM taps were settled again, and after it the
+# stage ended with a port register 0.412 ns after the mean, which routing took to 0.522 ns
+# in full-14's sign-off (snapshot_buffer.capture_b[129], against 0.5 ns). The port leaves are
+# settled once more on the finished tree, to a tolerance that leaves routing 0.15 ns.
+set port_tolerance_final 0.25
+set leaves [settle_taps [late_port_leaves $port_tolerance_final] "port leaves again"]
+elapsed "[llength $leaves] leaves of late port registers moved to earlier taps on the finished tree"
 
 proc report_srams {stream} {
   foreach corner {slow fast} {

@@ -31,7 +31,7 @@ define late_run
 	  echo "$(1): $$(( ($$(date +%s) - start + 30) / 60 )) min"
 endef
 
-$(LATE_DIR)/late.stamp: $(LATE_FROM) $(LATE_DIR)/late_round.v $(FUNC_SDC) flow/late_change.tcl flow/antennas.tcl \
+$(LATE_DIR)/late.stamp: $(LATE_FROM) $(LATE_DIR)/late_cone.tcl $(FUNC_SDC) flow/late_change.tcl flow/antennas.tcl \
   $(OPENROAD_COMMON) flow/late.mk FORCE
 	$(late_stamp)
 $(LATE_DIR)/eco.stamp: $(LATE_DIR)/late.odb $(FUNC_SDC) flow/eco.tcl flow/antennas.tcl $(OPENROAD_COMMON) flow/late.mk FORCE
@@ -42,15 +42,13 @@ $(LATE_DIR)/gds.stamp: $(LATE_DIR)/final.odb flow/gds.py flow/late.mk FORCE
 	$(late_stamp)
 
 # STAGES
-# The rounded sum of boundary update path 1 is mapped on its own, with synthesis's delay
-# script (2.25 ns against 3.26 ns with Yosys's own), and placed beside the loop.
-$(LATE_DIR)/late_round.v: flow/late_round.v flow/abc_delay.script flow/late.mk
-	@mkdir -p $(@D)/logs
-	printf 'set_driving_cell sg13g2_buf_4\nset_load 0.01\n' > $(LATE_DIR)/late_round.constr
-	yosys -q -l $(LATE_DIR)/logs/late_round.log -p "read_verilog flow/late_round.v; synth -top late_round -flatten; \
-	  abc -liberty $(LATE_LIBERTY) $(foreach cell,$(LATE_DONT_USE),-dont_use $(cell)) \
-	  -constr $(LATE_DIR)/late_round.constr -script flow/abc_delay.script; opt_clean -purge; \
-	  write_verilog -noattr -noexpr -nohex -nodec $@"
+# The boundary unit's diagonal sum cone, cut out of the ECO synthesis (scripts/late_cone.py),
+# which the stage copies in place of the base's cone. The list is rewritten only when it
+# changes, since the stage's stamp hashes it.
+$(LATE_DIR)/late_cone.tcl: eco-synth scripts/late_cone.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/late_cone.py $(ECO_DIR)/flow/synth.v $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(LATE_DIR)/late.odb: $(LATE_DIR)/late.stamp
 	$(call late_run,late_change,openroad -no_init -exit flow/late_change.tcl)
@@ -93,9 +91,9 @@ signoff-eco: late-gds eco-synth $(ECO_DIR)/signoff/design.json
 	exit $$status
 
 # The stage must stop on a clone of the imag adder's bit-0 gate
-late-change-fault: $(LATE_DIR)/late_round.v
+late-change-fault: $(LATE_DIR)/late_cone.tcl
 	@mkdir -p $(LATE_DIR)/fault
-	if $(LATE_ENV) FLOW_DIR=$(LATE_DIR)/fault LATE_ROUND_NETLIST=$(LATE_DIR)/late_round.v \
+	if $(LATE_ENV) FLOW_DIR=$(LATE_DIR)/fault LATE_CONE=$(LATE_DIR)/late_cone.tcl \
 	  LATE_EDIT=tests/faults/late_clone.tcl openroad -no_init -exit flow/late_change.tcl \
 	  > $(LATE_DIR)/fault/late_change.log 2>&1; then \
 	  tail -20 $(LATE_DIR)/fault/late_change.log; echo "the late stage took a cloned gate"; exit 1; fi

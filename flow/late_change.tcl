@@ -18,7 +18,6 @@ set reports $flow_dir/reports
 # LATE_ROUTE=0 takes a placed database without wires, such as the tree stage's, through the
 # netlist edits and the placement, and leaves the routing out.
 set route [setting LATE_ROUTE 1]
-set round_netlist [setting LATE_ROUND_NETLIST $flow_dir/late_round.v]
 set started [clock seconds]
 proc elapsed {step} {
   puts [format "late_change: %s after %.1f min" $step [expr {([clock seconds] - $::started) / 60.0}]]
@@ -255,9 +254,11 @@ lassign [split_loads $real_compress $real_targets $real_inverter] real_carry rea
 if {![llength $real_carry] || [llength $real_other]} {
   error "late_change: bit 0 of the real adder has [llength $real_carry] carry loads and [llength $real_other] others"
 }
+# Synthesis may also take the carry inverted from sum[0] (runs before the trim of the unused
+# cells) or not (run full-13's netlist, whose sum[0] has readers only).
 lassign [split_loads $real_sum $real_targets] real_carry_inverse real_readers
-if {![llength $real_carry_inverse] || ![llength $real_readers]} {
-  error "late_change: sum\[0\] of the real adder has [llength $real_carry_inverse] carry loads and [llength $real_readers] readers"
+if {![llength $real_readers]} {
+  error "late_change: sum\[0\] of the real adder has [llength $real_carry_inverse] carry loads and no reader"
 }
 
 set imag_targets [sum_bits core.internal_0.imag_adder.sum 1 25]
@@ -272,24 +273,12 @@ if {![llength $imag_carry_inverse] || ![llength $imag_readers]} {
 }
 
 # BOUNDARY UNIT ANCHORS
-# Update path 0 reaches the diagonal sum through the a21o that selects it, path 1 is folded
-# into a constant and the increment.
-set diagonal_targets [sum_bits core.boundary.recursion.diagonal_sum 1 25]
-set diagonal_select [no_clone [[driver_of [find_net core.boundary.recursion.diagonal_sum\[0\]]] getInst]]
-if {![string match sg13g2_a21o_* [master_name $diagonal_select]]} {
-  error "late_change: core.boundary.recursion.diagonal_sum\[0\] comes from [master_name $diagonal_select], not an a21o"
-}
-set path_compress [only "bit 0 of update path 0" [lmap pin {A1 A2} {
-  set net [[$diagonal_select findITerm $pin] getNet]
-  expr {[regexp {^sg13g2_xn?or2_} [master_name [[driver_of $net] getInst]]] ? $net : [continue]}}]]
-no_clone [[driver_of $path_compress] getInst]
-lassign [split_loads $path_compress $diagonal_targets $diagonal_select] path_carry_inverse path_other
-if {![llength $path_carry_inverse] || [llength $path_other]} {
-  error "late_change: bit 0 of update path 0 has [llength $path_carry_inverse] carry loads and [llength $path_other] others"
-}
-set path_result [only "update path 0 into the diagonal select" [lmap iterm [sinks $path_compress] {
-  expr {[$iterm getInst] eq $diagonal_select ? $iterm : [continue]}}]]
-
+# The boundary unit's diagonal sum takes the rounding inside its update paths, where
+# synthesis merges the carry-in with the compressor and the saturation (run full-13's netlist
+# recomputes update path 0's bit-0 carry from the compressor's inputs, and no one net carries
+# it), so no local edit reaches it. The stage copies instead the ECO synthesis's whole cone of
+# the 26 sum bits (scripts/late_cone.py, run by the make rule) in place of the base's cone: the
+# diagonal sum is then the ECO revision's own logic, from the same registers.
 # Synthesis drives sign bits 24 and 25 from twin gates, and both are edited.
 set diagonal_drivers {}
 for {set bit 0} {$bit < 26} {incr bit} {
@@ -305,7 +294,7 @@ foreach inst $diagonal_cells {
 # limit, the one nearest the adders and the status bit it feeds.
 set anchor [mean [list [center [[driver_of $pending] getInst]] \
   [mean [lmap iterm $status_loads {center [$iterm getInst]}]] \
-  [center $real_inverter] [center $imag_xnor] [center $diagonal_select]]]
+  [center $real_inverter] [center $imag_xnor] [center [lindex $diagonal_cells 0]]]]
 set leaves [dict create]
 foreach register $config_registers {
   set leaf [[$register findITerm CLK] getNet]
@@ -466,6 +455,12 @@ proc feed {net pins} {
       move_pin [lindex $loads 0] $copy
     }
     set net $copy
+  } elseif {[llength $pins] > 1} {
+    # Too many for one new buffer beside the loads the net hands it: two groups, each fed alone
+    set half [expr {[llength $pins] / 2}]
+    feed $net [lrange $pins 0 [expr {$half - 1}]]
+    feed $net [lrange $pins $half end]
+    return
   } else {
     error "late_change: [$net getName] has no room for [llength $pins] more loads"
   }
@@ -571,7 +566,6 @@ set round_forget [new_net $prefix.round_forget]
 set carry_in [new_net $prefix.carry_in]
 set compress_inverse [new_net $prefix.compress_sum_0_inverse]
 set carry [new_net $prefix.carry_1]
-set carry_inverse [new_net $prefix.carry_1_inverse]
 add_fed $prefix.round_mux sg13g2_mux4_1 [list X $round_bit] [list \
   A0 [operand_bit 3] A1 [operand_bit 4] A2 [operand_bit 5] A3 [operand_bit 7] \
   S0 [register_output core.internal_0.control_copy\[0\].control_register.q\[0\]] \
@@ -582,7 +576,10 @@ add_cell $prefix.carry_nand sg13g2_nand2_1 [list A $round_forget B $round_bit Y 
 move_pin [$real_inverter findITerm Y] $compress_inverse
 add_cell $prefix.sum_xor sg13g2_xor2_1 [list A $real_compress B $carry_in X $real_sum]
 add_cell $prefix.carry_aoi sg13g2_a21oi_1 [list A1 $round_forget A2 $round_bit B1 $compress_inverse Y $carry]
-add_cell $prefix.carry_ao sg13g2_a21o_1 [list A1 $round_forget A2 $round_bit B1 $compress_inverse X $carry_inverse]
+if {[llength $real_carry_inverse]} {
+  set carry_inverse [new_net $prefix.carry_1_inverse]
+  add_cell $prefix.carry_ao sg13g2_a21o_1 [list A1 $round_forget A2 $round_bit B1 $compress_inverse X $carry_inverse]
+}
 foreach iterm $real_carry {
   move_pin $iterm $carry
 }
@@ -611,102 +608,115 @@ foreach iterm $imag_carry_inverse {
   move_pin $iterm $carry_inverse
 }
 
-# BOUNDARY UNIT, UPDATE PATH 0
-# As the imag adder, with P inverted on the net into the diagonal select
-set forget_enable [register_output core.boundary.real_operation]
-set boundary_round_forget [new_net core.boundary.round_forget]
-add_fed core.boundary.round_and sg13g2_and2_1 [list A $round_enable X $boundary_round_forget] \
-  [list B $forget_enable]
-set prefix core.boundary.update_path\[0\].adder
-set round_bit [new_net $prefix.round_bit]
-set round_term [new_net $prefix.round_term]
-set sum [new_net $prefix.sum_0]
-set carry_inverse [new_net $prefix.carry_1_inverse]
-add_fed $prefix.round_mux sg13g2_mux4_1 [list X $round_bit] [list \
-  A0 [register_output core.boundary.held_value\[3\]] A1 [register_output core.boundary.held_value\[4\]] \
-  A2 [register_output core.boundary.held_value\[5\]] A3 [register_output core.boundary.held_value\[7\]] \
-  S0 [register_output core.boundary.shift_copy\[0\].select_register.q\[0\]] \
-  S1 [register_output core.boundary.shift_copy\[0\].select_register.q\[1\]]]
-add_cell $prefix.term_and sg13g2_and2_1 [list A $boundary_round_forget B $round_bit X $round_term]
-add_cell $prefix.sum_xor sg13g2_xor2_1 [list A $path_compress B $round_term X $sum]
-add_cell $prefix.carry_ao sg13g2_a21o_1 [list A1 $boundary_round_forget A2 $round_bit B1 $path_compress X $carry_inverse]
-move_pin $path_result $sum
-foreach iterm $path_carry_inverse {
-  move_pin $iterm $carry_inverse
-}
-
-# BOUNDARY UNIT, UPDATE PATH 1
-# Path 1 adds the increment to the saturated diagonal with a carry-in of 1, which the rounding
-# clears when T[k-1] is set, and it is set for a positive saturated diagonal. The rounded sum
-# is formed beside the loop from the increment and path 1's shift select (flow/late_round.v,
-# synthesized by the make rule), and replaces the diagonal sum while rounding applies.
-set prefix core.boundary.update_path\[1\].round
-set stream [open $round_netlist]
-set text [read $stream]
-close $stream
-set round_nets [dict create]
-proc round_net {name} {
-  global prefix round_nets
-  if {![dict exists $round_nets $name]} {
-    if {[regexp {^_0*([0-9]+)_$} $name -> number]} {
-      dict set round_nets $name [new_net $prefix.net_$number]
-    } elseif {[regexp {^value\[([0-9]+)\]$} $name]} {
-      dict set round_nets $name [new_net $prefix.$name]
-    } else {
-      error "late_change: unexpected net $name in the rounded sum"
+# BOUNDARY UNIT
+# The base's cone goes first: each sum bit's driver leaves its net, and every cell left with
+# no load but antenna diodes goes with its diodes and output net, back to the registers. Cells
+# that other logic still reads stay.
+proc sweep {cells} {
+  set queue [lmap inst $cells {$inst getName}]
+  set swept 0
+  while {[llength $queue]} {
+    set queue [lassign $queue name]
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL" || [is_register $inst] || [is_diode $inst]} {
+      continue
+    }
+    set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    set used 0
+    foreach output $outputs {
+      set net [$output getNet]
+      if {$net ne "NULL" && ([llength [$net getBTerms]]
+          || [llength [lmap iterm [sinks $net] {expr {[is_diode [$iterm getInst]] ? [continue] : $iterm}}]])} {
+        set used 1
+      }
+    }
+    if {$used} {
+      continue
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    set dead {}
+    foreach output $outputs {
+      if {[$output getNet] ne "NULL"} {
+        lappend dead [$output getNet]
+      }
+    }
+    foreach net $dead {
+      foreach iterm [sinks $net] {
+        remove_cell [$iterm getInst]
+      }
+    }
+    remove_cell $inst
+    foreach net $dead {
+      dict unset ::touched [$net getName]
+      odb::dbNet_destroy $net
+    }
+    incr swept
+    foreach net $inputs {
+      set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+      if {[llength $drivers] == 1} {
+        lappend queue [[[lindex $drivers 0] getInst] getName]
+      }
     }
   }
-  return [dict get $round_nets $name]
+  return $swept
 }
-set round_cells 0
-foreach {match master name body} [regexp -all -inline {(sg13g2_\w+)\s+(\S+)\s*\(([^;]*)\);} $text] {
-  if {![regexp {^_0*([0-9]+)_$} $name -> number]} {
-    error "late_change: unexpected cell $name in the rounded sum"
+set diagonal_nets {}
+foreach driver $diagonal_drivers {
+  lappend diagonal_nets [$driver getNet]
+  touch [$driver getNet]
+  $driver disconnect
+}
+set swept [sweep $diagonal_cells]
+elapsed "boundary unit: $swept cells of the base's diagonal sum cone removed"
+
+# The ECO synthesis's cone, cell for cell: its inner nets are new, its register outputs are
+# fed as other new loads are, and its outputs drive the diagonal sum's nets.
+set prefix core.boundary.diagonal_round
+set stream [open [setting LATE_CONE $flow_dir/late_cone.tcl]]
+set cone_lines [split [read $stream] \n]
+close $stream
+set cone_nets [dict create]
+set cone_cells 0
+foreach line $cone_lines {
+  if {$line eq "" || [string match #* $line]} {
+    continue
   }
+  if {[llength $line] != 4 || [lindex $line 0] ne "cell" || ![regexp {^_0*([0-9]+)_$} [lindex $line 1] -> number]} {
+    error "late_change: unexpected line in the cone: $line"
+  }
+  lassign $line - - master pins
   set connections {}
   set feeds {}
-  foreach {match pin net} [regexp -all -inline {\.(\w+)\(\s*([^()\s]+)\s*\)} $body] {
-    if {[regexp {^increment\[([0-9]+)\]$} $net -> bit]} {
-      lappend feeds $pin [register_output core.boundary.recursion.diagonal_increment\[$bit\]]
-    } elseif {[regexp {^shift_select\[([01])\]$} $net -> bit]} {
-      lappend feeds $pin [register_output core.boundary.shift_copy\[1\].select_register.q\[$bit\]]
+  foreach {pin net} $pins {
+    if {[regexp {^n:([0-9]+)$} $net -> index]} {
+      if {![dict exists $cone_nets $index]} {
+        dict set cone_nets $index [new_net $prefix.net_$index]
+      }
+      lappend connections $pin [dict get $cone_nets $index]
+    } elseif {[regexp {^out:([0-9]+)$} $net -> bit] && $bit < 26} {
+      lappend connections $pin [lindex $diagonal_nets $bit]
+    } elseif {$net eq "round_enable"} {
+      lappend connections $pin $round_enable
+    } elseif {[regexp {^reg:(.+)$} $net -> register]} {
+      lappend feeds $pin [register_output $register]
     } else {
-      lappend connections $pin [round_net $net]
+      error "late_change: unexpected net $net in the cone"
     }
   }
   add_fed $prefix.gate_$number $master $connections $feeds
-  incr round_cells
+  incr cone_cells
 }
-if {![regexp {assign\s+value\[25\]\s*=\s*value\[24\]\s*;} $text] || $round_cells < 20} {
-  error "late_change: $round_netlist is not the rounded sum"
+foreach net $diagonal_nets {
+  only "driver of [$net getName] in the cone" [lmap iterm [$net getITerms] {
+    expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
 }
-# Bit 25 repeats the sign, bit 24
-set value {}
-for {set bit 0} {$bit < 26} {incr bit} {
-  lappend value [round_net value\[[expr {min($bit, 24)}]\]]
-}
-
-# Rounding applies to a positive saturated diagonal: held bits 25 to 23 not all equal, bit 25
-# clear. Four copies of the last gate keep each select within the fanout limit.
-set overflow [new_net $prefix.overflow]
-set enable_inverse [new_net $prefix.enable_inverse]
-add_fed $prefix.overflow_or sg13g2_or2_1 [list X $overflow] [list \
-  A [register_output core.boundary.held_value\[24\]] B [register_output core.boundary.held_value\[23\]]]
-add_cell $prefix.enable_nand sg13g2_nand2_1 [list A $boundary_round_forget B $overflow Y $enable_inverse]
-set enables {}
-for {set copy 0} {$copy < 4} {incr copy} {
-  set enable [new_net $prefix.enable\[$copy\]]
-  add_fed $prefix.enable_nor\[$copy\] sg13g2_nor2_1 [list A $enable_inverse Y $enable] \
-    [list B [register_output core.boundary.held_value\[25\]]]
-  lappend enables $enable
-}
-for {set bit 0} {$bit < 26} {incr bit} {
-  set driver [lindex $diagonal_drivers $bit]
-  set diagonal [$driver getNet]
-  set truncated [new_net $prefix.truncated\[$bit\]]
-  move_pin $driver $truncated
-  add_cell $prefix.sum_mux\[$bit\] sg13g2_mux2_1 [list A0 $truncated A1 [lindex $value $bit] \
-    S [lindex $enables [expr {$bit / 7}]] X $diagonal]
+if {$cone_cells < 100} {
+  error "late_change: the cone has $cone_cells cells"
 }
 
 # ROUND ENABLE TRUNK
@@ -743,7 +753,7 @@ set position [dict create]
 lassign [mean [lmap iterm [sinks $leaf] {expr {$iterm eq [$round_flop findITerm CLK] ? [continue] : [center [$iterm getInst]]}}]] x y
 dict set position [$round_flop getName] [list $x $y]
 dict set position [$round_buffer getName] [list $x $y]
-for {set pass 0} {$pass < 30} {incr pass} {
+for {set pass 0} {$pass < 80} {incr pass} {
   foreach inst $added {
     if {$inst eq $round_flop || $inst eq $round_buffer} {
       continue
@@ -791,18 +801,76 @@ set new [dict create]
 foreach inst $added {
   dict set new [$inst getName] 1
 }
-set held {}
+proc legalize_new {} {
+  set held {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $::new [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+legalize_new
+
+# SIZING
+# The copied cone comes from synthesis in unit-size cells, which the base's own cone left
+# behind at placement. Its cells are sized and its nets buffered here on the placement's
+# estimate, with every base cell, and every net that no new cell touches, kept as it is.
+estimate_parasitics -placement
+set kept_instances {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
+  if {![dict exists $new [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend kept_instances $inst
   }
 }
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
+set new_nets [dict create]
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set new_nets [[$iterm getNet] getName] 1
+    }
+  }
 }
-check_placement -verbose
+set kept_nets {}
+foreach net [$block getNets] {
+  if {![dict exists $new_nets [$net getName]] && ![$net isSpecial] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend kept_nets $net
+  }
+}
+report_checks -through [get_pins $prefix.*/*] -path_delay max -digits 3 > $reports/late_cone_unsized.rpt
+set cone_slack_unsized [worst_slack -max -corner slow]
+repair_design
+repair_timing -setup -sequence sizeup,swap
+foreach inst $kept_instances {
+  $inst setDoNotTouch 0
+}
+foreach net $kept_nets {
+  $net setDoNotTouch 0
+}
+set sizing_cells 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]] && ![dict exists $new [$inst getName]]} {
+    lappend added $inst
+    dict set new [$inst getName] 1
+    incr sizing_cells
+  }
+}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+}
+legalize_new
+report_checks -through [get_pins $prefix.*/*] -path_delay max -digits 3 > $reports/late_cone_sized.rpt
+elapsed "sizing: $sizing_cells cells added by repair, worst slack [format %.3f [worst_slack -max -corner slow]] ns\
+  on the placement's estimate (before sizing [format %.3f $cone_slack_unsized] ns)"
 
 set moved 0
 dict for {name location} $before {
@@ -816,6 +884,9 @@ dict for {name location} $before {
 }
 set displacement 0.0
 foreach inst $added {
+  if {![dict exists $position [$inst getName]]} {
+    continue
+  }
   lassign [dict get $position [$inst getName]] x y
   lassign [center $inst] placed_x placed_y
   set displacement [expr {max($displacement, hypot($placed_x - $x, $placed_y - $y) / $dbu)}]
