@@ -680,8 +680,27 @@ set prefix core.boundary.diagonal_round
 set stream [open [setting LATE_CONE $flow_dir/late_cone.tcl]]
 set cone_lines [split [read $stream] \n]
 close $stream
+# Synthesis's buffers inside the cone are left out, their loads joined to their inputs, since
+# the sizing below buffers the cone for its placed loads.
+set cone_alias [dict create]
+foreach line $cone_lines {
+  if {[llength $line] == 4 && [string match sg13g2_buf_* [lindex $line 2]]} {
+    set pins [lindex $line 3]
+    if {[llength $pins] == 4 && [lindex $pins 0] eq "A" && [lindex $pins 2] eq "X"
+        && [string match n:* [lindex $pins 3]]} {
+      dict set cone_alias [lindex $pins 3] [lindex $pins 1]
+    }
+  }
+}
+proc cone_token {token} {
+  while {[dict exists $::cone_alias $token]} {
+    set token [dict get $::cone_alias $token]
+  }
+  return $token
+}
 set cone_nets [dict create]
 set cone_cells 0
+set cone_buffers_left 0
 foreach line $cone_lines {
   if {$line eq "" || [string match #* $line]} {
     continue
@@ -690,9 +709,14 @@ foreach line $cone_lines {
     error "late_change: unexpected line in the cone: $line"
   }
   lassign $line - - master pins
+  if {[string match sg13g2_buf_* $master] && [dict exists $cone_alias [lindex $pins 3]]} {
+    incr cone_buffers_left
+    continue
+  }
   set connections {}
   set feeds {}
   foreach {pin net} $pins {
+    set net [cone_token $net]
     if {[regexp {^n:([0-9]+)$} $net -> index]} {
       if {![dict exists $cone_nets $index]} {
         dict set cone_nets $index [new_net $prefix.net_$index]
@@ -718,6 +742,7 @@ foreach net $diagonal_nets {
 if {$cone_cells < 100} {
   error "late_change: the cone has $cone_cells cells"
 }
+elapsed "boundary unit: $cone_cells cells of the ECO synthesis's cone copied, $cone_buffers_left of its buffers left out"
 
 # ROUND ENABLE TRUNK
 # The loop adders lie up to a millimetre from the sequencer, so a buffer beside the flop drives
@@ -810,6 +835,10 @@ proc legalize_new {} {
     }
   }
   detailed_placement
+  # The legalizer spreads a cluster of new cells to the free sites around it with no regard to
+  # their nets; the detailed placement optimizer then swaps and shifts the new cells among
+  # themselves and the free sites to shorten their wires, with every other cell still held.
+  improve_placement
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
@@ -846,7 +875,10 @@ foreach net [$block getNets] {
 }
 report_checks -through [get_pins $prefix.*/*] -path_delay max -digits 3 > $reports/late_cone_unsized.rpt
 set cone_slack_unsized [worst_slack -max -corner slow]
+set_dont_use $repair_dont_use
 repair_design
+repair_timing -setup -skip_buffer_removal
+remove_rebuffer_chains late_change
 repair_timing -setup -sequence sizeup,swap
 foreach inst $kept_instances {
   $inst setDoNotTouch 0

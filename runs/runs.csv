@@ -62,3 +62,8 @@ full-12,RTL of 24da64e on the quarter-notch outline (every stage from an empty b
 late-1,the late change on full-12's final database (flow/late_change.tcl at a749906's parent branch; ECO RTL rebased since),late stage to GDS (trial),0.092,,0.050,,0,,,"151 cells added, 0 moved, 1 removed, 240 nets routed again with 0 DRC and 0 antenna violations (19 min, 4 threads); extracted after the stage -0.102 ns, ECO round 1 +0.075 and round 2 +0.092 by estimate, hold +0.050 fast; 0.17% of the base's 93,200 instances changed; new flop on clknet_leaf_33_clk_regs after core.sequencer.cfg_active[0] in chain 3 (1,470 flops); scan shift passes on all 9 chains; late netlist proved equal to the ECO synthesis by a script since removed in favour of sign-off's own check; no sign-off run"
 tracks-1,full-12's commit with one track pattern per routing layer (every stage from an empty build folder; commit 3773561 on a branch merged since),detailed route (trial),-0.126,-0.298,0.050,0,,,,"global route figures equal to full-12's; detailed routing gave full-12's violation count at every iteration (26,636, 6,687, 5,699, 133, 2, 2, 0, then 316, 21, 7, 0 in the first antenna round), so the second pattern never reached the router; stopped in the antenna rounds to free its cores"
 full-13,trimmed RTL (every stage from an empty build folder at 15aa2f4),ECO (stopped),-0.376,,0.050,0,0,1552689,76351,"floorplan 51.93% of the L core; placement WNS -0.180 (ideal clocks), arms 50.9% and 59.5%; tree register mean 2.767 ns, WNS -0.269, term loop +0.064; global route 5 min, overflow 0, -0.214/-0.669, hold +0.050 fast, term loop +0.024; detailed route 32.9 min (27,122 to 0 in 19.9 min, antennas 19, 2, 0); ECO extracted -0.376 ns at core.boundary.recursion.unit_b_code[0][15], 24 endpoints; round 1 stopped in setup repair with GRT-0703 (no routing segment at a pin), so no ECO database and no sign-off"
+f13-eco,full-13's routed database with the ECO stage's round 1 setup repair keeping every buffer (flow/eco.tcl at af3d857),ECO to GDS (trial),0.164,,0.051,0,0,,,"round 1 extracted -0.376 to +0.092 ns (6 design-repair buffers, 13 setup buffers, 9 resizes, 8 swaps, 14 hold buffers; 42 cells, 92 nets routed again), round 2 +0.164 ns slow, hold +0.051 ns fast, no DRC or antenna violation, 26 min; the GRT-0703 of full-13 came from the buffer-removal move merging routed nets"
+full-14,trimmed RTL (every stage from an empty build folder at af3d857),sign-off (SIGNOFF FAIL),0.164,,0.051,0,0,,,"equal to full-13 through detailed routing (term loop +0.16 at placement, +0.064 at the tree, +0.024 at global route); ECO 2 rounds +0.164 ns; scan shift passed on 9 chains; base sign-off 27 passed, 2 failed: parasitics (net _008100_, an xnor2 with 5 loads and a 94 um wire in the database, had no D_NET in sign-off's SPEF) and clocks (port skew 0.522 ns at snapshot_buffer.capture_b[129]/CLK against 0.5 ns, a port register 0.412 ns after the mean at the end of the tree stage); 114.27 mW; the ECO revision's late stage stopped at its real adder anchor"
+late-2,the late change on f13-eco's final database (flow/late_change.tcl of af3d857 with the real adder's anchor relaxed),late stage (stopped),,,,,,,,"the real adder's sum[0] of the trimmed netlist has readers only, which the anchor now takes; the stage then stopped at the boundary unit: diagonal_sum[0] comes from an a21oi and update path 0's bit-0 carry is formed from the compressor's inputs, on no one net"
+late-3,late-2 with the boundary unit's rounded sum formed beside the loop (a 405-cell module of both update paths) and muxed onto the diagonal sum,late stage to ECO (stopped),-9.698,,,,0,,,"503 cells added, 0 moved, 610 nets routed again with 0 DRC; setup -9.698 ns extracted through the module's long NAND chain of unit cells over wires up to 0.4 mm; ECO round 1 stopped with RSZ-0074 on one of its nets; approach given up for the copy of the ECO synthesis's cone"
+late-4,the late change on f15's tree database with no routing (flow/late_change.tcl: the ECO synthesis's diagonal sum cone copied in place of the base's),late stage (trial; placement estimate),-0.777,,,,,,,"699 cone cells copied (25 synthesis buffers left out), 285 base cells removed, 818 cells added in all with 54 fanout and 46 repair buffers, 0 moved; placement optimizer on the new cells with every base cell held took the cone from -5.50 to -2.40 ns before sizing, -0.88 ns after, worst path held_value[6] into storage[1].term_diagonal[24] (the base's own cone read -0.001 ns there at the same stage)"
