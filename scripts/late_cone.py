@@ -17,7 +17,7 @@ import argparse
 import re
 import sys
 
-OUTPUT_PINS = {'X', 'Y', 'Q', 'Q_N'}
+OUTPUT_PINS = {'X', 'Y', 'Q', 'Q_N', 'L_HI', 'L_LO'}
 TARGET = 'core.boundary.recursion.diagonal_sum[{}]'
 WIDTH = 26
 NEW_FLOP = 'core.sequencer.round_enable'
