@@ -9,7 +9,8 @@ if {![info exists ::env(ECO_ROUND)]} {
   # ROUNDS
   # Each round is an openroad session of its own on the previous round's database, since a
   # session that has extracted the database cannot route it again (DRT-1010). Rounds go on
-  # until setup, hold and capacitance are met on the extracted wires or the limit is reached.
+  # until setup, hold and capacitance are met on the extracted wires, and every net's extraction
+# reaches all its pins, or the limit is reached.
   # This script is the driver, and with ECO_ROUND set it runs one round. A round after the
   # first that fails leaves the previous round's database as the result, and the summary
   # says so with roundN_failed.
@@ -41,7 +42,8 @@ if {![info exists ::env(ECO_ROUND)]} {
     set met [expr {[dict get $figures after_setup_wns_slow_ns] >= $eco_setup_margin
                    && [dict get $figures after_hold_wns_slow_ns] >= 0
                    && [dict get $figures after_hold_wns_fast_ns] >= 0
-                   && [dict get $figures after_capacitance_violations] == 0}]
+                   && [dict get $figures after_capacitance_violations] == 0
+                   && [dict get $figures after_parasitic_islands] == 0}]
     if {$met} {
       break
     }
@@ -114,6 +116,46 @@ if {$round == 1} {
 } else {
   read_extracted ${input}_rc
 }
+# PARASITIC ISLANDS
+# OpenRCX orders a routed net's segments into a tree from its pins, and on some junctions it
+# leaves a branch out: in run f15 net _008100_ came from detailed routing with a Metal2 branch
+# to _067498_/A that met the rest at a point with three Metal2 segments and two vias, and the
+# extraction gave that branch and its pin a network of their own. Sign-off then found the pin
+# unannotated (run full-14, the same net). Such nets are routed again in the round, and the
+# round's result is extracted and counted once more.
+proc parasitic_islands {} {
+  set ::island_loads {}
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  set nets {}
+  set section ""
+  set count -1
+  foreach line [split $text \n] {
+    if {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> count]} {
+      set section partial
+    } elseif {[regexp {^Found \d+ } $line]} {
+      set section other
+    } elseif {$section eq "partial" && [regexp {^ (\S+)$} $line -> pin]} {
+      set object [expr {[string first / $pin] >= 0 ? [get_pins $pin] : [get_ports $pin]}]
+      lappend nets [get_full_name [get_nets -of_objects $object]]
+    } elseif {$section eq "partial" && [regexp {^  (\S+)$} $line -> pin]} {
+      lappend ::island_loads $pin
+    }
+  }
+  if {$count < 0} {
+    error "eco: report_parasitic_annotation gave no count of partially unannotated drivers"
+  }
+  if {[llength $nets] != $count} {
+    error "eco: report_parasitic_annotation counts $count partially unannotated drivers and lists [llength $nets]"
+  }
+  return [lsort -unique $nets]
+}
+set islands [parasitic_islands]
+if {[llength $islands]} {
+  puts "eco: [llength $islands] nets with a branch that the extraction leaves unconnected: [join $islands {, }]"
+}
+
 proc slacks {stream tag} {
   foreach corner {slow fast} {
     puts $stream [format "%s_setup_wns_%s_ns %.3f" $tag $corner [worst_slack -max -corner $corner]]
@@ -253,6 +295,41 @@ proc reroute {net} {
   dict set ::touched [$net getName] 1
 }
 set touched [dict create]
+# Routed again as it was, such a net came back with the same branch (trial eco-f15, on
+# _008100_). The load that the extraction leaves out trades its input with the other input of
+# its gate where the two are interchangeable, so that the router reaches another pin; both nets
+# are routed again. An island whose loads have no such partner is routed again as it stands.
+foreach pin $island_loads {
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error "eco: no instance for the island load $pin"
+  }
+  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+  set master [[$iterm getInst] getMaster]
+  set name [[$iterm getMTerm] getName]
+  set partner ""
+  if {[regexp {^sg13g2_(nand|nor|and|or|xor|xnor)2_[0-9]+$} [$master getName]]} {
+    set partner [dict get {A B B A} $name]
+  } elseif {[regexp {^sg13g2_(a21oi|a21o|o21ai)_[0-9]+$} [$master getName]] && $name in {A1 A2}} {
+    set partner [dict get {A1 A2 A2 A1} $name]
+  }
+  if {$partner eq ""} {
+    continue
+  }
+  set other [[$iterm getInst] findITerm $partner]
+  set net [$iterm getNet]
+  set other_net [$other getNet]
+  $iterm disconnect
+  $other disconnect
+  $iterm connect $other_net
+  $other connect $net
+  reroute $other_net
+  puts "eco: $pin swapped with its gate's $partner, which the extraction had left out of [$net getName]"
+}
+foreach name $islands {
+  reroute [$block findNet $name]
+}
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -317,6 +394,7 @@ write_db $flow_dir/$result.odb
 extract $flow_dir/$result.odb ${result}_rc
 slacks $stream after
 puts $stream "after_capacitance_violations [llength [capacitance_violators]]"
+puts $stream "after_parasitic_islands [llength [parasitic_islands]]"
 puts $stream "drc_violations $violations"
 puts $stream "antenna_violations $antennas"
 puts $stream "antenna_rounds $antenna_round"

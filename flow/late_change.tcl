@@ -878,7 +878,26 @@ set cone_slack_unsized [worst_slack -max -corner slow]
 set_dont_use $repair_dont_use
 repair_design
 repair_timing -setup -skip_buffer_removal
-remove_rebuffer_chains late_change
+# Chains of the repair's own rebuffer cells go, as in the flow's stages, but only among the
+# cells that the repair added here: the base's cells stay.
+set chained {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] || ![string match rebuffer* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [concat [[[$inst findITerm A] getNet] getITerms] [[[$inst findITerm X] getNet] getITerms]] {
+    set other [$iterm getInst]
+    if {$other ne $inst && ![dict exists $before [$other getName]] && [string match rebuffer* [$other getName]]} {
+      lappend chained [$inst getName]
+      break
+    }
+  }
+}
+puts "late_change: [llength $chained] chained rebuffer cells of the repair removed"
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+  repair_design
+}
 repair_timing -setup -sequence sizeup,swap
 foreach inst $kept_instances {
   $inst setDoNotTouch 0
