@@ -444,7 +444,9 @@ proc feed {net pins} {
         lassign [center [[driver_of $net] getInst]] x y
         set distances {}
         foreach iterm [sinks $net] {
-          if {[$iterm getInst] eq $buffer} {
+          # Another fanout buffer of the stage is never handed on, which would chain them: in
+          # trial late-6 the boundary unit's shift select reached the cone through three, 1.0 ns.
+          if {[$iterm getInst] eq $buffer || [lsearch -exact $::added [$iterm getInst]] >= 0} {
             continue
           }
           lassign [center [$iterm getInst]] load_x load_y

@@ -67,3 +67,9 @@ full-14,trimmed RTL (every stage from an empty build folder at af3d857),sign-off
 late-2,the late change on f13-eco's final database (flow/late_change.tcl of af3d857 with the real adder's anchor relaxed),late stage (stopped),,,,,,,,"the real adder's sum[0] of the trimmed netlist has readers only, which the anchor now takes; the stage then stopped at the boundary unit: diagonal_sum[0] comes from an a21oi and update path 0's bit-0 carry is formed from the compressor's inputs, on no one net"
 late-3,late-2 with the boundary unit's rounded sum formed beside the loop (a 405-cell module of both update paths) and muxed onto the diagonal sum,late stage to ECO (stopped),-9.698,,,,0,,,"503 cells added, 0 moved, 610 nets routed again with 0 DRC; setup -9.698 ns extracted through the module's long NAND chain of unit cells over wires up to 0.4 mm; ECO round 1 stopped with RSZ-0074 on one of its nets; approach given up for the copy of the ECO synthesis's cone"
 late-4,the late change on f15's tree database with no routing (flow/late_change.tcl: the ECO synthesis's diagonal sum cone copied in place of the base's),late stage (trial; placement estimate),-0.777,,,,,,,"699 cone cells copied (25 synthesis buffers left out), 285 base cells removed, 818 cells added in all with 54 fanout and 46 repair buffers, 0 moved; placement optimizer on the new cells with every base cell held took the cone from -5.50 to -2.40 ns before sizing, -0.88 ns after, worst path held_value[6] into storage[1].term_diagonal[24] (the base's own cone read -0.001 ns there at the same stage)"
+f15,trimmed RTL (every stage from an empty build folder at 2e75b60; the flow of full-14),sign-off (SIGNOFF FAIL),0.164,,0.051,0,0,1727978,64482,"equal to full-14 at every stage; sign-off 27 passed, failed parasitics (_067498_/A of net _008100_ unannotated: OpenRCX left the branch to it out of the net's network, present already in the routed database's extraction) and clocks (port skew 0.5216 ns at snapshot_buffer.capture_b[129]; the tree stage found no late port leaf before its second SRAM step and ended at +0.412 ns); 114.27 mW"
+eco-f15,f15's routed database with the ECO rounds routing an island net again as it stood (flow/eco.tcl before 1304e1e),ECO round 1 (trial),0.092,,0.051,0,0,,,"the net _008100_ came back with the same branch (after_parasitic_islands 1); stopped in round 2"
+eco-f15b,f15's routed database with the committed island step (1304e1e: the left-out load trades inputs with its gate's other input),ECO round 1 (trial),0.092,,0.051,0,0,,,"_067498_/A swapped with B, 42 cells new, resized or moved, 94 nets routed again in 24.7 min; after_parasitic_islands 0, no routing or antenna violation"
+f16,trimmed RTL (every stage from an empty build folder at 16e7c11: port leaves settled again after the second SRAM step),sign-off (SIGNOFF PASS),0.102,0.000,0.052,0,0,1727704,64482,"make signoff base half in 3 h 2 min beside other runs; floorplan 51.93%; placement -0.180 (ideal clocks); tree 29 min, mean 2.767 ns, port registers -0.254/+0.190 ns, term loop +0.064; global route overflow 0, -0.214/-0.992, hold +0.050 fast, term loop +0.011; detailed route 67 min, 14,728 to 0; ECO round 1 -0.439 to +0.048 (one capacitance miss), round 2 +0.102; sign-off 29 passed, term loop +0.151 ns, diagonal loop +0.178 ns, port skew 0.286 ns, 114.24 mW, 93,700 placed; its ECO-revision half stopped in synthesis"
+late-5,the late change on f15's final database (flow/late_change.tcl of d6b7f4c),late stage (lost),,,,,,,,"sizing -1.116 ns by the placement's estimate; the stage's script was edited while it ran and the session stopped after routing with STA-0341, so no result"
+late-6,the late change on f16's final database (flow/late_change.tcl of 1304e1e),late stage (trial; ECO rounds after it),-1.409,,0.053,0,0,,,"810 cells added (699 cone cells, 54 fanout and 38 repair buffers and the internal units' edits), 0 moved, 285 removed; 1,033 nets routed again with no violation after one antenna round (34 min, 8 threads); extracted -1.409 ns from shift_copy[0].select_register.q[1] through three chained fanout buffers of the stage into storage[1].term_diagonal[24]; round_enable path -0.339 ns"

@@ -4,42 +4,44 @@
 
 <img src="runs/abf_routed.png" width="280" alt="abf routed">
 
-The picture is the routed GDS of run full-12 after its ECO round, drawn by `scripts/gds_image.py`: the channelizer's notch at the south-west (a quarter of the box), snapshot half A in the east arm, half B and the factor store in the north arm, and the logic between them.
+The picture is the routed GDS of run f16 after its ECO rounds, drawn by `scripts/gds_image.py`: the channelizer's notch at the south-west (a quarter of the box), snapshot half A in the east arm, half B and the factor store in the north arm, and the logic between them.
 
 ## Status
 
-**Run full-12 ends SIGNOFF PASS** (29 checks passed) on the frozen RTL (commit `24da64e`, specification, section "RTL freeze"), from an empty build folder: `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8` at commit `db0fb24` rebuilt every stage from committed files (synthesis, floorplan, placement, tree, global and detailed routing with its antenna rounds, the ECO stage, fill and GDS), then ran the floorplan check, the scan shift simulation of the final netlist and `signoff run --record`, in 2 hours. It is the first pass to close on the outline that the specification asks for: the notch takes 25.00% of a 2,359.68 x 2,358.72 um box (5,565,824 um2, under the 5,600,000 um2 goal) and the frozen netlist filled 51.97% of the L core at the floorplan. Setup keeps +0.156 ns at the slow corner after one ECO round, hold +0.051 ns at the fast corner, and the term loop +0.170 ns, above the 0.15 ns kept for the late change. Run full-12 signed off the RTL before commit `19318f1`. Commits `19318f1` to `dc3be27` then removed the 101 cells that the planned-size analysis found without function (specification, sections "Planned size" and "RTL freeze"); `make equiv-p1` proves the whole block equal to the frozen RTL at `P = 1`, and the bench, the trace compare and `make bench-p2` pass unchanged, but no layout of the trimmed RTL has been built yet, so the figures below are those of the RTL before the trim. Sign-off's own notes say that the kit's extra DRC rules and the density check were not run at this size. Figures below come from run full-12 unless a row names another run (runs/runs.csv; run record "Eleventh and twelfth full passes, on the quarter-notch outline" and earlier). The level is flat, so its timing is already flat.
+**The base revision is signed off: run f16 ends SIGNOFF PASS** (29 checks passed) on the trimmed RTL (specification, section "RTL freeze"), from a clean checkout with an empty build folder: `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8` at commit `16e7c11` rebuilt every stage from committed files (synthesis, floorplan, placement, tree, global and detailed routing with its antenna rounds, the ECO stage, fill and GDS), then ran the floorplan check (9 of 9), the scan shift simulation of the final netlist (9 chains) and `signoff run --record`. The outline is the specification's: the notch takes 25.00% of a 2,359.68 x 2,358.72 um box (5,565,824 um2, under the 5,600,000 um2 goal), and the trimmed netlist filled 51.93% of the L core at the floorplan. Setup keeps +0.102 ns at the slow corner after two ECO rounds, hold +0.052 ns at the fast corner, and the term loop +0.151 ns, above the 0.15 ns kept for the late change. Runs full-14 and f15 of the commit before had failed sign-off on a port register 0.522 ns from the register mean and on one pin that the extraction left without parasitics; both causes and their fixes are in the run record "Closure of the trimmed RTL". Later commits change the ECO stage only by its parasitic-island step, which finds none on f16's routed database, and the late stage. Sign-off's own notes say that the kit's extra DRC rules and the density check were not run at this size. Figures below come from run f16 unless a row names another run (runs/runs.csv; runs/signoff.csv holds f16's recorded figures). The level is flat, so its timing is already flat.
 
-Open at this commit: a closure run of the trimmed RTL from an empty build folder (run full-13 of commit `15aa2f4` routed it with no violation but stopped in ECO round 1's setup repair with GRT-0703 at -0.376 ns extracted, and its term loop read +0.024 ns at global routing against full-12's +0.108 ns); the late change, whose RTL, model and bench patches and function checks pass in CI and whose physical stage (flow/late_change.tcl) ran on full-12's routed database in trial late-1 (151 cells added, none moved, +0.092 ns by estimate after two ECO rounds) but has not been signed off yet; design review S28, open for the ECO revision's numerics; and the hand-off views of the trimmed base and of the late change (`make views` on full-12's final database built all of them in 7 minutes and its check passed 18 of 18, but those are of the RTL before the trim). The floorplan keeps one track pattern per layer since trial tracks-1 (design review S25), which routed exactly as full-12.
+Open at this commit: **the late change (the ECO revision) is not signed off.** Its RTL, model and bench patches and their function checks pass in CI. Its physical stage (flow/late_change.tcl) edits the internal unit's two loop adders in place and, since the boundary unit's carry-in has no net of its own in the trimmed netlist, copies the ECO synthesis's cone of the diagonal sum (699 cells) in place of the base's (285 cells removed); on f16's final database (trial late-6) it adds 810 cells and moves none, and routes with no violation, but reads -1.409 ns extracted (-1.155 ns by the placement's estimate after sizing), against +0.178 ns that the base keeps on the boundary unit's diagonal loop, so the ECO revision's timing, sign-off and hand-off views, and release 1.0, are open. The hand-off views of the signed-off base have not been built from f16 yet (`make views` built and checked them on full-12's database). Design review S28 is decided (rounding with `forget_shift` 1 to 3 only). The floorplan keeps one track pattern per layer since trial tracks-1 (design review S25).
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| main clock, slow corner, setup at placement | 7.272 ns, 0.22 ns uncertainty, 5% OCV; -0.36 ns allowed | WNS -0.350 ns (ideal clocks; the capture registers lie beyond the soft-blocked channels) | full-12 | met |
-| term loop slack kept for the late change | at least 0.15 ns | +0.170 ns into the internal unit's term-register data pins in sign-off (func, slow, extracted; from sign-off's timing table, `core.internal_0.last_imag[15]` to `storage[25].term_imag[22]`), +0.088 ns at the tree and +0.108 ns at global route (full-10: +0.453 ns in sign-off) | full-12 | met |
-| setup after routing, both modes | met at every corner | func: slow +0.156 ns (`core.boundary.recursion.unit_b_operand[1][12]` to `unit_b_result[1][16]`; -0.094 ns on the routed database before the ECO), typical +2.147 ns, fast +2.603 ns; shift +21.434 ns or more | full-12 | met |
-| hold after routing | met at every corner | +0.051 ns worst (both modes, fast), +0.113 ns (typical), +0.209 ns (slow) | full-12 | met |
-| pins' slew, capacitance and fanout | the kit's Liberty limits | met in both modes at every corner; fanout 8 at most, capacitance 288.2 fF worst against 300 fF | full-12 | met |
-| clock trees | clock-pin slew at most 150 ps at typical; port-register skew at most 0.5 ns; SRAM clock pins about 0.9 ns ahead | slew 86.0 ps worst; register mean latency 2.912 ns (slow) in sign-off, 2.834 ns at the tree; port skew 0.358 ns (slow); SRAM leads at the tree 0.85 to 1.02 ns | full-12 | met |
-| routing | no overflow, no DRC or antenna violation | global route overflow 0 after the first route and each repair (full-11 stopped on 2,290, design review S27); detailed routing 0 violations after 24.7 minutes and 0 antenna nets after two rounds; the ECO round left none | full-12 | met |
-| DRC, LVS | clean | DRC clean on the 590 rules run (the kit's extra rules and density not run, as sign-off notes), LVS clean (251,039 instances, 93,710 nets, 305 ports) | full-12 | met |
-| static IR drop | at most 3% per rail | 0.099% worst rail (1.18 mV, VDD), VSS 0.086% | full-12 | met |
-| power on the workload | reported | 114.7 mW at the typical corner | full-12 | recorded |
-| RTL against the final netlist | proved equal | passes: every output, register, clock, reset and macro input proved equal; gate simulation passes | full-12 | met |
+| main clock, slow corner, setup at placement | 7.272 ns, 0.22 ns uncertainty, 5% OCV; -0.36 ns allowed | WNS -0.180 ns (ideal clocks) | f16 | met |
+| term loop slack kept for the late change | at least 0.15 ns | +0.151 ns into the internal unit's term-register data pins in sign-off (func, slow, extracted; from sign-off's timing table, `core.internal_0.last_imag[7]` to `storage[29].term_imag[21]`), +0.064 ns at the tree and +0.011 ns at global route (full-10: +0.453 ns, full-12: +0.170 ns in sign-off); the boundary unit's diagonal loop +0.178 ns | f16 | met |
+| setup after routing, both modes | met at every corner | func: slow +0.102 ns (`core.boundary.recursion.unit_b_code[0][0]` to `unit_b_result[0][11]`; -0.439 ns on the routed database before the ECO), typical +1.810 ns, fast +2.399 ns; shift +21.052 ns or more | f16 | met |
+| hold after routing | met at every corner | +0.052 ns worst (both modes, fast), +0.114 ns (typical), +0.198 ns (slow) | f16 | met |
+| pins' slew, capacitance and fanout | the kit's Liberty limits | met in both modes at every corner; fanout 8 at most, capacitance 271.6 fF worst against 300 fF | f16 | met |
+| clock trees | clock-pin slew at most 150 ps at typical; port-register skew at most 0.5 ns; SRAM clock pins about 0.9 ns ahead | slew 82.3 ps worst; register mean latency 2.822 ns (slow) in sign-off, 2.767 ns at the tree; port skew 0.286 ns (slow; full-14: 0.522 ns); SRAM leads at the tree 0.82 to 0.95 ns | f16 | met |
+| parasitics | every loaded net annotated | every net annotated at all three corners (full-14: one pin without, see the run record) | f16 | met |
+| routing | no overflow, no DRC or antenna violation | global route overflow 0 after the first route and each repair; detailed routing 0 violations after 67 minutes and 0 antenna nets after two rounds; the ECO rounds left none | f16 | met |
+| DRC, LVS | clean | DRC clean on the 590 rules run (the kit's extra rules and density not run, as sign-off notes), LVS clean (251,524 instances, 94,196 nets, 305 ports) | f16 | met |
+| static IR drop | at most 3% per rail | 0.104% worst rail (1.25 mV, VDD), VSS 0.101% | f16 | met |
+| power on the workload | reported | 114.2 mW at the typical corner | f16 | recorded |
+| RTL against the final netlist | proved equal | passes: every output, register, clock, reset and macro input proved equal; gate simulation passes | f16 | met |
 | update rate | update_cycles x P <= 36 | 36 x 1 = 36 | bench workload | met |
 | block overhead | block_cycles - 256 x update_cycles <= 576 | 9,258 - 9,216 = 42 | bench workload | met |
-| cells at P = 1 | corrected to the frozen synthesis (specification, section "Planned size"), against about 30,000 planned; locked `cells` 60,000, synthesized at most 1.5 times that | 64,497 cells synthesized without buffers (68,097 with them; sign-off counts 64,414 without buffers and ties), 76,285 placed with 10,130 buffers | full-12 | met (corrected size) |
-| utilization on the L core | 52% at the start | 51.97% at the floorplan, 60.85% after routing and ECO (east arm 54.3%, north arm 64.1%; floorplan check: cells 1,724,765 um2, macros 771,633 um2) | full-12 | met |
-| outline | L, notch about a quarter of the box; die area at most 5,600,000 um2 | 2,359.68 x 2,358.72 um box (5,565,824 um2), 1,179.84 x 1,179.36 um notch (25.00%), L core 4,102,692 um2 | full-12 | met |
-| bench on RTL | every run passes | 12 of 12 (and 12 of 12 at `P = 2` with `make bench-p2`) | `make bench`, sign-off on full-12 | met |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 (3 survivors, listed below) | signoff --only mutants, in CI | met |
-| coverage | 90% lines and branches | 99.88% lines (1,707 of 1,709) and 99.84% branches (607 of 608) after the exclusions in signoff/coverage.toml; the `P == 1` branch of `abf_factor_store` (lines 51 and 52) is not reached | full-12 sign-off, in CI | met |
+| cells at P = 1 | corrected to the frozen synthesis (specification, section "Planned size"), against about 30,000 planned; locked `cells` 60,000, synthesized at most 1.5 times that | 64,516 cells synthesized without buffers (68,149 with them; sign-off counts 64,482 without buffers and ties), 76,351 placed with 10,250 buffers | f16 | met (corrected size) |
+| utilization on the L core | 52% at the start | 51.93% at the floorplan, 60.92% after routing and ECO (east arm 54.5%, north arm 64.1%; floorplan check: cells 1,727,704 um2, macros 771,633 um2) | f16 | met |
+| outline | L, notch about a quarter of the box; die area at most 5,600,000 um2 | 2,359.68 x 2,358.72 um box (5,565,824 um2), 1,179.84 x 1,179.36 um notch (25.00%), L core 4,102,692 um2 | f16 | met |
+| bench on RTL | every run passes | 12 of 12 (and 12 of 12 at `P = 2` with `make bench-p2`) | `make bench`, sign-off on f16 | met |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (2 survivors, listed below; 1 in each draw proved equivalent) | f16 sign-off, in CI | met |
+| coverage | 90% lines and branches | 99.88% lines (1,716 of 1,718) and 99.84% branches (607 of 608) after the exclusions in signoff/coverage.toml; the `P == 1` branch of `abf_factor_store` (lines 51 and 52) is not reached | f16 sign-off, in CI | met |
 | restructured loop units against plain forms | identical port traces | identical in all 12 runs | `make trace-compare` | met |
-| scan chains | 9 chains, 8 on clk and 1 on ring_clk, each shifting | 9 chains: 1,465 to 1,469 flops on clk and 158 on ring_clk, each passing a pattern at 40 ns on the final netlist | `scripts/scan_shift.py` on full-12 | met |
+| scan chains | 9 chains, 8 on clk and 1 on ring_clk, each shifting | 9 chains: 1,466 and 1,467 flops on clk and 146 on ring_clk, each passing a pattern at 40 ns on the final netlist | `scripts/scan_shift.py` on f16 | met |
 | convergence against float RLS | stated figures | SINR 8.1 dB against 8.9 dB float and 9.0 dB optimum, 67.5 dB suppression | `python3 model/convergence.py` | recorded |
+| ECO revision: late change on the base's routed database | at most 1% of instances added or moved; SIGNOFF PASS in both modes at every corner | trial late-6 on f16's final database: 810 cells added, 0 moved, 285 removed, 0 routing violations; setup -1.409 ns extracted | late-6 | open |
 
-Mutant survivors, each with the reason no test catches it: the boundary unit's `forget_enable` stuck at 1 (equivalent at the ports: the enable is low only in cycles whose held operand is zero), a copy of the boundary unit's shift select with no reset (equivalent: it differs only before the first clock edge after reset, when no operation runs), and a beam FIFO entry written while invalid (it changes `beam_data` only while `beam_valid` is low, which the interface leaves undefined). The first two rest on reasoning and on identical port traces, since sign-off's prover gave no verdict within its limit.
+Mutant survivors, each with the reason no test catches it: the boundary unit's `forget_enable` stuck at 1 (equivalent at the ports: the enable is low only in cycles whose held operand is zero) and a beam FIFO entry written while invalid (it changes `beam_data` only while `beam_valid` is low, which the interface leaves undefined). The first rests on reasoning and on identical port traces, since sign-off's prover gave no verdict within its limit.
 
-The late change's function sign-off (`make eco-signoff-function`) leaves the same three survivors, and one planted ECO fault was left out of its fault list because no run can reach it: the diagonal's rounding bit taken from the unsaturated sum, which differs only for a saturated diagonal, and a saturated diagonal is always reloaded before its next update. That rests on reasoning, not on a proof.
+The late change's function sign-off (`make eco-signoff-function`) leaves its own survivors, and one planted ECO fault was left out of its fault list because no run can reach it: the diagonal's rounding bit taken from the unsaturated sum, which differs only for a saturated diagonal, and a saturated diagonal is always reloaded before its next update. That rests on reasoning, not on a proof.
 
 `signoff/pending` is empty at this commit; the open items are those under Status.
 
