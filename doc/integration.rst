@@ -64,7 +64,7 @@ The block's supply pins are its TopMetal1 straps, VDD and VSS. They are 3.2 um w
 
 - The chip's TopMetal2 straps are expected at the same 75.6 um pitch, each net at the x offset of its own TopMetal1 straps. They join ours with TopMetal2 to TopMetal1 vias where straps of one net cross, for example by ``add_pdn_connect`` in a macro grid over the block.
 - The SRAMs' ``VDD!`` and ``VDDARRAY!`` are both on VDD inside the block. There is no second supply.
-- The block's static IR drop is held to 3% of the supply on each rail, taken at those crossings, and the chip's own drop comes on top of it. For the block's figure on this outline, see runs/signoff.csv.
+- The block's static IR drop is held to 3% of the supply on each rail, taken at those crossings, and the chip's own drop comes on top of it. Run f16's sign-off read 0.104% on VDD and 0.101% on VSS on this outline.
 
 Clocks, resets and modes
 ------------------------
@@ -97,14 +97,14 @@ Clocks, resets and modes
      - 0
      - 1
 
-Port budgets count from the mean clock arrival at the block's registers: 2.6 ns in and out on the snapshot port, 3.6 ns on the beam port and the ``clk`` scan ports, 3.3 ns on the phase port and 16 ns on the ring. The chip's tree must allow for the block's own insertion delay, which the timing views give at each corner. The clock plan expects a register mean of about 2.52 ns at the slow corner on this outline, against 2.875 ns measured on the earlier outline in run full-10.
+Port budgets count from the mean clock arrival at the block's registers: 2.6 ns in and out on the snapshot port, 3.6 ns on the beam port and the ``clk`` scan ports, 3.3 ns on the phase port and 16 ns on the ring. The chip's tree must allow for the block's own insertion delay, which the timing views give at each corner. The clock plan expects a register mean of about 2.52 ns at the slow corner on this outline, against 2.875 ns measured on the earlier outline in run full-10 and 2.822 ns in run f16's sign-off on this one.
 
 ``rst_n`` needs ``clk`` running to release. ``ring_rst_n`` must stay low for at least 2 ``clk`` cycles with ``clk`` running. After a main reset the block asks the ring for its configuration, so ``snap_ready`` rises only once ``ring_clk`` runs and the ring is out of reset.
 
 Test
 ----
 
-The block has 9 scan chains, 8 on ``clk`` and 1 on ``ring_clk``, never mixed, so no lockup latch is needed. ``scan_in[7:0]`` and ``scan_out[7:0]`` are the ``clk`` chains, cut to equal lengths, and ``scan_in[8]`` and ``scan_out[8]`` the ring chain (1,465 to 1,469 flops on each ``clk`` chain and 158 on the ring chain in run full-10). All scan ports are on the north edge. In shift mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 25 MHz. ``scan_mode`` bypasses the reset synchronizers, so the tester holds both resets.
+The block has 9 scan chains, 8 on ``clk`` and 1 on ``ring_clk``, never mixed, so no lockup latch is needed. ``scan_in[7:0]`` and ``scan_out[7:0]`` are the ``clk`` chains, cut to equal lengths, and ``scan_in[8]`` and ``scan_out[8]`` the ring chain (1,466 and 1,467 flops on each ``clk`` chain and 146 on the ring chain in run f16). All scan ports are on the north edge. In shift mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 25 MHz. ``scan_mode`` bypasses the reset synchronizers, so the tester holds both resets.
 
 Revisions
 ---------
@@ -134,7 +134,7 @@ To find the revision, software writes ``round_enable`` as 1 with an update, wait
 Views
 -----
 
-The hand-off views of a revision are built by make into ``build/views/<revision>/`` and are not committed. ``make views`` builds the base from ``build/flow/final.odb`` and its GDS, and ``make views-eco ECO_FLOW_DIR=<folder>`` builds the late change from the final database in that folder. ``FLOW_DIR``, ``REVISION`` and ``VIEWS_DIR`` can be set on the command line. The flow's outputs are read and never rebuilt by this target, and every step stops when its input is missing. The base views were built from the final database and GDS of run full-12 (``make views FLOW_DIR=<full-12's flow folder>``, 7 minutes on 4 threads, one OpenROAD session at a time), and the views check passed 18 of 18: the netlist's 303 ports, the abstract's size, pins, supply straps and L obstructions, six Liberty models with 305 pins and 425 setup and hold arcs each, three SPEF files of 93,000 nets and the two SDC files. Those views are of the RTL before the trim (specification, section "RTL freeze"), and the late change's views wait for its signed-off layout.
+The hand-off views of a revision are built by make into ``build/views/<revision>/`` and are not committed. ``make views`` builds the base from ``build/flow/final.odb`` and its GDS, and ``make views-eco ECO_FLOW_DIR=<folder>`` builds the late change from the final database in that folder. ``FLOW_DIR``, ``REVISION`` and ``VIEWS_DIR`` can be set on the command line. The flow's outputs are read and never rebuilt by this target, and every step stops when its input is missing. The base views were built from the final database and GDS of run f16, the signed-off trimmed RTL (``make views`` in that run's checkout, 8 minutes on 4 threads, one OpenROAD session at a time), and the views check passed 18 of 18: the netlist's 303 ports, the abstract's size (2,359.68 x 2,358.72 um), pins, supply straps (31 VDD and 31 VSS on TopMetal1) and L obstructions, six Liberty models with 305 pins and 425 setup and hold arcs each, three SPEF files of 93,490 nets and the two SDC files. and the late change's views wait for its signed-off layout.
 
 .. list-table::
    :header-rows: 1

@@ -10,7 +10,7 @@ The picture is the routed GDS of run f16 after its ECO rounds, drawn by `scripts
 
 **The base revision is signed off: run f16 ends SIGNOFF PASS** (29 checks passed) on the trimmed RTL (specification, section "RTL freeze"), from a clean checkout with an empty build folder: `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8` at commit `16e7c11` rebuilt every stage from committed files (synthesis, floorplan, placement, tree, global and detailed routing with its antenna rounds, the ECO stage, fill and GDS), then ran the floorplan check (9 of 9), the scan shift simulation of the final netlist (9 chains) and `signoff run --record`. The outline is the specification's: the notch takes 25.00% of a 2,359.68 x 2,358.72 um box (5,565,824 um2, under the 5,600,000 um2 goal), and the trimmed netlist filled 51.93% of the L core at the floorplan. Setup keeps +0.102 ns at the slow corner after two ECO rounds, hold +0.052 ns at the fast corner, and the term loop +0.151 ns, above the 0.15 ns kept for the late change. Runs full-14 and f15 of the commit before had failed sign-off on a port register 0.522 ns from the register mean and on one pin that the extraction left without parasitics; both causes and their fixes are in the run record "Closure of the trimmed RTL". Later commits change the ECO stage only by its parasitic-island step, which finds none on f16's routed database, and the late stage. Sign-off's own notes say that the kit's extra DRC rules and the density check were not run at this size. Figures below come from run f16 unless a row names another run (runs/runs.csv; runs/signoff.csv holds f16's recorded figures). The level is flat, so its timing is already flat.
 
-Open at this commit: **the late change (the ECO revision) is not signed off.** Its RTL, model and bench patches and their function checks pass in CI. Its physical stage (flow/late_change.tcl) edits the internal unit's two loop adders in place and, since the boundary unit's carry-in has no net of its own in the trimmed netlist, copies the ECO synthesis's cone of the diagonal sum (699 cells) in place of the base's (285 cells removed); on f16's final database (trial late-6) it adds 810 cells and moves none, and routes with no violation, but reads -1.409 ns extracted (-1.155 ns by the placement's estimate after sizing), against +0.178 ns that the base keeps on the boundary unit's diagonal loop, so the ECO revision's timing, sign-off and hand-off views, and release 1.0, are open. The hand-off views of the signed-off base have not been built from f16 yet (`make views` built and checked them on full-12's database). Design review S28 is decided (rounding with `forget_shift` 1 to 3 only). The floorplan keeps one track pattern per layer since trial tracks-1 (design review S25).
+Open at this commit: **the late change (the ECO revision) is not signed off.** Its RTL, model and bench patches and their function checks pass in CI. Its physical stage (flow/late_change.tcl) edits the internal unit's two loop adders in place and, since the boundary unit's carry-in has no net of its own in the trimmed netlist, copies the ECO synthesis's cone of the diagonal sum (699 cells) in place of the base's (285 cells removed); on f16's final database (trial late-6) it adds 810 cells and moves none, and routes with no violation, but reads -1.409 ns extracted (-1.155 ns by the placement's estimate after sizing), against +0.178 ns that the base keeps on the boundary unit's diagonal loop, so the ECO revision's timing, sign-off and hand-off views, and release 1.0, are open. The hand-off views of the signed-off base were built by `make views` in f16's checkout from its final database (8 minutes; the views check passed 18 of 18); the ECO revision's wait for its layout. Design review S28 is decided (rounding with `forget_shift` 1 to 3 only). The floorplan keeps one track pattern per layer since trial tracks-1 (design review S25).
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -51,7 +51,7 @@ The test command, which CI runs on every landing:
 
     bash .ci/run
 
-It runs the model's self-checks and the vector check, sign-off's lock, design, bench, coverage and mutant checks, the trace compare of the loop units against their plain forms (and its planted fault), the reset X-check (and a copy with a reset removed), the equivalence at `P = 1` of every module changed since the RTL freeze to its frozen version (and a copy with a clock-gate enable inverted), the late change's function checks on its patched copy (its own function sign-off with bench, coverage and mutants, the trace compare and its fault, the port traces with bit 45 held clear against the base's and its fault, and five planted faults in the ECO RTL), the flow through global and detailed placement with timing repair, the four bad inputs of global placement, the floorplan check and its two bad inputs (a port on the wrong edge, and the earlier outline's 17.3% notch), the antenna report reader's bad input, the scan shift simulation of the placed netlist (and a damaged copy), and sign-off's early check on the placed database. The function checks and the flow run side by side, and the checks that need only the floorplan run beside placement. In a fresh clone with an empty HOME, at commit `906b87d`, the run took 1,254 s (20.9 minutes, 25 passed, 0 failed) while a closure run was placing and routing on 8 of the machine's 15 cores. The function lane is now the longer one: the equivalence fault check takes 345 s since the trim made it prove the whole block, and the late change's checks 509 s. At commit `13eb5d0`, before both, the run took 783 s (19 passed). It ends with a line `N passed, N failed`.
+It runs the model's self-checks and the vector check, sign-off's lock, design, bench, coverage and mutant checks, the trace compare of the loop units against their plain forms (and its planted fault), the reset X-check (and a copy with a reset removed), the equivalence at `P = 1` of every module changed since the RTL freeze to its frozen version (and a copy with a clock-gate enable inverted), the late change's function checks on its patched copy (its own function sign-off with bench, coverage and mutants, the trace compare and its fault, the port traces with bit 45 held clear against the base's and its fault, and five planted faults in the ECO RTL), the flow through global and detailed placement with timing repair, the four bad inputs of global placement, the floorplan check and its two bad inputs (a port on the wrong edge, and the earlier outline's 17.3% notch), the antenna report reader's bad input, the scan shift simulation of the placed netlist (and a damaged copy), and sign-off's early check on the placed database. The function checks and the flow run side by side, and the checks that need only the floorplan run beside placement. In a fresh clone with an empty HOME, at commit `1304e1e`, the run took 1,640 s (27.3 minutes, 25 passed, 0 failed) while trial late-6's ECO round ran on 8 threads and the base's views were built on 4; at commit `906b87d`, beside one closure run on 8 of the 15 cores, it took 1,254 s (20.9 minutes). The aim of 20 minutes is met only on a machine without other runs, which has not been measured since commit `13eb5d0`. The function lane is now the longer one: the equivalence fault check takes 345 s since the trim made it prove the whole block, and the late change's checks 509 s. At commit `13eb5d0`, before both, the run took 783 s (19 passed). It ends with a line `N passed, N failed`.
 
 Other targets: `make bench`, `make bench-p2` (the bench on a copy at `P = 2`, which passes 12 of 12 runs since the tracker's `P = 2` schedule of commit `434166d`), `make trace-compare`, `make scan-shift`, `make vectors`, `make convergence`, `make synth`, `make floorplan`, `make place`, and for the back end `make cts`, `make route`, `make eco`, `make final`, `make gds` and `make signoff`, which runs the floorplan check, the scan shift simulation of the final netlist and the whole sign-off on the final database. `make signoff` puts the ECO stage between detailed routing and fill; `ECO=0` leaves it out, as run full-4 did. The ECO repairs on the kit's extraction scaled per corner, as sign-off extracts, with placement estimates for the nets that it changes (design review S18), and runs up to two rounds, stopping once setup keeps 0.15 ns and hold and capacitance are met; a failed second round leaves the first round's database, marked in the summary (run full-7: two rounds). `GRT_ALLOW_CONGESTION=1` lets a trial go on past global-route overflow, and `ROUTE_ALLOW_VIOLATIONS=1` lets it go on to GDS with routing violations on record.
 
