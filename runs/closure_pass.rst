@@ -182,7 +182,7 @@ The late stage (flow/late_change.tcl) edits the internal unit's two loop adders 
      - sizing -1.116 ns by the placement's estimate; stopped after routing, since the stage's script was edited while it ran (STA-0341), so no result
    * - late-6
      - f16's final database (commit ``1304e1e``)
-     - 810 cells added (772 of the edit, 54 of them fanout buffers, and 38 of the repair after 135 chained rebuffer cells of the repair removed), 285 removed, 0 moved; -1.155 ns by the placement's estimate after sizing; 1,033 nets routed again in 20.6 min with no routing or antenna violation after one antenna round; extracted: setup -1.409 ns, hold +0.053 ns fast, round_enable's path -0.339 ns, so the ECO rounds followed
+     - 810 cells added (772 of the edit, 54 of them fanout buffers, and 38 of the repair after 135 chained rebuffer cells of the repair removed), 285 removed, 0 moved; -1.155 ns by the placement's estimate after sizing; 1,033 nets routed again in 20.6 min with no routing or antenna violation after one antenna round; extracted: setup -1.409 ns (TNS -104.7 ns), hold +0.053 ns fast, round_enable's path -0.339 ns; ECO round 1 reached -1.311 ns (TNS -91.6 ns) with 43 cells new, resized or moved and no routing violation or island, and round 2 was stopped
 
 Late-6's worst path runs from the boundary unit's shift select (``shift_copy[0].select_register.q[1]``) through three of the stage's fanout buffers in a chain (1.0 ns before the first cone gate), 20 cone gates and the base's two buffers to the far term register (``storage[1].term_diagonal[24]``, 0.9 ns), with the capture clock 0.56 ns ahead of the launch. The chain came from the stage's fanout feed, which handed a full net's farthest load, one of its own earlier buffers, to the next buffer; the feed now never hands on one of its own cells. On f15's tree database the cone then read -0.712 ns after sizing, its worst path now from ``held_value[6]`` through the cone's unit-drive gates (a nand3 and an a221oi at 0.41 and 0.63 ns on slews of 0.44 and 0.51 ns). The copied cone is deeper than the base's by the rounding's selection and carry-in (about two gates), and its cells land up to 227 um from their targets, since the free sites near the loop are few. The boundary loop keeps +0.178 ns in the base, so the late change does not yet close there; it stays open.
 

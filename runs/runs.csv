@@ -72,4 +72,4 @@ eco-f15,f15's routed database with the ECO rounds routing an island net again as
 eco-f15b,f15's routed database with the committed island step (1304e1e: the left-out load trades inputs with its gate's other input),ECO round 1 (trial),0.092,,0.051,0,0,,,"_067498_/A swapped with B, 42 cells new, resized or moved, 94 nets routed again in 24.7 min; after_parasitic_islands 0, no routing or antenna violation"
 f16,trimmed RTL (every stage from an empty build folder at 16e7c11: port leaves settled again after the second SRAM step),sign-off (SIGNOFF PASS),0.102,0.000,0.052,0,0,1727704,64482,"make signoff base half in 3 h 2 min beside other runs; floorplan 51.93%; placement -0.180 (ideal clocks); tree 29 min, mean 2.767 ns, port registers -0.254/+0.190 ns, term loop +0.064; global route overflow 0, -0.214/-0.992, hold +0.050 fast, term loop +0.011; detailed route 67 min, 14,728 to 0; ECO round 1 -0.439 to +0.048 (one capacitance miss), round 2 +0.102; sign-off 29 passed, term loop +0.151 ns, diagonal loop +0.178 ns, port skew 0.286 ns, 114.24 mW, 93,700 placed; its ECO-revision half stopped in synthesis"
 late-5,the late change on f15's final database (flow/late_change.tcl of d6b7f4c),late stage (lost),,,,,,,,"sizing -1.116 ns by the placement's estimate; the stage's script was edited while it ran and the session stopped after routing with STA-0341, so no result"
-late-6,the late change on f16's final database (flow/late_change.tcl of 1304e1e),late stage (trial; ECO rounds after it),-1.409,,0.053,0,0,,,"810 cells added (699 cone cells, 54 fanout and 38 repair buffers and the internal units' edits), 0 moved, 285 removed; 1,033 nets routed again with no violation after one antenna round (34 min, 8 threads); extracted -1.409 ns from shift_copy[0].select_register.q[1] through three chained fanout buffers of the stage into storage[1].term_diagonal[24]; round_enable path -0.339 ns"
+late-6,the late change on f16's final database (flow/late_change.tcl of 1304e1e),late stage (trial; ECO rounds after it),-1.409,,0.053,0,0,,,"810 cells added (699 cone cells, 54 fanout and 38 repair buffers and the internal units' edits), 0 moved, 285 removed; 1,033 nets routed again with no violation after one antenna round (34 min, 8 threads); extracted -1.409 ns from shift_copy[0].select_register.q[1] through three chained fanout buffers of the stage into storage[1].term_diagonal[24]; round_enable path -0.339 ns; ECO round 1 (43 cells new, resized or moved, 83 nets routed again, no violation, no island) reached -1.311 ns, TNS -104.7 to -91.6 ns; round 2 stopped to free the cores"

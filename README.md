@@ -10,7 +10,7 @@ The picture is the routed GDS of run f16 after its ECO rounds, drawn by `scripts
 
 **The base revision is signed off: run f16 ends SIGNOFF PASS** (29 checks passed) on the trimmed RTL (specification, section "RTL freeze"), from a clean checkout with an empty build folder: `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8` at commit `16e7c11` rebuilt every stage from committed files (synthesis, floorplan, placement, tree, global and detailed routing with its antenna rounds, the ECO stage, fill and GDS), then ran the floorplan check (9 of 9), the scan shift simulation of the final netlist (9 chains) and `signoff run --record`. The outline is the specification's: the notch takes 25.00% of a 2,359.68 x 2,358.72 um box (5,565,824 um2, under the 5,600,000 um2 goal), and the trimmed netlist filled 51.93% of the L core at the floorplan. Setup keeps +0.102 ns at the slow corner after two ECO rounds, hold +0.052 ns at the fast corner, and the term loop +0.151 ns, above the 0.15 ns kept for the late change. Runs full-14 and f15 of the commit before had failed sign-off on a port register 0.522 ns from the register mean and on one pin that the extraction left without parasitics; both causes and their fixes are in the run record "Closure of the trimmed RTL". Later commits change the ECO stage only by its parasitic-island step, which finds none on f16's routed database, and the late stage. Sign-off's own notes say that the kit's extra DRC rules and the density check were not run at this size. Figures below come from run f16 unless a row names another run (runs/runs.csv; runs/signoff.csv holds f16's recorded figures). The level is flat, so its timing is already flat.
 
-Open at this commit: **the late change (the ECO revision) is not signed off.** Its RTL, model and bench patches and their function checks pass in CI. Its physical stage (flow/late_change.tcl) edits the internal unit's two loop adders in place and, since the boundary unit's carry-in has no net of its own in the trimmed netlist, copies the ECO synthesis's cone of the diagonal sum (699 cells) in place of the base's (285 cells removed); on f16's final database (trial late-6) it adds 810 cells and moves none, and routes with no violation, but reads -1.409 ns extracted (-1.155 ns by the placement's estimate after sizing), against +0.178 ns that the base keeps on the boundary unit's diagonal loop, so the ECO revision's timing, sign-off and hand-off views, and release 1.0, are open. The hand-off views of the signed-off base were built by `make views` in f16's checkout from its final database (8 minutes; the views check passed 18 of 18); the ECO revision's wait for its layout. Design review S28 is decided (rounding with `forget_shift` 1 to 3 only). The floorplan keeps one track pattern per layer since trial tracks-1 (design review S25).
+Open at this commit: **the late change (the ECO revision) is not signed off.** Its RTL, model and bench patches and their function checks pass in CI. Its physical stage (flow/late_change.tcl) edits the internal unit's two loop adders in place and, since the boundary unit's carry-in has no net of its own in the trimmed netlist, copies the ECO synthesis's cone of the diagonal sum (699 cells) in place of the base's (285 cells removed); on f16's final database (trial late-6) it adds 810 cells and moves none, and routes with no violation, but reads -1.409 ns extracted (-1.155 ns by the placement's estimate after sizing, -1.311 ns after one ECO round), against +0.178 ns that the base keeps on the boundary unit's diagonal loop, so the ECO revision's timing, sign-off and hand-off views, and release 1.0, are open. The hand-off views of the signed-off base were built by `make views` in f16's checkout from its final database (8 minutes; the views check passed 18 of 18); the ECO revision's wait for its layout. Design review S28 is decided (rounding with `forget_shift` 1 to 3 only). The floorplan keeps one track pattern per layer since trial tracks-1 (design review S25).
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
