@@ -31,7 +31,7 @@ define late_run
 	  echo "$(1): $$(( ($$(date +%s) - start + 30) / 60 )) min"
 endef
 
-$(LATE_DIR)/late.stamp: $(LATE_FROM) $(LATE_DIR)/late_cone.tcl $(FUNC_SDC) flow/late_change.tcl flow/antennas.tcl \
+$(LATE_DIR)/late.stamp: $(LATE_FROM) $(LATE_DIR)/late_rounding.tcl $(FUNC_SDC) flow/late_change.tcl flow/antennas.tcl \
   $(OPENROAD_COMMON) flow/late.mk FORCE
 	$(late_stamp)
 $(LATE_DIR)/eco.stamp: $(LATE_DIR)/late.odb $(FUNC_SDC) flow/eco.tcl flow/antennas.tcl $(OPENROAD_COMMON) flow/late.mk FORCE
@@ -42,12 +42,15 @@ $(LATE_DIR)/gds.stamp: $(LATE_DIR)/final.odb flow/gds.py flow/late.mk FORCE
 	$(late_stamp)
 
 # STAGES
-# The boundary unit's diagonal sum cone, cut out of the ECO synthesis (scripts/late_cone.py),
-# which the stage copies in place of the base's cone. The list is rewritten only when it
-# changes, since the stage's stamp hashes it.
-$(LATE_DIR)/late_cone.tcl: eco-synth scripts/late_cone.py
-	@mkdir -p $(@D)
-	$(PYTHON) scripts/late_cone.py $(ECO_DIR)/flow/synth.v $@.new
+# The boundary unit's rounding correction (flow/late_rounding.sv), synthesized with the flow's
+# mapping and written as the stage's cell list (scripts/late_rounding.py). The list is
+# rewritten only when it changes, since the stage's stamp hashes it.
+$(LATE_DIR)/late_rounding.tcl: flow/late_rounding.sv flow/late_rounding_synth.tcl flow/settings.tcl \
+  flow/abc_delay.script scripts/late_rounding.py
+	@mkdir -p $(@D)/logs $(@D)/reports
+	FLOW_DIR=$(LATE_DIR) yosys -c flow/late_rounding_synth.tcl > $(LATE_DIR)/logs/late_rounding_synth.log 2>&1 \
+	  || { tail -20 $(LATE_DIR)/logs/late_rounding_synth.log; exit 1; }
+	$(PYTHON) scripts/late_rounding.py $(LATE_DIR)/late_rounding.v $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(LATE_DIR)/late.odb: $(LATE_DIR)/late.stamp
@@ -91,9 +94,9 @@ signoff-eco: late-gds eco-synth $(ECO_DIR)/signoff/design.json
 	exit $$status
 
 # The stage must stop on a clone of the imag adder's bit-0 gate
-late-change-fault: $(LATE_DIR)/late_cone.tcl
+late-change-fault: $(LATE_DIR)/late_rounding.tcl
 	@mkdir -p $(LATE_DIR)/fault
-	if $(LATE_ENV) FLOW_DIR=$(LATE_DIR)/fault LATE_CONE=$(LATE_DIR)/late_cone.tcl \
+	if $(LATE_ENV) FLOW_DIR=$(LATE_DIR)/fault LATE_ROUNDING=$(LATE_DIR)/late_rounding.tcl \
 	  LATE_EDIT=tests/faults/late_clone.tcl openroad -no_init -exit flow/late_change.tcl \
 	  > $(LATE_DIR)/fault/late_change.log 2>&1; then \
 	  tail -20 $(LATE_DIR)/fault/late_change.log; echo "the late stage took a cloned gate"; exit 1; fi

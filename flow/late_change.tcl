@@ -276,10 +276,12 @@ if {![llength $imag_carry_inverse] || ![llength $imag_readers]} {
 # The boundary unit's diagonal sum takes the rounding inside its update paths, where
 # synthesis merges the carry-in with the compressor and the saturation (run full-13's netlist
 # recomputes update path 0's bit-0 carry from the compressor's inputs, and no one net carries
-# it), so no local edit reaches it. The stage copies instead the ECO synthesis's whole cone of
-# the 26 sum bits (scripts/late_cone.py, run by the make rule) in place of the base's cone: the
-# diagonal sum is then the ECO revision's own logic, from the same registers.
-# Synthesis drives sign bits 24 and 25 from twin gates, and both are edited.
+# it), so no edit at the carry-in reaches it. The rounded sum is the base's sum minus
+# r = !carry_in, and the stage applies that at the sum's 26 nets instead: each bit's base
+# driver keeps its cone, placed and sized for the loop, and an XOR with the bit's flip term
+# (flow/late_rounding.sv, copied cell for cell from its synthesis by scripts/late_rounding.py)
+# drives the bit's loads. Synthesis drives sign bits 24 and 25 from twin gates, and both are
+# edited.
 set diagonal_drivers {}
 for {set bit 0} {$bit < 26} {incr bit} {
   lappend diagonal_drivers [driver_of [find_net core.boundary.recursion.diagonal_sum\[$bit\]]]
@@ -611,79 +613,28 @@ foreach iterm $imag_carry_inverse {
 }
 
 # BOUNDARY UNIT
-# The base's cone goes first: each sum bit's driver leaves its net, and every cell left with
-# no load but antenna diodes goes with its diodes and output net, back to the registers. Cells
-# that other logic still reads stay.
-proc sweep {cells} {
-  set queue [lmap inst $cells {$inst getName}]
-  set swept 0
-  while {[llength $queue]} {
-    set queue [lassign $queue name]
-    set inst [$::block findInst $name]
-    if {$inst eq "NULL" || [is_register $inst] || [is_diode $inst]} {
-      continue
-    }
-    set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
-    set used 0
-    foreach output $outputs {
-      set net [$output getNet]
-      if {$net ne "NULL" && ([llength [$net getBTerms]]
-          || [llength [lmap iterm [sinks $net] {expr {[is_diode [$iterm getInst]] ? [continue] : $iterm}}]])} {
-        set used 1
-      }
-    }
-    if {$used} {
-      continue
-    }
-    set inputs {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend inputs [$iterm getNet]
-      }
-    }
-    set dead {}
-    foreach output $outputs {
-      if {[$output getNet] ne "NULL"} {
-        lappend dead [$output getNet]
-      }
-    }
-    foreach net $dead {
-      foreach iterm [sinks $net] {
-        remove_cell [$iterm getInst]
-      }
-    }
-    remove_cell $inst
-    foreach net $dead {
-      dict unset ::touched [$net getName]
-      odb::dbNet_destroy $net
-    }
-    incr swept
-    foreach net $inputs {
-      set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
-      if {[llength $drivers] == 1} {
-        lappend queue [[[lindex $drivers 0] getInst] getName]
-      }
-    }
-  }
-  return $swept
-}
-set diagonal_nets {}
-foreach driver $diagonal_drivers {
-  lappend diagonal_nets [$driver getNet]
-  touch [$driver getNet]
-  $driver disconnect
-}
-set swept [sweep $diagonal_cells]
-elapsed "boundary unit: $swept cells of the base's diagonal sum cone removed"
-
-# The ECO synthesis's cone, cell for cell: its inner nets are new, its register outputs are
-# fed as other new loads are, and its outputs drive the diagonal sum's nets.
+# Each sum bit's base driver moves to a net of its own, and the bit's XOR with its flip term
+# takes the diagonal sum's net and every load on it.
 set prefix core.boundary.diagonal_round
-set stream [open [setting LATE_CONE $flow_dir/late_cone.tcl]]
+set diagonal_nets {}
+set base_sums {}
+set flip_nets {}
+for {set bit 0} {$bit < 26} {incr bit} {
+  set driver [lindex $diagonal_drivers $bit]
+  lappend diagonal_nets [$driver getNet]
+  set base_sum [new_net $prefix.base_sum_$bit]
+  move_pin $driver $base_sum
+  lappend base_sums $base_sum
+  lappend flip_nets [new_net $prefix.flip_$bit]
+}
+
+# The flip terms, cell for cell from the correction's synthesis: its inner nets are new, its
+# register outputs are fed as other new loads are.
+set stream [open [setting LATE_ROUNDING $flow_dir/late_rounding.tcl]]
 set cone_lines [split [read $stream] \n]
 close $stream
-# Synthesis's buffers inside the cone are left out, their loads joined to their inputs, since
-# the sizing below buffers the cone for its placed loads.
+# Synthesis's buffers are left out, their loads joined to their inputs, since the sizing below
+# buffers the new cells for their placed loads.
 set cone_alias [dict create]
 foreach line $cone_lines {
   if {[llength $line] == 4 && [string match sg13g2_buf_* [lindex $line 2]]} {
@@ -708,7 +659,7 @@ foreach line $cone_lines {
     continue
   }
   if {[llength $line] != 4 || [lindex $line 0] ne "cell" || ![regexp {^_0*([0-9]+)_$} [lindex $line 1] -> number]} {
-    error "late_change: unexpected line in the cone: $line"
+    error "late_change: unexpected line in the rounding correction: $line"
   }
   lassign $line - - master pins
   if {[string match sg13g2_buf_* $master] && [dict exists $cone_alias [lindex $pins 3]]} {
@@ -725,26 +676,30 @@ foreach line $cone_lines {
       }
       lappend connections $pin [dict get $cone_nets $index]
     } elseif {[regexp {^out:([0-9]+)$} $net -> bit] && $bit < 26} {
-      lappend connections $pin [lindex $diagonal_nets $bit]
+      lappend connections $pin [lindex $flip_nets $bit]
     } elseif {$net eq "round_enable"} {
       lappend connections $pin $round_enable
     } elseif {[regexp {^reg:(.+)$} $net -> register]} {
       lappend feeds $pin [register_output $register]
     } else {
-      error "late_change: unexpected net $net in the cone"
+      error "late_change: unexpected net $net in the rounding correction"
     }
   }
   add_fed $prefix.gate_$number $master $connections $feeds
   incr cone_cells
 }
-foreach net $diagonal_nets {
-  only "driver of [$net getName] in the cone" [lmap iterm [$net getITerms] {
+foreach net $flip_nets {
+  only "driver of [$net getName] in the rounding correction" [lmap iterm [$net getITerms] {
     expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
 }
 if {$cone_cells < 100} {
-  error "late_change: the cone has $cone_cells cells"
+  error "late_change: the rounding correction has $cone_cells cells"
 }
-elapsed "boundary unit: $cone_cells cells of the ECO synthesis's cone copied, $cone_buffers_left of its buffers left out"
+for {set bit 0} {$bit < 26} {incr bit} {
+  add_cell $prefix.round_xor_$bit sg13g2_xor2_1 [list A [lindex $base_sums $bit] \
+    B [lindex $flip_nets $bit] X [lindex $diagonal_nets $bit]]
+}
+elapsed "boundary unit: $cone_cells cells of the rounding correction copied, $cone_buffers_left of its buffers left out, 26 XORs on the diagonal sum"
 
 # ROUND ENABLE TRUNK
 # The loop adders lie up to a millimetre from the sequencer, so a buffer beside the flop drives
@@ -849,9 +804,10 @@ proc legalize_new {} {
 legalize_new
 
 # SIZING
-# The copied cone comes from synthesis in unit-size cells, which the base's own cone left
-# behind at placement. Its cells are sized and its nets buffered here on the placement's
-# estimate, with every base cell, and every net that no new cell touches, kept as it is.
+# The rounding correction comes from synthesis in unit-size cells, and the XORs drive the
+# diagonal sum's placed loads. The new cells are sized and their nets buffered here on the
+# placement's estimate, with every base cell, and every net that no new cell touches, kept as
+# it is.
 estimate_parasitics -placement
 set kept_instances {}
 foreach inst [$block getInsts] {
@@ -875,8 +831,8 @@ foreach net [$block getNets] {
     lappend kept_nets $net
   }
 }
-report_checks -through [get_pins $prefix.*/*] -path_delay max -digits 3 > $reports/late_cone_unsized.rpt
-set cone_slack_unsized [worst_slack -max -corner slow]
+report_checks -through [get_pins $prefix.*/*] -path_delay max -digits 3 > $reports/late_rounding_unsized.rpt
+set rounding_slack_unsized [worst_slack -max -corner slow]
 set_dont_use $repair_dont_use
 repair_design
 repair_timing -setup -skip_buffer_removal
@@ -921,9 +877,9 @@ foreach inst $added {
   }
 }
 legalize_new
-report_checks -through [get_pins $prefix.*/*] -path_delay max -digits 3 > $reports/late_cone_sized.rpt
+report_checks -through [get_pins $prefix.*/*] -path_delay max -digits 3 > $reports/late_rounding_sized.rpt
 elapsed "sizing: $sizing_cells cells added by repair, worst slack [format %.3f [worst_slack -max -corner slow]] ns\
-  on the placement's estimate (before sizing [format %.3f $cone_slack_unsized] ns)"
+  on the placement's estimate (before sizing [format %.3f $rounding_slack_unsized] ns)"
 
 set moved 0
 dict for {name location} $before {

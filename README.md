@@ -57,7 +57,7 @@ Other targets: `make bench`, `make bench-p2` (the bench on a copy at `P = 2`, wh
 
 `make views` writes the hand-off views of the final database and GDS (abstract, netlists, SPEF and Liberty models at three corners, SDC by mode) into `build/views/base/` and ends with their own consistency check; `make views-eco ECO_FLOW_DIR=...` does the same for the late change, and `make check-views-fault` shows the check failing on a Liberty model without `snap_valid` (integration notes, section "Views").
 
-The late change (specification, section "Late change") is a layout of its own, built from the base's final routed database in build/flow_eco: `make late-gds` runs flow/late_change.tcl, which edits the internal unit's loop adders in place, replaces the boundary unit's diagonal sum cone by the ECO synthesis's (listed by scripts/late_cone.py, whose own test in tests/ shows it stopping on a missing sum bit and on a tie cell), legalizes and sizes the new cells with every other cell held and routes the changed nets again, then the ECO rounds of flow/eco.tcl when the late stage's extracted timing asks for them, fill and GDS (`LATE_FROM` names another start, `LATE_ROUTE=0` takes a placed database through the edits alone). `make late-signoff` runs sign-off on that layout with signoff/abf_eco.toml, whose equivalence check is to prove the late netlist equal to the ECO synthesis of `make eco-synth` and whose frozen check is to hold pins, outline and clock tree to the base (the configuration shares the base's modes, macros, crossings, decks and power sources through signoff/abf_block.toml and adds the ECO files, the frozen table and the late change's own goals; it has not been run on a layout yet); `make late-scan-shift` shifts every chain of the late database, and `make late-change-fault` shows the stage's look-ups failing on a bad input.
+The late change (specification, section "Late change") is a layout of its own, built from the base's final routed database in build/flow_eco: `make late-gds` runs flow/late_change.tcl, which edits the internal unit's loop adders in place, puts an XOR on each of the boundary unit's 26 diagonal sum bits with its rounding flip term (flow/late_rounding.sv, synthesized by flow/late_rounding_synth.tcl and listed by scripts/late_rounding.py; tests/test_late_rounding.py runs its bench, which must fail with one bit flipped, and shows the list stopping on bad netlists), legalizes and sizes the new cells with every other cell held and routes the changed nets again, then the ECO rounds of flow/eco.tcl when the late stage's extracted timing asks for them, fill and GDS (`LATE_FROM` names another start, `LATE_ROUTE=0` takes a placed database through the edits alone). `make late-signoff` runs sign-off on that layout with signoff/abf_eco.toml, whose equivalence check is to prove the late netlist equal to the ECO synthesis of `make eco-synth` and whose frozen check is to hold pins, outline and clock tree to the base (the configuration shares the base's modes, macros, crossings, decks and power sources through signoff/abf_block.toml and adds the ECO files, the frozen table and the late change's own goals; it has not been run on a layout yet); `make late-scan-shift` shifts every chain of the late database, and `make late-change-fault` shows the stage's look-ups failing on a bad input.
 
 Tools the project needs, all installed on the machine: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), Yosys with read_slang, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog 13, KLayout, Python 3 with pytest (installed by `.ci/run` from requirements.txt), and the IHP SG13G2 kit in `$PDK_ROOT` with the flow platform files in `$FLOW_HOME`.
 
