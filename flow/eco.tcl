@@ -260,7 +260,10 @@ repair_capacitance
 # first round stopped so at its first move (GRT-0703, at -0.376 ns), after design repair had
 # added 6 buffers. Full-12's first round closed with resizes, pin swaps and 8 new buffers and no
 # removal.
-set setup_options [expr {$round > 1 ? {-sequence sizeup,swap} : {-skip_buffer_removal}}]
+# The late stage's database has such changed nets from its first round (trial late-7's first
+# round stopped with RSZ-0074 on a net of the rounding correction), so its rounds size and
+# swap pins alone (ECO_SIZING_ONLY=1, set by flow/late.mk).
+set setup_options [expr {$round > 1 || [setting ECO_SIZING_ONLY 0] ? {-sequence sizeup,swap} : {-skip_buffer_removal}}]
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 {*}$setup_options
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations

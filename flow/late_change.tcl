@@ -808,78 +808,107 @@ legalize_new
 # diagonal sum's placed loads. The new cells are sized and their nets buffered here on the
 # placement's estimate, with every base cell, and every net that no new cell touches, kept as
 # it is.
-estimate_parasitics -placement
-set kept_instances {}
-foreach inst [$block getInsts] {
-  if {![dict exists $new [$inst getName]] && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend kept_instances $inst
-  }
+# Wires among the held cells route longer than the estimate's Steiner trees: in trial late-7
+# the correction's nand4 at fanout 8 read 0.056 pF estimated and 0.122 pF extracted, and the
+# stage's -0.013 ns by its estimate came out -1.639 ns. The sizing therefore estimates signal
+# wires at LATE_WIRE_SCALE times the platform's resistance and capacitance per micron. Each
+# pass repairs on an estimate of the legal places of the pass before, so the last
+# legalization's moves are repaired too.
+set wire_scale [setting LATE_WIRE_SCALE 2.0]
+set stream [open $rc_script]
+set rc_text [read $stream]
+close $stream
+if {![regexp {set_wire_rc -signal -resistance ([0-9.eE+-]+) -capacitance ([0-9.eE+-]+)} $rc_text -> wire_r wire_c]} {
+  error "late_change: no signal wire RC in $rc_script"
 }
-set new_nets [dict create]
-foreach inst $added {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL"} {
-      dict set new_nets [[$iterm getNet] getName] 1
-    }
-  }
-}
-set kept_nets {}
-foreach net [$block getNets] {
-  if {![dict exists $new_nets [$net getName]] && ![$net isSpecial] && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend kept_nets $net
-  }
-}
-report_checks -through [get_pins $prefix.*/*] -path_delay max -digits 3 > $reports/late_rounding_unsized.rpt
-set rounding_slack_unsized [worst_slack -max -corner slow]
-set_dont_use $repair_dont_use
-repair_design
-repair_timing -setup -skip_buffer_removal
-# Chains of the repair's own rebuffer cells go, as in the flow's stages, but only among the
-# cells that the repair added here: the base's cells stay.
-set chained {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] || ![string match rebuffer* [$inst getName]]} {
-    continue
-  }
-  foreach iterm [concat [[[$inst findITerm A] getNet] getITerms] [[[$inst findITerm X] getNet] getITerms]] {
-    set other [$iterm getInst]
-    if {$other ne $inst && ![dict exists $before [$other getName]] && [string match rebuffer* [$other getName]]} {
-      lappend chained [$inst getName]
-      break
-    }
-  }
-}
-puts "late_change: [llength $chained] chained rebuffer cells of the repair removed"
-if {[llength $chained]} {
-  remove_buffers {*}$chained
-  repair_design
-}
-repair_timing -setup -sequence sizeup,swap
-foreach inst $kept_instances {
-  $inst setDoNotTouch 0
-}
-foreach net $kept_nets {
-  $net setDoNotTouch 0
-}
+set_wire_rc -signal -resistance [expr {$wire_scale * $wire_r}] -capacitance [expr {$wire_scale * $wire_c}]
+set sizing_passes [setting LATE_SIZING_PASSES 2]
+set stage_cells [llength $added]
 set sizing_cells 0
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]] && ![dict exists $new [$inst getName]]} {
-    lappend added $inst
-    dict set new [$inst getName] 1
-    incr sizing_cells
+set chained_total 0
+for {set pass 1} {$pass <= $sizing_passes} {incr pass} {
+  estimate_parasitics -placement
+  set kept_instances {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $new [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend kept_instances $inst
+    }
   }
-}
-foreach inst $added {
-  foreach iterm [$inst getITerms] {
-    touch [$iterm getNet]
+  set new_nets [dict create]
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set new_nets [[$iterm getNet] getName] 1
+      }
+    }
   }
+  set kept_nets {}
+  foreach net [$block getNets] {
+    if {![dict exists $new_nets [$net getName]] && ![$net isSpecial] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend kept_nets $net
+    }
+  }
+  if {$pass == 1} {
+    report_checks -through [get_pins $prefix.*/*] -path_delay max -digits 3 > $reports/late_rounding_unsized.rpt
+    set rounding_slack_unsized [worst_slack -max -corner slow]
+  }
+  set_dont_use $repair_dont_use
+  repair_design
+  repair_timing -setup -skip_buffer_removal
+  # Chains of the repair's own rebuffer cells go, as in the flow's stages, but only among the
+  # cells that the repair added here: the base's cells stay.
+  set chained {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] || ![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [concat [[[$inst findITerm A] getNet] getITerms] [[[$inst findITerm X] getNet] getITerms]] {
+      set other [$iterm getInst]
+      if {$other ne $inst && ![dict exists $before [$other getName]] && [string match rebuffer* [$other getName]]} {
+        lappend chained [$inst getName]
+        break
+      }
+    }
+  }
+  puts "late_change: sizing pass $pass: [llength $chained] chained rebuffer cells of the repair removed"
+  incr chained_total [llength $chained]
+  if {[llength $chained]} {
+    remove_buffers {*}$chained
+    repair_design
+  }
+  repair_timing -setup -sequence sizeup,swap
+  foreach inst $kept_instances {
+    $inst setDoNotTouch 0
+  }
+  foreach net $kept_nets {
+    $net setDoNotTouch 0
+  }
+  # The repair may also have removed a cell of its own or of the stage's: the new cells are
+  # counted again from the database, as every cell that the base did not have.
+  set added {}
+  set new [dict create]
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend added $inst
+      dict set new [$inst getName] 1
+    }
+  }
+  set sizing_cells [expr {[llength $added] - $stage_cells}]
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      touch [$iterm getNet]
+    }
+  }
+  legalize_new
+  estimate_parasitics -placement
+  puts "late_change: sizing pass $pass: worst slack [format %.3f [worst_slack -max -corner slow]] ns on the scaled estimate after legalization"
 }
-legalize_new
 report_checks -through [get_pins $prefix.*/*] -path_delay max -digits 3 > $reports/late_rounding_sized.rpt
-elapsed "sizing: $sizing_cells cells added by repair, worst slack [format %.3f [worst_slack -max -corner slow]] ns\
-  on the placement's estimate (before sizing [format %.3f $rounding_slack_unsized] ns)"
+elapsed "sizing: $sizing_cells cells added by repair in $sizing_passes passes ($chained_total chained ones removed), worst slack\
+  [format %.3f [worst_slack -max -corner slow]] ns on the scaled estimate (before sizing [format %.3f $rounding_slack_unsized] ns)"
+source $rc_script
 
 set moved 0
 dict for {name location} $before {

@@ -13,8 +13,10 @@ read_slang --top abf_late_rounding [file dirname [info script]]/late_rounding.sv
 hierarchy -check -top abf_late_rounding
 synth -top abf_late_rounding -flatten -noabc
 
+# Four-input NANDs and NORs are left out as well: in trial late-7 the worst routed paths ran
+# through a unit nand4 at fanout 8 (1.84 ns, 2.18 ns slew) and a nor4 after it (1.44 ns).
 set dont_use {}
-foreach cell $synth_dont_use {
+foreach cell [concat $synth_dont_use sg13g2_nand4_1 sg13g2_nor4_1 sg13g2_nor4_2] {
   lappend dont_use -dont_use $cell
 }
 set constraints $flow_dir/late_rounding.constr
