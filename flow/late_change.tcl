@@ -280,11 +280,31 @@ if {![llength $imag_carry_inverse] || ![llength $imag_readers]} {
 # r = !carry_in, and the stage applies that at the sum's 26 nets instead: each bit's base
 # driver keeps its cone, placed and sized for the loop, and an XOR with the bit's flip term
 # (flow/late_rounding.sv, copied cell for cell from its synthesis by scripts/late_rounding.py)
-# drives the bit's loads. Synthesis drives sign bits 24 and 25 from twin gates, and both are
-# edited.
+# drives the bit's loads. The XOR goes where the bit's logic ends: a sum net that an inverter
+# or buffer drives is followed up to the gate ahead of them, since other loads may read the
+# bit from there (in run f16's netlist diagonal_sum[22] is an inverter of a buffered net that
+# the held value's forward mux also reads, and an XOR on diagonal_sum[22] alone left that
+# register's next state unrounded in sign-off's equivalence check). Synthesis drives sign bits
+# 24 and 25 from twin gates, and both are edited.
+proc logic_root {net} {
+  while {![llength [$net getBTerms]]} {
+    set inst [[driver_of $net] getInst]
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} [master_name $inst]]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return $net
+}
 set diagonal_drivers {}
+set diagonal_roots {}
 for {set bit 0} {$bit < 26} {incr bit} {
-  lappend diagonal_drivers [driver_of [find_net core.boundary.recursion.diagonal_sum\[$bit\]]]
+  set root [logic_root [find_net core.boundary.recursion.diagonal_sum\[$bit\]]]
+  if {[lsearch -exact $diagonal_roots $root] >= 0} {
+    error "late_change: diagonal sum bit $bit shares its logic with a lower bit, [$root getName]"
+  }
+  lappend diagonal_roots $root
+  lappend diagonal_drivers [driver_of $root]
 }
 set diagonal_cells [lmap driver $diagonal_drivers {$driver getInst}]
 foreach inst $diagonal_cells {
@@ -613,8 +633,9 @@ foreach iterm $imag_carry_inverse {
 }
 
 # BOUNDARY UNIT
-# Each sum bit's base driver moves to a net of its own, and the bit's XOR with its flip term
-# takes the diagonal sum's net and every load on it.
+# Each sum bit's last base gate moves to a net of its own, and the bit's XOR with its flip term
+# takes that gate's net and every load on it, buffers and inverters of the diagonal sum among
+# them. An inverted bit stays inverted: !sum ^ flip is !(sum ^ flip).
 set prefix core.boundary.diagonal_round
 set diagonal_nets {}
 set base_sums {}
@@ -695,11 +716,16 @@ foreach net $flip_nets {
 if {$cone_cells < 100} {
   error "late_change: the rounding correction has $cone_cells cells"
 }
+# Each XOR drives the bit's loads through a buffer of its own, which the sizing below can size
+# up without touching a base cell's pin: in trial late-7 the unit XOR drove 0.09 pF of the
+# sum's wire itself (1.0 ns).
 for {set bit 0} {$bit < 26} {incr bit} {
+  set rounded [new_net $prefix.rounded_$bit]
   add_cell $prefix.round_xor_$bit sg13g2_xor2_1 [list A [lindex $base_sums $bit] \
-    B [lindex $flip_nets $bit] X [lindex $diagonal_nets $bit]]
+    B [lindex $flip_nets $bit] X $rounded]
+  add_cell $prefix.round_buffer_$bit sg13g2_buf_4 [list A $rounded X [lindex $diagonal_nets $bit]]
 }
-elapsed "boundary unit: $cone_cells cells of the rounding correction copied, $cone_buffers_left of its buffers left out, 26 XORs on the diagonal sum"
+elapsed "boundary unit: $cone_cells cells of the rounding correction copied, $cone_buffers_left of its buffers left out, 26 XORs with their buffers on the diagonal sum"
 
 # ROUND ENABLE TRUNK
 # The loop adders lie up to a millimetre from the sequencer, so a buffer beside the flop drives
@@ -835,11 +861,26 @@ for {set pass 1} {$pass <= $sizing_passes} {incr pass} {
       lappend kept_instances $inst
     }
   }
+  # The repair may buffer only nets whose every pin is on a new cell: a base cell's pin is held,
+  # and the resizer stops on a net whose loads it cannot move (trial late-8: RSZ-3006 on
+  # round_enable_pending, whose other loads are base scan inputs). New drivers of base nets
+  # are still sized.
   set new_nets [dict create]
   foreach inst $added {
     foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL"} {
-        dict set new_nets [[$iterm getNet] getName] 1
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]]} {
+        continue
+      }
+      set all_new 1
+      foreach other [$net getITerms] {
+        if {![dict exists $new [[$other getInst] getName]]} {
+          set all_new 0
+          break
+        }
+      }
+      if {$all_new} {
+        dict set new_nets [$net getName] 1
       }
     }
   }
