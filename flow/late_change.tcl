@@ -836,18 +836,12 @@ legalize_new
 # it is.
 # Wires among the held cells route longer than the estimate's Steiner trees: in trial late-7
 # the correction's nand4 at fanout 8 read 0.056 pF estimated and 0.122 pF extracted, and the
-# stage's -0.013 ns by its estimate came out -1.639 ns. The sizing therefore estimates signal
-# wires at LATE_WIRE_SCALE times the platform's resistance and capacitance per micron. Each
-# pass repairs on an estimate of the legal places of the pass before, so the last
-# legalization's moves are repaired too.
-set wire_scale [setting LATE_WIRE_SCALE 2.0]
-set stream [open $rc_script]
-set rc_text [read $stream]
-close $stream
-if {![regexp {set_wire_rc -signal -resistance ([0-9.eE+-]+) -capacitance ([0-9.eE+-]+)} $rc_text -> wire_r wire_c]} {
-  error "late_change: no signal wire RC in $rc_script"
-}
-set_wire_rc -signal -resistance [expr {$wire_scale * $wire_r}] -capacitance [expr {$wire_scale * $wire_c}]
+# stage's -0.013 ns by its estimate (taken before its last legalization) came out -1.639 ns.
+# The sizing therefore repairs to a setup margin of LATE_SETUP_MARGIN, and each pass repairs on
+# an estimate of the legal places of the pass before, so the last legalization's moves are
+# repaired too. (Twice the wire RC instead made 5,488 base endpoints fail by the estimate, to
+# -3.7 ns, in trial late-9.)
+set setup_margin [setting LATE_SETUP_MARGIN 0.3]
 set sizing_passes [setting LATE_SIZING_PASSES 2]
 set stage_cells [llength $added]
 set sizing_cells 0
@@ -861,10 +855,11 @@ for {set pass 1} {$pass <= $sizing_passes} {incr pass} {
       lappend kept_instances $inst
     }
   }
-  # The repair may buffer only nets whose every pin is on a new cell: a base cell's pin is held,
+  # The repair may buffer only nets whose every load is a new cell: a base cell's pin is held,
   # and the resizer stops on a net whose loads it cannot move (trial late-8: RSZ-3006 on
   # round_enable_pending, whose other loads are base scan inputs). New drivers of base nets
-  # are still sized.
+  # are still sized. Its moves are sizing and buffering: a pin swap or a clone on a new cell
+  # that reads a held net would move that pin (trial late-9: ODB-0372 on an XOR's input).
   set new_nets [dict create]
   foreach inst $added {
     foreach iterm [$inst getITerms] {
@@ -873,7 +868,7 @@ for {set pass 1} {$pass <= $sizing_passes} {incr pass} {
         continue
       }
       set all_new 1
-      foreach other [$net getITerms] {
+      foreach other [sinks $net] {
         if {![dict exists $new [[$other getInst] getName]]} {
           set all_new 0
           break
@@ -897,7 +892,7 @@ for {set pass 1} {$pass <= $sizing_passes} {incr pass} {
   }
   set_dont_use $repair_dont_use
   repair_design
-  repair_timing -setup -skip_buffer_removal
+  repair_timing -setup -setup_margin $setup_margin -sequence sizeup,buffer
   # Chains of the repair's own rebuffer cells go, as in the flow's stages, but only among the
   # cells that the repair added here: the base's cells stay.
   set chained {}
@@ -919,7 +914,7 @@ for {set pass 1} {$pass <= $sizing_passes} {incr pass} {
     remove_buffers {*}$chained
     repair_design
   }
-  repair_timing -setup -sequence sizeup,swap
+  repair_timing -setup -setup_margin $setup_margin -sequence sizeup
   foreach inst $kept_instances {
     $inst setDoNotTouch 0
   }
@@ -944,12 +939,11 @@ for {set pass 1} {$pass <= $sizing_passes} {incr pass} {
   }
   legalize_new
   estimate_parasitics -placement
-  puts "late_change: sizing pass $pass: worst slack [format %.3f [worst_slack -max -corner slow]] ns on the scaled estimate after legalization"
+  puts "late_change: sizing pass $pass: worst slack [format %.3f [worst_slack -max -corner slow]] ns on the estimate after legalization"
 }
 report_checks -through [get_pins $prefix.*/*] -path_delay max -digits 3 > $reports/late_rounding_sized.rpt
 elapsed "sizing: $sizing_cells cells added by repair in $sizing_passes passes ($chained_total chained ones removed), worst slack\
-  [format %.3f [worst_slack -max -corner slow]] ns on the scaled estimate (before sizing [format %.3f $rounding_slack_unsized] ns)"
-source $rc_script
+  [format %.3f [worst_slack -max -corner slow]] ns on the placement's estimate (before sizing [format %.3f $rounding_slack_unsized] ns)"
 
 set moved 0
 dict for {name location} $before {
