@@ -463,8 +463,11 @@ proc feed {net pins} {
       set loads [lmap iterm [sinks $net] {
         expr {[[$iterm getMTerm] getName] eq "SCD" ? $iterm : [continue]}}]
       if {![llength $loads]} {
+        # Otherwise the load with the most setup slack in the base goes, the farthest of equals:
+        # in trial late-10 the farthest load of the boundary unit's shift select was a loop mux,
+        # and the new buffer ahead of it (0.54 ns) sat on the worst path.
         lassign [center [[driver_of $net] getInst]] x y
-        set distances {}
+        set ranked {}
         foreach iterm [sinks $net] {
           # Another fanout buffer of the stage is never handed on, which would chain them: in
           # trial late-6 the boundary unit's shift select reached the cone through three, 1.0 ns.
@@ -472,9 +475,10 @@ proc feed {net pins} {
             continue
           }
           lassign [center [$iterm getInst]] load_x load_y
-          lappend distances $iterm [expr {hypot($load_x - $x, $load_y - $y)}]
+          lappend ranked [list $iterm [base_slack $iterm] [expr {hypot($load_x - $x, $load_y - $y)}]]
         }
-        set loads [lindex [lsort -real -decreasing -stride 2 -index 1 $distances] 0]
+        set ranked [lsort -real -decreasing -index 2 $ranked]
+        set loads [lindex [lsort -real -decreasing -index 1 $ranked] 0 0]
       }
       move_pin [lindex $loads 0] $copy
     }
@@ -505,6 +509,34 @@ proc add_fed {name master connections feeds} {
   }
   return $inst
 }
+
+# BASE SLACK
+# Setup slack of the base's loads on register outputs and their buffer trees in the edited
+# units, on the placement's estimate before any edit, for the fanout feed's choice of a load to
+# hand on. A load that the table misses counts as the worst.
+estimate_parasitics -placement
+set base_slacks [dict create]
+foreach inst [$block getInsts] {
+  if {![is_register $inst] || ![regexp {^(core\.(boundary|internal_0|sequencer)|config_sync)\.} [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm Q]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  foreach net [buffer_tree [$output getNet]] {
+    foreach iterm [sinks $net] {
+      set key [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      set slack [get_property [get_pins $key] slack_max]
+      dict set base_slacks $key [expr {[string is double -strict $slack] ? min($slack, 1e6) : 1e6}]
+    }
+  }
+}
+proc base_slack {iterm} {
+  set key [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  return [expr {[dict exists $::base_slacks $key] ? [dict get $::base_slacks $key] : -1e6}]
+}
+elapsed "base slack of [dict size $base_slacks] register loads"
 
 set base_instances [llength [$block getInsts]]
 set fill [llength [lmap inst [$block getInsts] {expr {[string match sg13g2_fill* [master_name $inst]] ? 1 : [continue]}}]]
@@ -764,6 +796,15 @@ dict set position [$round_buffer getName] [list $x $y]
 for {set pass 0} {$pass < 80} {incr pass} {
   foreach inst $added {
     if {$inst eq $round_flop || $inst eq $round_buffer} {
+      continue
+    }
+    # Each sum bit's buffer sits beside its XOR, so that the buffer, which the sizing can size,
+    # drives the wire to the bit's loads: in trial late-10 the unit XOR drove 0.06 pF of wire
+    # to its buffer (0.84 ns).
+    if {[regexp {\.round_buffer_([0-9]+)$} [$inst getName] -> bit]} {
+      if {[dict exists $position $prefix.round_xor_$bit]} {
+        dict set position [$inst getName] [dict get $position $prefix.round_xor_$bit]
+      }
       continue
     }
     set total 0.0
