@@ -444,10 +444,7 @@ proc feed {net pins} {
   # one more load.
   set copies {}
   foreach copy [buffer_tree [source_of $net]] {
-    # The stage's own fanout buffers are no copies to tap: a tap on one would chain them, and
-    # its place is not yet known (trial late-12: two buf_16 in series, one at the origin).
-    if {[llength [sinks $copy]] + 1 > $cts_cluster_size
-        || ([llength [$copy getBTerms]] == 0 && [lsearch -exact $::added [[driver_of $copy] getInst]] >= 0)} {
+    if {[llength [sinks $copy]] + 1 > $cts_cluster_size} {
       continue
     }
     if {$copy eq $net} {
