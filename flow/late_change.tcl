@@ -428,7 +428,6 @@ proc buffer_tree {net} {
 }
 
 set fanout_buffers 0
-set fanout_anchor [dict create]
 proc feed {net pins} {
   global cts_cluster_size
   if {[llength $pins] > $cts_cluster_size} {
@@ -437,14 +436,9 @@ proc feed {net pins} {
     }
     return
   }
-  # Every group of new loads hangs on a new buffer of its own, beside the driver of the copy
-  # that it taps, so that a base net gains one short stub and not the new cells' wires: in
-  # trial late-11 the correction's loads on the held values' copies slowed the base's own
-  # diagonal sum by about 0.5 ns. The copy is the one nearest the source's driver with room for
-  # one more load.
   set copies {}
   foreach copy [buffer_tree [source_of $net]] {
-    if {[llength [sinks $copy]] + 1 > $cts_cluster_size} {
+    if {[llength [sinks $copy]] + [llength $pins] > $cts_cluster_size} {
       continue
     }
     if {$copy eq $net} {
@@ -459,46 +453,45 @@ proc feed {net pins} {
   }
   if {[llength $copies]} {
     set net [lindex [lsort -real -stride 2 -index 1 $copies] 0]
-  } elseif {[llength $pins] + 1 > $cts_cluster_size} {
-    # Too many for one new buffer beside the load the net hands it: two groups, each fed alone
+  } elseif {[llength $pins] + ([llength [sinks $net]] >= $cts_cluster_size) <= $cts_cluster_size} {
+    set copy [new_net late_fanout_net_$::fanout_buffers]
+    set buffer [add_cell late_fanout_buffer_$::fanout_buffers sg13g2_buf_2 [list A $net X $copy]]
+    incr ::fanout_buffers
+    # A full net hands one load to the new buffer, a scan input where it has one, since the
+    # shift path has time to spare.
+    if {[llength [sinks $net]] > $cts_cluster_size} {
+      set loads [lmap iterm [sinks $net] {
+        expr {[[$iterm getMTerm] getName] eq "SCD" ? $iterm : [continue]}}]
+      if {![llength $loads]} {
+        # Otherwise the load with the most setup slack in the base goes, the farthest of equals:
+        # in trial late-10 the farthest load of the boundary unit's shift select was a loop mux,
+        # and the new buffer ahead of it (0.54 ns) sat on the worst path.
+        lassign [center [[driver_of $net] getInst]] x y
+        set ranked {}
+        foreach iterm [sinks $net] {
+          # Another fanout buffer of the stage is never handed on, which would chain them: in
+          # trial late-6 the boundary unit's shift select reached the cone through three, 1.0 ns.
+          if {[$iterm getInst] eq $buffer || [lsearch -exact $::added [$iterm getInst]] >= 0} {
+            continue
+          }
+          lassign [center [$iterm getInst]] load_x load_y
+          lappend ranked [list $iterm [base_slack $iterm] [expr {hypot($load_x - $x, $load_y - $y)}]]
+        }
+        set ranked [lsort -real -decreasing -index 2 $ranked]
+        set loads [lindex [lsort -real -decreasing -index 1 $ranked] 0 0]
+      }
+      move_pin [lindex $loads 0] $copy
+    }
+    set net $copy
+  } elseif {[llength $pins] > 1} {
+    # Too many for one new buffer beside the loads the net hands it: two groups, each fed alone
     set half [expr {[llength $pins] / 2}]
     feed $net [lrange $pins 0 [expr {$half - 1}]]
     feed $net [lrange $pins $half end]
     return
+  } else {
+    error "late_change: [$net getName] has no room for [llength $pins] more loads"
   }
-  set copy [new_net late_fanout_net_$::fanout_buffers]
-  set buffer [add_cell late_fanout_buffer_$::fanout_buffers sg13g2_buf_2 [list A $net X $copy]]
-  incr ::fanout_buffers
-  if {[llength [$net getBTerms]]} {
-    error "late_change: [$net getName] is a port's net, which the stage does not tap"
-  }
-  dict set ::fanout_anchor [$buffer getName] [[driver_of $net] getInst]
-  # A full net hands one load to the new buffer, a scan input where it has one, since the
-  # shift path has time to spare.
-  if {[llength [sinks $net]] > $cts_cluster_size} {
-    set loads [lmap iterm [sinks $net] {
-      expr {[[$iterm getMTerm] getName] eq "SCD" ? $iterm : [continue]}}]
-    if {![llength $loads]} {
-      # Otherwise the load with the most setup slack in the base goes, the farthest of equals:
-      # in trial late-10 the farthest load of the boundary unit's shift select was a loop mux,
-      # and the new buffer ahead of it (0.54 ns) sat on the worst path.
-      lassign [center [[driver_of $net] getInst]] x y
-      set ranked {}
-      foreach iterm [sinks $net] {
-        # Another fanout buffer of the stage is never handed on, which would chain them: in
-        # trial late-6 the boundary unit's shift select reached the cone through three, 1.0 ns.
-        if {[$iterm getInst] eq $buffer || [lsearch -exact $::added [$iterm getInst]] >= 0} {
-          continue
-        }
-        lassign [center [$iterm getInst]] load_x load_y
-        lappend ranked [list $iterm [base_slack $iterm] [expr {hypot($load_x - $x, $load_y - $y)}]]
-      }
-      set ranked [lsort -real -decreasing -index 2 $ranked]
-      set loads [lindex [lsort -real -decreasing -index 1 $ranked] 0 0]
-    }
-    move_pin [lindex $loads 0] $copy
-  }
-  set net $copy
   touch $net
   foreach pin $pins {
     $pin connect $net
@@ -808,11 +801,6 @@ for {set pass 0} {$pass < 80} {incr pass} {
     # Each sum bit's buffer sits beside its XOR, so that the buffer, which the sizing can size,
     # drives the wire to the bit's loads: in trial late-10 the unit XOR drove 0.06 pF of wire
     # to its buffer (0.84 ns).
-    # A fanout buffer stays beside the driver of the net it taps.
-    if {[dict exists $fanout_anchor [$inst getName]]} {
-      dict set position [$inst getName] [center [dict get $fanout_anchor [$inst getName]]]
-      continue
-    }
     if {[regexp {\.round_buffer_([0-9]+)$} [$inst getName] -> bit]} {
       if {[dict exists $position $prefix.round_xor_$bit]} {
         dict set position [$inst getName] [dict get $position $prefix.round_xor_$bit]
