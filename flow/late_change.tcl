@@ -436,62 +436,74 @@ proc feed {net pins} {
     }
     return
   }
-  # Every group of new loads hangs on a new buffer of its own, so that a base net gains one load
-  # and not the new cells' pins and wires: in trial late-14 six of the correction's loads on
-  # held_value[11]'s own net took it from 0.04 to 0.10 pF and slowed the base's diagonal sum
-  # by 0.24 ns there. The copy is the one nearest the source's driver with room for one more
-  # load; the stage's own fanout buffers are no copies (trial late-12 chained two).
+  # Among the copies with room, the one whose base loads have the most setup slack takes the
+  # new loads, the nearest to the source's driver of equals: in trial late-11 the nearest copies
+  # of the held values, on the base's diagonal sum, took the correction's loads and slowed that
+  # sum by about 0.5 ns.
   set copies {}
   foreach copy [buffer_tree [source_of $net]] {
-    if {[llength [sinks $copy]] + 1 > $cts_cluster_size || [llength [$copy getBTerms]]
-        || [lsearch -exact $::added [[driver_of $copy] getInst]] >= 0} {
+    if {[llength [sinks $copy]] + [llength $pins] > $cts_cluster_size} {
       continue
     }
-    lassign [center [[driver_of $net] getInst]] x y
-    lassign [center [[driver_of $copy] getInst]] copy_x copy_y
-    lappend copies $copy [expr {$copy eq $net ? -1 : hypot($copy_x - $x, $copy_y - $y)}]
+    set least 1e6
+    foreach iterm [sinks $copy] {
+      if {[lsearch -exact $::added [$iterm getInst]] < 0 && ![is_buffer [$iterm getInst]]} {
+        set least [expr {min($least, [base_slack $iterm])}]
+      }
+    }
+    set least [expr {round($least * 100) / 100.0}]
+    if {$copy eq $net} {
+      lappend copies [list $copy $least -1]
+    } elseif {[llength [$copy getBTerms]] || [llength [$net getBTerms]]} {
+      lappend copies [list $copy $least 1e12]
+    } else {
+      lassign [center [[driver_of $net] getInst]] x y
+      lassign [center [[driver_of $copy] getInst]] copy_x copy_y
+      lappend copies [list $copy $least [expr {hypot($copy_x - $x, $copy_y - $y)}]]
+    }
   }
   if {[llength $copies]} {
-    set net [lindex [lsort -real -stride 2 -index 1 $copies] 0]
-  } elseif {[llength $pins] + 1 > $cts_cluster_size} {
-    # Too many for one new buffer beside the load the net hands it: two groups, each fed alone
+    set copies [lsort -real -index 2 $copies]
+    set net [lindex [lsort -real -decreasing -index 1 $copies] 0 0]
+  } elseif {[llength $pins] + ([llength [sinks $net]] >= $cts_cluster_size) <= $cts_cluster_size} {
+    set copy [new_net late_fanout_net_$::fanout_buffers]
+    set buffer [add_cell late_fanout_buffer_$::fanout_buffers sg13g2_buf_2 [list A $net X $copy]]
+    incr ::fanout_buffers
+    # A full net hands one load to the new buffer, a scan input where it has one, since the
+    # shift path has time to spare.
+    if {[llength [sinks $net]] > $cts_cluster_size} {
+      set loads [lmap iterm [sinks $net] {
+        expr {[[$iterm getMTerm] getName] eq "SCD" ? $iterm : [continue]}}]
+      if {![llength $loads]} {
+        # Otherwise the load with the most setup slack in the base goes, the farthest of equals:
+        # in trial late-10 the farthest load of the boundary unit's shift select was a loop mux,
+        # and the new buffer ahead of it (0.54 ns) sat on the worst path.
+        lassign [center [[driver_of $net] getInst]] x y
+        set ranked {}
+        foreach iterm [sinks $net] {
+          # Another fanout buffer of the stage is never handed on, which would chain them: in
+          # trial late-6 the boundary unit's shift select reached the cone through three, 1.0 ns.
+          if {[$iterm getInst] eq $buffer || [lsearch -exact $::added [$iterm getInst]] >= 0} {
+            continue
+          }
+          lassign [center [$iterm getInst]] load_x load_y
+          lappend ranked [list $iterm [base_slack $iterm] [expr {hypot($load_x - $x, $load_y - $y)}]]
+        }
+        set ranked [lsort -real -decreasing -index 2 $ranked]
+        set loads [lindex [lsort -real -decreasing -index 1 $ranked] 0 0]
+      }
+      move_pin [lindex $loads 0] $copy
+    }
+    set net $copy
+  } elseif {[llength $pins] > 1} {
+    # Too many for one new buffer beside the loads the net hands it: two groups, each fed alone
     set half [expr {[llength $pins] / 2}]
     feed $net [lrange $pins 0 [expr {$half - 1}]]
     feed $net [lrange $pins $half end]
     return
+  } else {
+    error "late_change: [$net getName] has no room for [llength $pins] more loads"
   }
-  if {[llength [$net getBTerms]]} {
-    error "late_change: [$net getName] is a port's net, which the stage does not tap"
-  }
-  set copy [new_net late_fanout_net_$::fanout_buffers]
-  set buffer [add_cell late_fanout_buffer_$::fanout_buffers sg13g2_buf_2 [list A $net X $copy]]
-  incr ::fanout_buffers
-  # A full net hands one load to the new buffer, a scan input where it has one, since the
-  # shift path has time to spare.
-  if {[llength [sinks $net]] > $cts_cluster_size} {
-    set loads [lmap iterm [sinks $net] {
-      expr {[[$iterm getMTerm] getName] eq "SCD" ? $iterm : [continue]}}]
-    if {![llength $loads]} {
-      # Otherwise the load with the most setup slack in the base goes, the farthest of equals:
-      # in trial late-10 the farthest load of the boundary unit's shift select was a loop mux,
-      # and the new buffer ahead of it (0.54 ns) sat on the worst path.
-      lassign [center [[driver_of $net] getInst]] x y
-      set ranked {}
-      foreach iterm [sinks $net] {
-        # Another fanout buffer of the stage is never handed on, which would chain them: in
-        # trial late-6 the boundary unit's shift select reached the cone through three, 1.0 ns.
-        if {[$iterm getInst] eq $buffer || [lsearch -exact $::added [$iterm getInst]] >= 0} {
-          continue
-        }
-        lassign [center [$iterm getInst]] load_x load_y
-        lappend ranked [list $iterm [base_slack $iterm] [expr {hypot($load_x - $x, $load_y - $y)}]]
-      }
-      set ranked [lsort -real -decreasing -index 2 $ranked]
-      set loads [lindex [lsort -real -decreasing -index 1 $ranked] 0 0]
-    }
-    move_pin [lindex $loads 0] $copy
-  }
-  set net $copy
   touch $net
   foreach pin $pins {
     $pin connect $net
