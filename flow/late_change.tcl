@@ -436,35 +436,23 @@ proc feed {net pins} {
     }
     return
   }
-  # Among the copies with room, the one whose base loads have the most setup slack takes the
-  # new loads, the nearest to the source's driver of equals: in trial late-11 the nearest copies
-  # of the held values, on the base's diagonal sum, took the correction's loads and slowed that
-  # sum by about 0.5 ns.
   set copies {}
   foreach copy [buffer_tree [source_of $net]] {
     if {[llength [sinks $copy]] + [llength $pins] > $cts_cluster_size} {
       continue
     }
-    set least 1e6
-    foreach iterm [sinks $copy] {
-      if {[lsearch -exact $::added [$iterm getInst]] < 0 && ![is_buffer [$iterm getInst]]} {
-        set least [expr {min($least, [base_slack $iterm])}]
-      }
-    }
-    set least [expr {round($least * 100) / 100.0}]
     if {$copy eq $net} {
-      lappend copies [list $copy $least -1]
+      lappend copies $copy -1
     } elseif {[llength [$copy getBTerms]] || [llength [$net getBTerms]]} {
-      lappend copies [list $copy $least 1e12]
+      lappend copies $copy 1e12
     } else {
       lassign [center [[driver_of $net] getInst]] x y
       lassign [center [[driver_of $copy] getInst]] copy_x copy_y
-      lappend copies [list $copy $least [expr {hypot($copy_x - $x, $copy_y - $y)}]]
+      lappend copies $copy [expr {hypot($copy_x - $x, $copy_y - $y)}]
     }
   }
   if {[llength $copies]} {
-    set copies [lsort -real -index 2 $copies]
-    set net [lindex [lsort -real -decreasing -index 1 $copies] 0 0]
+    set net [lindex [lsort -real -stride 2 -index 1 $copies] 0]
   } elseif {[llength $pins] + ([llength [sinks $net]] >= $cts_cluster_size) <= $cts_cluster_size} {
     set copy [new_net late_fanout_net_$::fanout_buffers]
     set buffer [add_cell late_fanout_buffer_$::fanout_buffers sg13g2_buf_2 [list A $net X $copy]]
