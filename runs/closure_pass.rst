@@ -166,7 +166,7 @@ The term loop (into the internal unit's term registers) keeps +0.151 ns in f16's
 The late change on the routed base
 ----------------------------------
 
-The late stage (flow/late_change.tcl) edits the internal unit's two loop adders in place. The boundary unit's carry-in cannot be edited so: in the trimmed netlist the diagonal sum's bit 0 comes from an a21oi and update path 0's bit-0 carry is recomputed from the compressor's inputs, on no one net (trial late-2). A 405-cell rounded sum beside the loop, muxed onto the diagonal sum, read -9.698 ns extracted (trial late-3). The stage now removes the base's cone of the diagonal sum and copies the ECO synthesis's cone of the same 26 bits, cell for cell (scripts/late_cone.py), then places the new cells with every base cell held, sizes them, and routes the changed nets.
+The late stage (flow/late_change.tcl) edits the internal unit's two loop adders in place. The boundary unit's carry-in cannot be edited so: in the trimmed netlist the diagonal sum's bit 0 comes from an a21oi and update path 0's bit-0 carry is recomputed from the compressor's inputs, on no one net (trial late-2). A 405-cell rounded sum beside the loop, muxed onto the diagonal sum, read -9.698 ns extracted (trial late-3). The stage now removes the base's cone of the diagonal sum and copies the ECO synthesis's cone of the same 26 bits, cell for cell (scripts/late_cone.py, removed at commit ``676e62f``), then places the new cells with every base cell held, sizes them, and routes the changed nets.
 
 .. list-table::
    :header-rows: 1
@@ -185,6 +185,8 @@ The late stage (flow/late_change.tcl) edits the internal unit's two loop adders 
      - 810 cells added (772 of the edit, 54 of them fanout buffers, and 38 of the repair after 135 chained rebuffer cells of the repair removed), 285 removed, 0 moved; -1.155 ns by the placement's estimate after sizing; 1,033 nets routed again in 20.6 min with no routing or antenna violation after one antenna round; extracted: setup -1.409 ns (TNS -104.7 ns), hold +0.053 ns fast, round_enable's path -0.339 ns; ECO round 1 reached -1.311 ns (TNS -91.6 ns) with 43 cells new, resized or moved and no routing violation or island, and round 2 was stopped
 
 Late-6's worst path runs from the boundary unit's shift select (``shift_copy[0].select_register.q[1]``) through three of the stage's fanout buffers in a chain (1.0 ns before the first cone gate), 20 cone gates and the base's two buffers to the far term register (``storage[1].term_diagonal[24]``, 0.9 ns), with the capture clock 0.56 ns ahead of the launch. The chain came from the stage's fanout feed, which handed a full net's farthest load, one of its own earlier buffers, to the next buffer; the feed now never hands on one of its own cells. On f15's tree database the cone then read -0.712 ns after sizing, its worst path now from ``held_value[6]`` through the cone's unit-drive gates (a nand3 and an a221oi at 0.41 and 0.63 ns on slews of 0.44 and 0.51 ns). The copied cone is deeper than the base's by the rounding's selection and carry-in (about two gates), and its cells land up to 227 um from their targets, since the free sites near the loop are few. The boundary loop keeps +0.178 ns in the base, so the late change does not yet close there; it stays open.
+
+Since commit ``676e62f`` the stage no longer copies a cone: the ECO revision's diagonal sum is the base's sum minus ``r = !carry_in``, and subtracting ``r`` flips bit ``i`` when ``r`` is set and the compressor's half sums below ``i`` are all ones, so the stage keeps the base's cone and XORs a flip term (flow/late_rounding.sv, 426 cells after synthesis's buffers) onto each of the 26 bits, at the end of the bit's logic ahead of its inverters and buffers. Trials late-7 to late-15 (runs/runs.csv) took that from -1.639 ns to -0.592 ns extracted after the stage, with 564 to 596 cells added and none moved; the record "The term loop from placement to sign-off, in both revisions" follows the loops through them and through run f17.
 
 What failed or went unchecked
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

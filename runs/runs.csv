@@ -73,3 +73,12 @@ eco-f15b,f15's routed database with the committed island step (1304e1e: the left
 f16,trimmed RTL (every stage from an empty build folder at 16e7c11: port leaves settled again after the second SRAM step),sign-off (SIGNOFF PASS),0.102,0.000,0.052,0,0,1727704,64482,"make signoff base half in 3 h 2 min beside other runs; floorplan 51.93%; placement -0.180 (ideal clocks); tree 29 min, mean 2.767 ns, port registers -0.254/+0.190 ns, term loop +0.064; global route overflow 0, -0.214/-0.992, hold +0.050 fast, term loop +0.011; detailed route 67 min, 14,728 to 0; ECO round 1 -0.439 to +0.048 (one capacitance miss), round 2 +0.102; sign-off 29 passed, term loop +0.151 ns, diagonal loop +0.178 ns, port skew 0.286 ns, 114.24 mW, 93,700 placed; its ECO-revision half stopped in synthesis"
 late-5,the late change on f15's final database (flow/late_change.tcl of d6b7f4c),late stage (lost),,,,,,,,"sizing -1.116 ns by the placement's estimate; the stage's script was edited while it ran and the session stopped after routing with STA-0341, so no result"
 late-6,the late change on f16's final database (flow/late_change.tcl of 1304e1e),late stage (trial; ECO rounds after it),-1.409,,0.053,0,0,,,"810 cells added (699 cone cells, 54 fanout and 38 repair buffers and the internal units' edits), 0 moved, 285 removed; 1,033 nets routed again with no violation after one antenna round (34 min, 8 threads); extracted -1.409 ns from shift_copy[0].select_register.q[1] through three chained fanout buffers of the stage into storage[1].term_diagonal[24]; round_enable path -0.339 ns; ECO round 1 (43 cells new, resized or moved, 83 nets routed again, no violation, no island) reached -1.311 ns, TNS -104.7 to -91.6 ns; round 2 stopped to free the cores"
+late-7,the late change on f16's final database (flow/late_change.tcl of 676e62f: the rounding as a flip term XORed onto the base's 26 diagonal sum nets),late stage (trial; ECO round 1 stopped),-1.639,,0.053,0,0,,,"529 cells added (415 correction cells, 26 XORs, 63 fanout buffers, 6 repair buffers and the internal units' edits), 0 moved, 1 removed; 636 nets routed again with no violation (18 min); -0.013 ns by the placement's estimate before the last legalization, -1.639 ns extracted through a unit nand4 of the correction at fanout 8 (0.122 pF, 1.84 ns) and the unit XOR of bit 13 (1.0 ns); ECO round 1 stopped with RSZ-0074 on a correction net; sign-off's equivalence check (--only equiv on its database) found 1 of 11,883 registers different, held_value[22]"
+late-8,late-7 with sizing on twice the wire RC in two passes (commit 9ed39e7),late stage (stopped),,,,,,,,"the first sizing pass stopped with RSZ-3006 on round_enable_pending, whose other loads are base scan inputs"
+late-9,late-8 with the XOR ahead of each sum bit's inverters and buffers (commit 42b0604; LATE_ROUTE=0),late stage (stopped),,,,,,,,"twice the wire RC made 5,488 base endpoints fail by the estimate (-3.718 ns); the repair stopped with ODB-0372 on a pin swap at an XOR's held input"
+late-10,the late change on f16's final database (commit 687540b: sizing to a 0.3 ns margin in two passes; buffer after each XOR; sizing and buffering on nets whose every load is new),late stage (trial; ECO round 1),-0.837,-25.744,0.053,0,0,,,"564 cells added, 0 moved, 1 removed; -0.040 ns by the placement's estimate; 671 nets routed again with no violation; extracted -0.837 ns through bit 21's unit XOR driving 0.06 pF to its buffer (0.84 ns) and a shift-select load handed to a new fanout buffer (0.54 ns); ECO round 1 (sizing and pin swaps) -0.389 ns; round 2 stopped as superseded"
+late-11,late-10 with each sum bit's buffer beside its XOR and the most-slack load handed on (commit a820bac),late stage (trial),-0.649,,0.053,0,0,,,"564 cells added, 0 moved, 1 removed; -0.039 ns by the estimate, new cells up to 228 um from their targets; 671 nets routed again, one antenna round, no violation (38 min); extracted -0.649 ns from held_value[11] to storage[1].term_diagonal[24]: the XOR and its buffer take 0.42 ns and the held values' copies, loaded with the correction's inputs, about 0.5 ns more than in f16"
+late-12,late-11 with a new buffer beside the tapped driver for every group of new loads (commit f38086e; LATE_ROUTE=0),late stage (trial; placement estimate),-2.751,,,,,,,"the feed tapped its own buffers in a chain, one left at the origin (new cells up to 2,285 um from their targets)"
+late-13,late-12 with no tap on the stage's own buffers (commit 31981d5; LATE_ROUTE=0),late stage (trial; placement estimate),-1.866,,,,,,,"the new buffers landed up to 389 um from their drivers in the full loop area; -1.866 ns by the estimate; both commits reverted"
+late-14,late-11 with new loads on the copy whose base loads have the most slack (commit b715818),late stage (trial),-0.592,,0.053,0,0,,,"564 cells added, 0 moved, 1 removed; -0.033 ns by the estimate; one antenna round, no violation; extracted -0.592 ns from held_value[11] to storage[1].term_diagonal[24]: the held value's own net, whose base loads are buffers, took six correction loads (fanout 2 to 8, 0.04 to 0.10 pF, +0.24 ns against f16)"
+late-15,late-14 with every group of new loads behind a new buffer of its own on the nearest copy with room (commit ccea316),late stage (trial),-0.683,,0.053,0,0,,,"596 cells added (92 fanout buffers), 0 moved, 1 removed; +0.102 ns by the placement's estimate; one antenna round, no violation; extracted -0.683 ns, now through the correction itself: held_value[25] through two fanout buffers to an or4 (0.68 ns) and a nor3 at 0.07 pF (1.24 ns, 1.41 ns slew) of the flip term's prefix, then the XOR and its buffer, into storage[1].term_diagonal[23]; the base's diagonal sum no longer the worst"
