@@ -14,9 +14,7 @@ if {![info exists ::env(ECO_ROUND)]} {
   # This script is the driver, and with ECO_ROUND set it runs one round. A round after the
   # first that fails leaves the previous round's database as the result, and the summary
   # says so with roundN_failed.
-  # The late stage's database gets up to four (flow/late.mk): in run f17 its sizing rounds went
-  # from -0.649 to -0.105 and -0.049 ns and stopped at the base's limit of two.
-  set eco_rounds [setting ECO_ROUNDS 2]
+  set eco_rounds 2
   set reports $flow_dir/reports
   set round_script [file normalize [info script]]
   set summary [open $reports/eco_summary.txt w]

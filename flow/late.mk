@@ -62,7 +62,7 @@ $(LATE_DIR)/eco.odb: $(LATE_DIR)/eco.stamp
 	cp $(LATE_DIR)/late.odb $(LATE_DIR)/route.odb
 	@if grep -qx "eco_needed 1" $(LATE_DIR)/reports/late_summary.txt; then \
 	  echo "eco: $(LATE_DIR)/logs/eco.log"; \
-	  $(LATE_ENV) ECO_SIZING_ONLY=1 ECO_ROUNDS=4 openroad -no_init -exit flow/eco.tcl > $(LATE_DIR)/logs/eco.log 2>&1 \
+	  $(LATE_ENV) ECO_SIZING_ONLY=1 openroad -no_init -exit flow/eco.tcl > $(LATE_DIR)/logs/eco.log 2>&1 \
 	    || { tail -40 $(LATE_DIR)/logs/eco.log; exit 1; }; \
 	else \
 	  echo "eco: the late stage met setup, hold, slew and capacitance, no ECO round"; \
