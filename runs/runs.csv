@@ -82,3 +82,5 @@ late-12,late-11 with a new buffer beside the tapped driver for every group of ne
 late-13,late-12 with no tap on the stage's own buffers (commit 31981d5; LATE_ROUTE=0),late stage (trial; placement estimate),-1.866,,,,,,,"the new buffers landed up to 389 um from their drivers in the full loop area; -1.866 ns by the estimate; both commits reverted"
 late-14,late-11 with new loads on the copy whose base loads have the most slack (commit b715818),late stage (trial),-0.592,,0.053,0,0,,,"564 cells added, 0 moved, 1 removed; -0.033 ns by the estimate; one antenna round, no violation; extracted -0.592 ns from held_value[11] to storage[1].term_diagonal[24]: the held value's own net, whose base loads are buffers, took six correction loads (fanout 2 to 8, 0.04 to 0.10 pF, +0.24 ns against f16)"
 late-15,late-14 with every group of new loads behind a new buffer of its own on the nearest copy with room (commit ccea316),late stage (trial),-0.683,,0.053,0,0,,,"596 cells added (92 fanout buffers), 0 moved, 1 removed; +0.102 ns by the placement's estimate; one antenna round, no violation; extracted -0.683 ns, now through the correction itself: held_value[25] through two fanout buffers to an or4 (0.68 ns) and a nor3 at 0.07 pF (1.24 ns, 1.41 ns slew) of the flip term's prefix, then the XOR and its buffer, into storage[1].term_diagonal[23]; the base's diagonal sum no longer the worst"
+f17,trimmed RTL and the late change (make signoff from an empty build folder; checkout 676e62f moved to 687540b before the ECO stage and to a820bac before the late stage),sign-off (base SIGNOFF PASS; ECO revision SIGNOFF FAIL on slack),-0.049,-0.095,0.053,0,0,1734460,67906,"base half: final DEF identical to f16's, SIGNOFF PASS abf (29 passed), term loop +0.151, diagonal loop +0.178; ECO half: late stage 564 cells added, 0 moved, 1 removed, 671 nets routed again, one antenna round, no violation, -0.649 ns extracted; ECO rounds (sizing and pin swaps) -0.105 and -0.049 ns; fill and GDS; floorplan check and scan shift of every chain passed; SIGNOFF FAIL abf_eco: 29 passed, failed slack (setup -0.049 ns, shift_copy[0].select_register.q[0] to storage[1].term_diagonal[22], 4 of 24,552 endpoints, 0.095 ns in all); equiv, frozen and goals passed (cells_added 564, cells_moved 16, 580 of 937); term loop +0.206 ns; hold +0.053 ns fast; 114.54 mW; std-cell area and cells are the ECO revision's"
+eco-f17c,one more ECO round of sizing and pin swaps by hand on f17's ECO database (flow/eco.tcl of a820bac with ECO_SIZING_ONLY=1 on a copy),ECO round (trial),-0.174,,0.053,0,0,,,"5 cells resized or moved and 10 nets routed again; -0.049 ns before, -0.174 ns after its routing; not kept"

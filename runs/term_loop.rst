@@ -1,7 +1,7 @@
 The term loop from placement to sign-off, in both revisions
 ===========================================================
 
-This record follows the internal unit's term loop, the one-cycle update of a stored term (specification, section "Term loop"), and beside it the boundary unit's diagonal loop, which the specification builds the same way, through the base revision's run f16 and the late change's stage on f16's final database. Timing is setup at the slow corner (func mode), extracted as sign-off extracts (the kit's OpenRCX rules, capacitance scaled by 1.12), unless a line names the placement's estimate. "Slack" is the worst over the 1,728 data pins of the term registers (``core.internal_0.storage[N].term_real`` and ``term_imag``), or over the 208 of the diagonal registers (``core.boundary.storage[N].term_diagonal``).
+This record follows the internal unit's term loop, the one-cycle update of a stored term (specification, section "Term loop"), and beside it the boundary unit's diagonal loop, which the specification builds the same way, through the base revision's runs f16 and f17 and the late change's trials and run f17. Timing is setup at the slow corner (func mode), extracted as sign-off extracts (the kit's OpenRCX rules, capacitance scaled by 1.12), unless a line names the placement's estimate. "Slack" is the worst over the 1,728 data pins of the term registers (``core.internal_0.storage[N].term_real`` and ``term_imag``), or over the 208 of the diagonal registers (``core.boundary.storage[N].term_diagonal``).
 
 How the loop was closed
 -----------------------
@@ -15,8 +15,8 @@ The loop as first written read the term through the 36-way read mux, shifted it,
 
 The late change turns ``c`` into ``NAND(round_enable, forget_enable, T[k-1])``. The base keeps 0.15 ns for that, and the late stage spends it.
 
-Base revision: run f16
-----------------------
+Base revision: runs f16 and f17
+-------------------------------
 
 Run f16 (commit ``16e7c11``, every stage from an empty build folder, SIGNOFF PASS) kept the term loop above the 0.15 ns at every stage but global route:
 
@@ -43,6 +43,8 @@ Run f16 (commit ``16e7c11``, every stage from an empty build folder, SIGNOFF PAS
      - +0.151 ns
      - +0.178 ns
      - sign-off's timing table, func, slow, extracted
+
+Run f17 (``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`` from an empty build folder; its checkout was moved from commit ``676e62f`` to ``687540b`` before the ECO stage and to ``a820bac`` before the late stage, commits that change no base stage but for a switch of the ECO stage that only the late change sets; its base flow differs from f16's by the ECO stage's parasitic-island step, which found no island) gave a final DEF identical to f16's, SIGNOFF PASS again, and the same +0.151 and +0.178 ns in its timing table.
 
 The worst term path at sign-off (an OpenROAD session on f16's final database with its extracted slow SPEF, the same figure as sign-off's table)::
 
@@ -86,7 +88,58 @@ What the late change took of the margins, from the trials on f16's final databas
      - -0.649 ns
      - term loop: the edits' loads on the operand nets (0.069 ns on ``last_imag[7]``'s path); diagonal loop: the XOR and its buffer (0.42 ns) and the correction's loads on the held values' copies (about 0.5 ns)
 
-ECO revision
-------------
+ECO revision: run f17
+---------------------
 
-TBD
+Run f17's ECO half ran ``make signoff-eco``'s steps on f17's base (the ECO synthesis, the late stage of commit ``a820bac``, the stage of trial late-11, two ECO rounds of sizing and pin swaps, fill, GDS, the floorplan check, the scan shift simulation of every chain, the reset X-check and sign-off with signoff/abf_eco.toml). The stage added 564 cells, moved none and removed one (the gate that held ``round_active`` at 0), routed 671 nets again and left no routing or antenna violation after one antenna round; the ECO rounds resized or moved 16 base cells (sign-off's ``cells_moved``), for 580 changed against the 937 allowed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - term loop
+     - diagonal loop
+     - source
+   * - base sign-off (f17, as f16)
+     - +0.151 ns
+     - +0.178 ns
+     - sign-off's timing table
+   * - late stage, extracted
+     - +0.082 ns (trial late-11, the same stage on the same database)
+     - -0.649 ns
+     - the stage's summary and an OpenROAD session on its database and extraction
+   * - ECO round 1 (sizing, pin swaps)
+     -
+     - -0.105 ns
+     - eco_round1_summary.txt (worst slack, which is the diagonal loop's)
+   * - ECO round 2
+     -
+     - -0.049 ns
+     - eco_round2_summary.txt
+   * - ECO sign-off
+     - +0.206 ns (``core.internal_0.control_copy[1].control_register.q[4]`` to ``storage[30].term_real[15]``)
+     - -0.049 ns (``core.boundary.shift_copy[0].select_register.q[0]`` to ``storage[1].term_diagonal[22]``; 4 of 24,552 endpoints miss, 0.095 ns in all)
+     - sign-off's timing table, func, slow, extracted
+
+The term loop keeps its margin: the late change took 0.069 ns of it at the stage (the edits' loads on the operand nets), and the ECO rounds, which size base cells too, gave more than that back. The diagonal loop does not: its worst path at sign-off runs from the shift select through a load that the stage handed to one of its fanout buffers (``late_fanout_buffer_7``, 0.39 ns), the base's own sum, and then the bit's XOR and buffer. The ECO revision therefore ends ``SIGNOFF FAIL abf_eco: 29 passed; failed: slack``; every other check, the equivalence of the late netlist to the ECO synthesis and the frozen pins, outline and clock tree among them, passed.
+
+A third sizing round by hand on f17's ECO database (trial eco-f17c, flow/eco.tcl on a copy) read -0.174 ns after its routing, worse than its start, so more rounds of the same kind are no cure. Trials late-14 and late-15 (runs/runs.csv) moved the correction's loads off the held values' own nets and read -0.592 and -0.683 ns after the stage, the latter with the correction's own prefix now the worst (a nor3 at 0.07 pF, 1.24 ns). What is left is about 0.05 ns after two rounds, against the 0.4 ns that the XOR and its buffer add to a loop that kept 0.178 ns.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - loop
+     - base (f16, f17)
+     - ECO revision (f17)
+     - taken by the late change
+   * - term loop (sign-off)
+     - +0.151 ns
+     - +0.206 ns
+     - none at sign-off (0.069 ns at the stage, before the ECO rounds)
+   * - diagonal loop (sign-off)
+     - +0.178 ns
+     - -0.049 ns
+     - 0.227 ns

@@ -8,9 +8,9 @@ The picture is the routed GDS of run f16 after its ECO rounds, drawn by `scripts
 
 ## Status
 
-**The base revision is signed off: run f16 ends SIGNOFF PASS** (29 checks passed) on the trimmed RTL (specification, section "RTL freeze"), from a clean checkout with an empty build folder: `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8` at commit `16e7c11` rebuilt every stage from committed files (synthesis, floorplan, placement, tree, global and detailed routing with its antenna rounds, the ECO stage, fill and GDS), then ran the floorplan check (9 of 9), the scan shift simulation of the final netlist (9 chains) and `signoff run --record`. The outline is the specification's: the notch takes 25.00% of a 2,359.68 x 2,358.72 um box (5,565,824 um2, under the 5,600,000 um2 goal), and the trimmed netlist filled 51.93% of the L core at the floorplan. Setup keeps +0.102 ns at the slow corner after two ECO rounds, hold +0.052 ns at the fast corner, and the term loop +0.151 ns, above the 0.15 ns kept for the late change. Runs full-14 and f15 of the commit before had failed sign-off on a port register 0.522 ns from the register mean and on one pin that the extraction left without parasitics; both causes and their fixes are in the run record "Closure of the trimmed RTL". Later commits change the ECO stage only by its parasitic-island step, which finds none on f16's routed database, and the late stage. Sign-off's own notes say that the kit's extra DRC rules and the density check were not run at this size. Figures below come from run f16 unless a row names another run (runs/runs.csv; runs/signoff.csv holds f16's recorded figures). The level is flat, so its timing is already flat.
+**The base revision is signed off: run f16 ends SIGNOFF PASS** (29 checks passed) on the trimmed RTL (specification, section "RTL freeze"), from a clean checkout with an empty build folder: `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8` at commit `16e7c11` rebuilt every stage from committed files (synthesis, floorplan, placement, tree, global and detailed routing with its antenna rounds, the ECO stage, fill and GDS), then ran the floorplan check (9 of 9), the scan shift simulation of the final netlist (9 chains) and `signoff run --record`. The outline is the specification's: the notch takes 25.00% of a 2,359.68 x 2,358.72 um box (5,565,824 um2, under the 5,600,000 um2 goal), and the trimmed netlist filled 51.93% of the L core at the floorplan. Setup keeps +0.102 ns at the slow corner after two ECO rounds, hold +0.052 ns at the fast corner, and the term loop +0.151 ns, above the 0.15 ns kept for the late change. Runs full-14 and f15 of the commit before had failed sign-off on a port register 0.522 ns from the register mean and on one pin that the extraction left without parasitics; both causes and their fixes are in the run record "Closure of the trimmed RTL". Later commits change the ECO stage only by its parasitic-island step, which finds none on f16's routed database, and the late stage. Sign-off's own notes say that the kit's extra DRC rules and the density check were not run at this size. Figures below come from run f16, which run f17 reproduced to the final DEF, unless a row names another run (runs/runs.csv; runs/signoff.csv holds f16's recorded figures). The level is flat, so its timing is already flat.
 
-Open at this commit: **the late change (the ECO revision) is not signed off.** Its RTL, model and bench patches and their function checks pass in CI. Its physical stage (flow/late_change.tcl) edits the internal unit's two loop adders in place and, since the boundary unit's carry-in has no net of its own in the trimmed netlist, copies the ECO synthesis's cone of the diagonal sum (699 cells) in place of the base's (285 cells removed); on f16's final database (trial late-6) it adds 810 cells and moves none, and routes with no violation, but reads -1.409 ns extracted (-1.155 ns by the placement's estimate after sizing, -1.311 ns after one ECO round), against +0.178 ns that the base keeps on the boundary unit's diagonal loop, so the ECO revision's timing, sign-off and hand-off views, and release 1.0, are open. The hand-off views of the signed-off base were built by `make views` in f16's checkout from its final database (8 minutes; the views check passed 18 of 18); the ECO revision's wait for its layout. Design review S28 is decided (rounding with `forget_shift` 1 to 3 only). The floorplan keeps one track pattern per layer since trial tracks-1 (design review S25).
+Open at this commit: **the late change (the ECO revision) is not signed off: it misses setup by 0.049 ns.** Its RTL, model and bench patches and their function checks pass in CI. Run f17 (`make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8` from an empty build folder, its checkout moved from `676e62f` to `687540b` and `a820bac` before the stages that those commits change) rebuilt the base to a final DEF identical to f16's (SIGNOFF PASS again) and then built and signed off the ECO revision. Its late stage (flow/late_change.tcl) edits the internal unit's loop adders in place and, since the boundary unit's carry-in has no net of its own in the trimmed netlist, keeps the base's diagonal sum and XORs onto each of its 26 bits the rounding's flip term (the rounded sum is the base's sum minus `!carry_in`); it added 564 cells, moved none, routed 671 nets again with no violation and read -0.649 ns extracted, and two ECO rounds of sizing took that to -0.049 ns. Sign-off ended `SIGNOFF FAIL abf_eco (not signed off): 29 passed; failed: slack`: setup -0.049 ns at the slow corner on 4 of 24,552 endpoints, all on the boundary unit's diagonal loop, whose base keeps only +0.178 ns against the XOR and buffer that the change puts on it; the equivalence of the late netlist to the ECO synthesis, the frozen pins, outline and clock tree, the late change's goals (564 added and 16 moved, 580 of the 937 allowed), the scan shift of every chain (the one with the new flop a flop longer) and every other check passed. The term loop keeps +0.206 ns in the ECO revision (+0.151 ns in the base). The record "The term loop from placement to sign-off, in both revisions" (runs/term_loop.rst) follows both loops through both revisions. So the ECO revision's hand-off views, `signoff run --release` on both configurations and release 1.0 are open. The base's hand-off views were built by `make views` in f16's checkout from its final database (8 minutes; the views check passed 18 of 18), which f17 reproduced. Design review S28 is decided (rounding with `forget_shift` 1 to 3 only). The floorplan keeps one track pattern per layer since trial tracks-1 (design review S25).
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -37,13 +37,13 @@ Open at this commit: **the late change (the ECO revision) is not signed off.** I
 | restructured loop units against plain forms | identical port traces | identical in all 12 runs | `make trace-compare` | met |
 | scan chains | 9 chains, 8 on clk and 1 on ring_clk, each shifting | 9 chains: 1,466 and 1,467 flops on clk and 146 on ring_clk, each passing a pattern at 40 ns on the final netlist | `scripts/scan_shift.py` on f16 | met |
 | convergence against float RLS | stated figures | SINR 8.1 dB against 8.9 dB float and 9.0 dB optimum, 67.5 dB suppression | `python3 model/convergence.py` | recorded |
-| ECO revision: late change on the base's routed database | at most 1% of instances added or moved; SIGNOFF PASS in both modes at every corner | trial late-6 on f16's final database: 810 cells added, 0 moved, 285 removed, 0 routing violations; setup -1.409 ns extracted | late-6 | open |
+| ECO revision: late change on the base's routed database | at most 1% of instances added or moved (937); SIGNOFF PASS in both modes at every corner | 564 cells added and 16 moved (580), 671 nets routed again with no violation; setup -0.049 ns (slow, func; diagonal loop), hold +0.053 ns fast, every other check passed | f17 | open (`signoff/pending`: `abf_eco:slack`) |
 
 Mutant survivors, each with the reason no test catches it: the boundary unit's `forget_enable` stuck at 1 (equivalent at the ports: the enable is low only in cycles whose held operand is zero) and a beam FIFO entry written while invalid (it changes `beam_data` only while `beam_valid` is low, which the interface leaves undefined). The first rests on reasoning and on identical port traces, since sign-off's prover gave no verdict within its limit.
 
 The late change's function sign-off (`make eco-signoff-function`) leaves its own survivors, and one planted ECO fault was left out of its fault list because no run can reach it: the diagonal's rounding bit taken from the unsaturated sum, which differs only for a saturated diagonal, and a saturated diagonal is always reloaded before its next update. That rests on reasoning, not on a proof.
 
-`signoff/pending` is empty at this commit; the open items are those under Status.
+`signoff/pending` lists one item at this commit, the ECO revision's setup slack (`abf_eco:slack`); the open items are those under Status.
 
 ## Running
 
@@ -57,7 +57,7 @@ Other targets: `make bench`, `make bench-p2` (the bench on a copy at `P = 2`, wh
 
 `make views` writes the hand-off views of the final database and GDS (abstract, netlists, SPEF and Liberty models at three corners, SDC by mode) into `build/views/base/` and ends with their own consistency check; `make views-eco ECO_FLOW_DIR=...` does the same for the late change, and `make check-views-fault` shows the check failing on a Liberty model without `snap_valid` (integration notes, section "Views").
 
-The late change (specification, section "Late change") is a layout of its own, built from the base's final routed database in build/flow_eco: `make late-gds` runs flow/late_change.tcl, which edits the internal unit's loop adders in place, puts an XOR on each of the boundary unit's 26 diagonal sum bits with its rounding flip term (flow/late_rounding.sv, synthesized by flow/late_rounding_synth.tcl and listed by scripts/late_rounding.py; tests/test_late_rounding.py runs its bench, which must fail with one bit flipped, and shows the list stopping on bad netlists), legalizes and sizes the new cells with every other cell held and routes the changed nets again, then the ECO rounds of flow/eco.tcl when the late stage's extracted timing asks for them, fill and GDS (`LATE_FROM` names another start, `LATE_ROUTE=0` takes a placed database through the edits alone). `make late-signoff` runs sign-off on that layout with signoff/abf_eco.toml, whose equivalence check is to prove the late netlist equal to the ECO synthesis of `make eco-synth` and whose frozen check is to hold pins, outline and clock tree to the base (the configuration shares the base's modes, macros, crossings, decks and power sources through signoff/abf_block.toml and adds the ECO files, the frozen table and the late change's own goals; it has not been run on a layout yet); `make late-scan-shift` shifts every chain of the late database, and `make late-change-fault` shows the stage's look-ups failing on a bad input.
+The late change (specification, section "Late change") is a layout of its own, built from the base's final routed database in build/flow_eco: `make late-gds` runs flow/late_change.tcl, which edits the internal unit's loop adders in place, puts an XOR on each of the boundary unit's 26 diagonal sum bits with its rounding flip term (flow/late_rounding.sv, synthesized by flow/late_rounding_synth.tcl and listed by scripts/late_rounding.py; tests/test_late_rounding.py runs its bench, which must fail with one bit flipped, and shows the list stopping on bad netlists), legalizes and sizes the new cells with every other cell held and routes the changed nets again, then the ECO rounds of flow/eco.tcl when the late stage's extracted timing asks for them, fill and GDS (`LATE_FROM` names another start, `LATE_ROUTE=0` takes a placed database through the edits alone). `make late-signoff` runs sign-off on that layout with signoff/abf_eco.toml, whose equivalence check is to prove the late netlist equal to the ECO synthesis of `make eco-synth` and whose frozen check is to hold pins, outline and clock tree to the base (the configuration shares the base's modes, macros, crossings, decks and power sources through signoff/abf_block.toml and adds the ECO files, the frozen table and the late change's own goals; run f17 ran it on the late change's layout); `make late-scan-shift` shifts every chain of the late database, and `make late-change-fault` shows the stage's look-ups failing on a bad input.
 
 Tools the project needs, all installed on the machine: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), Yosys with read_slang, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog 13, KLayout, Python 3 with pytest (installed by `.ci/run` from requirements.txt), and the IHP SG13G2 kit in `$PDK_ROOT` with the flow platform files in `$FLOW_HOME`.
 
