@@ -134,7 +134,7 @@ To find the revision, software writes ``round_enable`` as 1 with an update, wait
 Views
 -----
 
-The hand-off views of a revision are built by make into ``build/views/<revision>/`` and are not committed. ``make views`` builds the base from ``build/flow/final.odb`` and its GDS, and ``make views-eco ECO_FLOW_DIR=<folder>`` builds the late change from the final database in that folder. ``FLOW_DIR``, ``REVISION`` and ``VIEWS_DIR`` can be set on the command line. The flow's outputs are read and never rebuilt by this target, and every step stops when its input is missing. The base views were built from the final database and GDS of run f16, the signed-off trimmed RTL (``make views`` in that run's checkout, 8 minutes on 4 threads, one OpenROAD session at a time), and the views check passed 18 of 18: the netlist's 303 ports, the abstract's size (2,359.68 x 2,358.72 um), pins, supply straps (31 VDD and 31 VSS on TopMetal1) and L obstructions, six Liberty models with 305 pins and 425 setup and hold arcs each, three SPEF files of 93,490 nets and the two SDC files. The late change's views wait for its signed-off layout.
+The hand-off views of a revision are built by make into ``build/views/<revision>/`` and are not committed. ``make views`` builds the base from ``build/flow/final.odb`` and its GDS, and ``make views-eco ECO_FLOW_DIR=<folder>`` builds the late change from the final database in that folder. ``FLOW_DIR``, ``REVISION`` and ``VIEWS_DIR`` can be set on the command line. The flow's outputs are read and never rebuilt by this target, and every step stops when its input is missing. The base views were built from the final database and GDS of run f16, the signed-off trimmed RTL (``make views`` in that run's checkout, 8 minutes on 4 threads, one OpenROAD session at a time), and the views check passed 18 of 18: the netlist's 303 ports, the abstract's size (2,359.68 x 2,358.72 um), pins, supply straps (31 VDD and 31 VSS on TopMetal1) and L obstructions, six Liberty models with 305 pins and 425 setup and hold arcs each, three SPEF files of 93,490 nets and the two SDC files. For the late change, ``make views-eco ECO_FLOW_DIR=build/flow_eco`` in run f17's checkout built the same set from f17's ECO revision database, and the views check passed 18 of 18; that layout misses setup by 0.049 ns in sign-off, so these views show the target working and are not for hand-off until the late change signs off.
 
 .. list-table::
    :header-rows: 1
