@@ -10,7 +10,7 @@ The picture is the routed GDS of run f16 after its ECO rounds, drawn by `scripts
 
 **The base revision is signed off: run f16 ends SIGNOFF PASS** (29 checks passed) on the trimmed RTL (specification, section "RTL freeze"), from a clean checkout with an empty build folder: `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8` at commit `16e7c11` rebuilt every stage from committed files (synthesis, floorplan, placement, tree, global and detailed routing with its antenna rounds, the ECO stage, fill and GDS), then ran the floorplan check (9 of 9), the scan shift simulation of the final netlist (9 chains) and `signoff run --record`. The outline is the specification's: the notch takes 25.00% of a 2,359.68 x 2,358.72 um box (5,565,824 um2, under the 5,600,000 um2 goal), and the trimmed netlist filled 51.93% of the L core at the floorplan. Setup keeps +0.102 ns at the slow corner after two ECO rounds, hold +0.052 ns at the fast corner, and the term loop +0.151 ns, above the 0.15 ns kept for the late change. Runs full-14 and f15 of the commit before had failed sign-off on a port register 0.522 ns from the register mean and on one pin that the extraction left without parasitics; both causes and their fixes are in the run record "Closure of the trimmed RTL". Later commits change the ECO stage only by its parasitic-island step, which finds none on f16's routed database, and by a switch that only the late change sets (its rounds size and swap pins alone), and they change the late stage. Sign-off's own notes say that the kit's extra DRC rules and the density check were not run at this size. Figures below come from run f16, which run f17 reproduced to the final DEF, unless a row names another run (runs/runs.csv; runs/signoff.csv holds f16's recorded figures). The level is flat, so its timing is already flat.
 
-Open at this commit: **the late change (the ECO revision) is not signed off: it misses setup by 0.049 ns.** Its RTL, model and bench patches and their function checks pass in CI. Run f17 (`make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8` from an empty build folder, its checkout moved from `676e62f` to `687540b` and `a820bac` before the stages that those commits change) rebuilt the base to a final DEF identical to f16's (SIGNOFF PASS again) and then built and signed off the ECO revision. Its late stage (flow/late_change.tcl) edits the internal unit's loop adders in place and, since the boundary unit's carry-in has no net of its own in the trimmed netlist, keeps the base's diagonal sum and XORs onto each of its 26 bits the rounding's flip term (the rounded sum is the base's sum minus `!carry_in`); it added 564 cells, moved none, routed 671 nets again with no violation and read -0.649 ns extracted, and two ECO rounds of sizing took that to -0.049 ns. Sign-off ended `SIGNOFF FAIL abf_eco (not signed off): 29 passed; failed: slack`: setup -0.049 ns at the slow corner on 4 of 24,552 endpoints, all on the boundary unit's diagonal loop, whose base keeps only +0.178 ns against the XOR and buffer that the change puts on it; the equivalence of the late netlist to the ECO synthesis, the frozen pins, outline and clock tree, the late change's goals (564 added and 16 moved, 580 of the 937 allowed), the scan shift of every chain (the one with the new flop a flop longer) and every other check passed. The term loop keeps +0.206 ns in the ECO revision (+0.151 ns in the base). The record "The term loop from placement to sign-off, in both revisions" (runs/term_loop.rst) follows both loops through both revisions. So the ECO revision's hand-off views, `signoff run --release` on both configurations and release 1.0 are open. The base's hand-off views were built by `make views` in f16's checkout from its final database (8 minutes; the views check passed 18 of 18), which f17 reproduced. Design review S28 is decided (rounding with `forget_shift` 1 to 3 only). The floorplan keeps one track pattern per layer since trial tracks-1 (design review S25).
+Open at this commit: **the late change (the ECO revision) is not signed off: it misses setup by 0.049 ns.** Its RTL, model and bench patches and their function checks pass in CI. Run f17 (`make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8` from an empty build folder, its checkout moved from `676e62f` to `687540b` and `a820bac` before the stages that those commits change) rebuilt the base to a final DEF identical to f16's (SIGNOFF PASS again) and then built and signed off the ECO revision. Its late stage (flow/late_change.tcl) edits the internal unit's loop adders in place and, since the boundary unit's carry-in has no net of its own in the trimmed netlist, keeps the base's diagonal sum and XORs onto each of its 26 bits the rounding's flip term (the rounded sum is the base's sum minus `!carry_in`); it added 564 cells, moved none, routed 671 nets again with no violation and read -0.649 ns extracted, and two ECO rounds of sizing took that to -0.049 ns. Sign-off ended `SIGNOFF FAIL abf_eco (not signed off): 29 passed; failed: slack`: setup -0.049 ns at the slow corner on 4 of 24,552 endpoints, all on the boundary unit's diagonal loop, whose base keeps only +0.178 ns against the XOR and buffer that the change puts on it; the equivalence of the late netlist to the ECO synthesis, the frozen pins, outline and clock tree, the late change's goals (564 added and 16 moved, 580 of the 937 allowed), the scan shift of every chain (the one with the new flop a flop longer) and every other check passed. The term loop keeps +0.206 ns in the ECO revision (+0.151 ns in the base). The record "The term loop from placement to sign-off, in both revisions" (runs/term_loop.rst) follows both loops through both revisions. So the ECO revision's hand-off views (`make views-eco` built them from f17's layout in 9 minutes and the views check passed 18 of 18, but they are not for hand-off), `signoff run --release` on both configurations and release 1.0 are open. The base's hand-off views were built by `make views` in f16's checkout from its final database (8 minutes; the views check passed 18 of 18), which f17 reproduced. Design review S28 is decided (rounding with `forget_shift` 1 to 3 only). The floorplan keeps one track pattern per layer since trial tracks-1 (design review S25).
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
