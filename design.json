@@ -5,7 +5,6 @@
     "rtl/abf.sv",
     "rtl/abf_array_gated_register.sv",
     "rtl/abf_array_increment.sv",
-    "rtl/abf_array_lane.sv",
     "rtl/abf_array_prefix_adder.sv",
     "rtl/abf_array_product_sum.sv",
     "rtl/abf_array_reciprocal.sv",

@@ -1,7 +1,7 @@
 diff --git a/rtl/abf.sv b/rtl/abf.sv
 --- a/rtl/abf.sv
 +++ b/rtl/abf.sv
-@@ -122,6 +122,8 @@
+@@ -122,6 +122,8 @@ module abf
    logic        cfg_new;
    logic        cfg_taken;
    block_config_t cfg_active;
@@ -10,7 +10,7 @@ diff --git a/rtl/abf.sv b/rtl/abf.sv
    logic        trk_block_start;
    logic        trk_rotate_request;
    logic [3:0]  trk_rotate_frame;
-@@ -155,6 +157,8 @@
+@@ -155,6 +157,8 @@ module abf
      .cfg_new(cfg_new),
      .cfg_taken(cfg_taken),
      .cfg_active(cfg_active),
@@ -19,7 +19,7 @@ diff --git a/rtl/abf.sv b/rtl/abf.sv
      .trk_block_start(trk_block_start),
      .trk_rotate_request(trk_rotate_request),
      .trk_rotate_frame(trk_rotate_frame),
-@@ -232,7 +236,6 @@
+@@ -232,7 +236,6 @@ module abf
    logic    transfer_idle;
    logic    transfer_start;
    logic    clear_sticky;
@@ -27,7 +27,7 @@ diff --git a/rtl/abf.sv b/rtl/abf.sv
  
    abf_ring ring (
      .clk(ring_clk),
-@@ -299,13 +302,10 @@
+@@ -300,13 +303,10 @@ module abf
      end
    end
  
@@ -43,7 +43,6 @@ diff --git a/rtl/abf.sv b/rtl/abf.sv
    assign status.sat_seen = sat_seen;
    assign status.dup_seen = dup_seen;
 diff --git a/rtl/abf_boundary_unit.sv b/rtl/abf_boundary_unit.sv
-index f421d4e..b216b4d 100644
 --- a/rtl/abf_boundary_unit.sv
 +++ b/rtl/abf_boundary_unit.sv
 @@ -6,6 +6,7 @@ module abf_boundary_unit
@@ -98,7 +97,6 @@ index f421d4e..b216b4d 100644
    );
  
 diff --git a/rtl/abf_core.sv b/rtl/abf_core.sv
-index 5d4a4b6..068b5c8 100644
 --- a/rtl/abf_core.sv
 +++ b/rtl/abf_core.sv
 @@ -17,6 +17,8 @@ module abf_core
@@ -144,7 +142,6 @@ index 5d4a4b6..068b5c8 100644
        .op_weight(op_weight[1]),
        .op_load(op_load[1]),
 diff --git a/rtl/abf_internal_unit.sv b/rtl/abf_internal_unit.sv
-index dd8830e..10459b2 100644
 --- a/rtl/abf_internal_unit.sv
 +++ b/rtl/abf_internal_unit.sv
 @@ -8,6 +8,7 @@ module abf_internal_unit
@@ -187,7 +184,6 @@ index dd8830e..10459b2 100644
    always_comb begin
      logic [SUM_W-1:0] term_ext;
 diff --git a/rtl/abf_sequencer.sv b/rtl/abf_sequencer.sv
-index 1a0dcdb..12b9fe0 100644
 --- a/rtl/abf_sequencer.sv
 +++ b/rtl/abf_sequencer.sv
 @@ -20,6 +20,8 @@ module abf_sequencer
@@ -195,29 +191,27 @@ index 1a0dcdb..12b9fe0 100644
    output logic         cfg_taken,
    output block_config_t cfg_active,
 +  input  logic         round_enable_pending,
-+  output logic         round_enable,          // rounding of the forgetting term, at the block's first read
++  output logic         round_enable,          // rounding of the forgetting term, with the block's configuration
    output logic [1:0]   issue_input_shift,     // input scaling of the snapshot that issues
    // carrier tracker
    output logic         trk_block_start,
-@@ -516,12 +518,15 @@ module abf_sequencer
-       block_event <= 1'b0;
-       cfg_taken <= 1'b0;
+@@ -525,10 +527,13 @@ module abf_sequencer
+   assign cfg_taken = commit && rb_block_first && cfg_new;
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+-    if (!rst_n)
++    if (!rst_n) begin
        cfg_active <= block_fields(CONFIG_DEFAULT);
+-    else if (cfg_taken)
 +      round_enable <= 1'b0;
-     end else begin
-       trk_block_start <= rb_ready && committed.block_first;
-       block_event <= rb_ready && committed.block_first;
-       cfg_taken <= rb_ready && committed.take_config;
--      if (rb_ready && committed.take_config)
-+      if (rb_ready && committed.take_config) begin
-         cfg_active <= cfg_word;
-+        round_enable <= round_enable_pending;
-+      end
-     end
++    end else if (cfg_taken) begin
+       cfg_active <= cfg_word;
++      round_enable <= round_enable_pending;
++    end
    end
  
+   // ROTATION REQUESTS
 diff --git a/rtl/original/abf_boundary_unit.sv b/rtl/original/abf_boundary_unit.sv
-index d937037..90987cc 100644
 --- a/rtl/original/abf_boundary_unit.sv
 +++ b/rtl/original/abf_boundary_unit.sv
 @@ -6,6 +6,7 @@ module abf_boundary_unit
@@ -251,7 +245,6 @@ index d937037..90987cc 100644
    assign diagonal_new = overflow ? (sum[SUM_W-1] ? 24'h800000 : 24'h7FFFFF) : sum[TERM_W-1:0];
    assign diagonal_scaled = read_value - forget_value[TERM_W-1:0];
 diff --git a/rtl/original/abf_internal_unit.sv b/rtl/original/abf_internal_unit.sv
-index 1be10b7..eabbf17 100644
 --- a/rtl/original/abf_internal_unit.sv
 +++ b/rtl/original/abf_internal_unit.sv
 @@ -10,6 +10,7 @@ module abf_internal_unit

@@ -48,13 +48,6 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREES
-# Buffers every 100 um of trunk (the settings' cts_buffer_distance) gave a register mean of
-# 3.25 ns at the slow corner on run full-6's placement, and branches that part at the clock
-# port lose 5% of all of it to the derates (the tracker's correlator at -0.557 ns with no
-# reconvergence credit). A buf_16 drives 250 um of trunk: the mean fell to 2.87 ns, the
-# tree's WNS from -0.557 to -0.138 ns and its hold buffers from 1,257 to 888 (trial tree-5).
-# The value stands here until the settings change anyway, since every stage hashes them.
-set cts_buffer_distance 250
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -repair_clock_nets -apply_ndr none

@@ -1,10 +1,5 @@
 source [file dirname [info script]]/views.tcl
 
-# The first round of run full-5 claimed +0.058 ns at a setup margin of 0.05 ns and read
-# -0.163 ns once routed. The rounds aim at the 0.15 ns that the term loop keeps for the late
-# change, in place of the eco_setup_margin of the settings, and go on until they reach it.
-set eco_setup_margin 0.15
-
 if {![info exists ::env(ECO_ROUND)]} {
   # ROUNDS
   # Each round is an openroad session of its own on the previous round's database, since a

@@ -117,7 +117,11 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8                ;# the kit's fanout limit
 set cts_cluster_diameter 60
-set cts_buffer_distance 100
+# um of trunk per buffer. At 100 um run full-6's tree had a register mean of 3.25 ns at the
+# slow corner and lost 5% of it to the derates on branches that part at the clock port; a
+# buf_16 drives 250 um, which took the mean to 2.87 ns and the tree's WNS from -0.557 to
+# -0.138 ns (trial tree-5).
+set cts_buffer_distance 250
 set trim_tolerance 0.1                ;# ns a trimmed branch may lead the register mean
 set clock_wire_layer Metal4            ;# for the tree stage's wire estimate
 set sram_clock_lead 0.9               ;# ns ahead of the register mean, slow corner
@@ -151,7 +155,9 @@ set antenna_margin 30                 ;# percent below the kit's ratio
 set antenna_rounds 5
 
 # ECO ON THE ROUTED DATABASE
-set eco_setup_margin 0.05
+# ns. Run full-5's first round claimed +0.058 ns at 0.05 ns and read -0.163 ns once routed,
+# so the rounds aim at the 0.15 ns that the term loop keeps for the late change.
+set eco_setup_margin 0.15
 set eco_hold_margin 0.05
 
 # FINISHING

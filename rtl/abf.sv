@@ -254,6 +254,7 @@ module abf
     .rst_n(main_rst_n),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
+    .main_rst_pin_n(rst_n),
     .ring_rst_pin_n(ring_rst_n),
     .cfg_word(cfg_word),
     .cfg_new(cfg_new),

@@ -6,6 +6,7 @@ module abf_config_sync
   input  logic    rst_n,
   input  logic    scan_en,
   input  logic    scan_mode,
+  input  logic    main_rst_pin_n,         // main reset straight from its pin
   input  logic    ring_rst_pin_n,         // ring reset straight from its pin
   output block_config_t cfg_word,
   output logic    cfg_new,
@@ -49,6 +50,21 @@ module abf_config_sync
   // ring reset directly in scan mode.
   assign shadow_rst_n = scan_mode ? ring_rst_n : !shadow_clear;
 
+  // MAIN RESET SEEN FROM THE RING CLOCK
+  // A main reset drops the ring side's request and clears its status copy, since the clk
+  // side cannot answer while it is held.
+  logic ring_main_rst_n;
+  logic status_rst_n;
+
+  abf_reset_sync main_reset_sync (
+    .clk(ring_clk),
+    .async_rst_n(main_rst_pin_n),
+    .scan_mode(scan_mode),
+    .sync_rst_n(ring_main_rst_n)
+  );
+
+  assign status_rst_n = ring_rst_n && ring_main_rst_n;
+
   // CONFIGURATION REQUEST, RING SIDE
   logic config_request;
   logic config_ack;
@@ -75,7 +91,7 @@ module abf_config_sync
   always_ff @(posedge ring_clk or negedge shadow_rst_n) begin
     if (!shadow_rst_n) begin
       config_request <= 1'b0;
-    end else if (ack_seen) begin
+    end else if (ack_seen || !ring_main_rst_n) begin
       config_request <= 1'b0;
     end else if (transfer_start || (transfer_idle && capture_requested)) begin
       config_request <= 1'b1;
@@ -188,8 +204,8 @@ module abf_config_sync
     .sync_out(status_request_seen)
   );
 
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
+  always_ff @(posedge ring_clk or negedge status_rst_n) begin
+    if (!status_rst_n) begin
       status_ack <= 1'b0;
       ring_status <= '0;
     end else if (status_request_seen && !status_ack) begin

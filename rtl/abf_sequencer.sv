@@ -98,7 +98,6 @@ module abf_sequencer
     logic       init;                              // first visit: the initial triangle
     logic       block_first;
     logic       block_last;
-    logic       take_config;
     logic [CORE_SLOT_W-1:0] slot;                  // innovation array slot
     logic [CORE_TAG_W-1:0]  tag;                   // cos and sin entry
   } snapshot_t;
@@ -306,14 +305,13 @@ module abf_sequencer
                && !(P > 1 && ((committed.first && reading) || (committed.last && writing)));
   assign issue_slot = next_array_slot;
 
-  // A block's first snapshot is scaled with the configuration that it brings in. The
-  // shift is taken a cycle ahead, for its fanout, and the word is held by then. It
-  // resets to the default input_shift.
+  // The shift is taken a cycle ahead of the issue, for its fanout. A block's configuration
+  // is loaded when its first snapshot commits, at least 13 cycles before that snapshot issues.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       issue_input_shift <= 2'd1;
     else
-      issue_input_shift <= committed.take_config ? cfg_word.input_shift : cfg_active.input_shift;
+      issue_input_shift <= cfg_active.input_shift;
   end
 
   always_comb begin
@@ -361,7 +359,6 @@ module abf_sequencer
       committed_following.init = commit_init;
       committed_following.block_first = rb_block_first;
       committed_following.block_last = rb_block_last;
-      committed_following.take_config = rb_block_first && cfg_new;
       committed_following.slot = next_array_slot;
       committed_following.tag = next_tag;
     end
@@ -506,23 +503,32 @@ module abf_sequencer
   assign row_valid = row_token && (!row_issue || issue);
 
   // READ AND BLOCK START
-  // A block's first snapshot is read when it issues, so configuration and the tracker's
-  // block start follow the read, and rotation requests of the old block are all answered.
+  // A block's first snapshot is read when it issues, so the tracker's block start follows
+  // the read, and rotation requests of the old block are all answered.
   assign rb_ready = issue && advance;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       trk_block_start <= 1'b0;
       block_event <= 1'b0;
-      cfg_taken <= 1'b0;
-      cfg_active <= block_fields(CONFIG_DEFAULT);
     end else begin
       trk_block_start <= rb_ready && committed.block_first;
       block_event <= rb_ready && committed.block_first;
-      cfg_taken <= rb_ready && committed.take_config;
-      if (rb_ready && committed.take_config)
-        cfg_active <= cfg_word;
     end
+  end
+
+  // CONFIGURATION
+  // A waiting word is taken, and released in the crossing, in the cycle in which the block's
+  // first snapshot commits. That snapshot commits only once the old block has left the array
+  // and the tracker, so nothing of the old block reads the new word. A word captured in that
+  // cycle or later waits for the next block.
+  assign cfg_taken = commit && rb_block_first && cfg_new;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      cfg_active <= block_fields(CONFIG_DEFAULT);
+    else if (cfg_taken)
+      cfg_active <= cfg_word;
   end
 
   // ROTATION REQUESTS

@@ -38,6 +38,11 @@ modules=()
 for file in $(printf '%s\n' $changed $untracked | sort -u); do
   name=$(basename "$file" .sv)
   [ "$file" = "rtl/$name.sv" ] || fail "$file is not a module file of rtl/"
+  # A removed module is left out of the gate side, whose elaboration fails if anything uses it
+  if [ ! -e "$file" ] && [ ! -e "$rtl_dir/$name.sv" ]; then
+    echo "$name is removed"
+    continue
+  fi
   [ -f "$rtl_dir/$name.sv" ] || fail "$file is missing from $rtl_dir"
   git cat-file -e "$freeze:$file" 2>/dev/null || fail "$file has no version at $freeze"
   for version in "$(git show "$freeze:$file")" "$(cat "$rtl_dir/$name.sv")"; do
@@ -59,8 +64,11 @@ mapfile -t modules < <(printf '%s\n' "${modules[@]}" | sort -u)
 echo "modules to prove: ${modules[*]}"
 
 # FREEZE SOURCES
+# The configuration crossing's mends change the function on purpose, so the frozen side takes
+# them from tb/equiv/mends.patch and everything else must still match the freeze.
 mkdir "$out/freeze"
 git archive "$freeze" rtl design.json | tar -x -C "$out/freeze"
+patch -d "$out/freeze" -p1 --batch --fuzz=0 --quiet < tb/equiv/mends.patch || fail "tb/equiv/mends.patch does not apply to $freeze"
 
 # ELABORATION
 # Both sides at P = 1

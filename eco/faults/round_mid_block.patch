@@ -2,14 +2,16 @@ deliberate test bug: round_enable follows round_enable_pending in every cycle, s
 
 --- a/rtl/abf_sequencer.sv
 +++ b/rtl/abf_sequencer.sv
-@@ -523,9 +523,9 @@
-       trk_block_start <= rb_ready && committed.block_first;
-       block_event <= rb_ready && committed.block_first;
-       cfg_taken <= rb_ready && committed.take_config;
-+      round_enable <= round_enable_pending;
-       if (rb_ready && committed.take_config) begin
-         cfg_active <= cfg_word;
--        round_enable <= round_enable_pending;
-       end
+@@ -530,9 +530,10 @@
+     if (!rst_n) begin
+       cfg_active <= block_fields(CONFIG_DEFAULT);
+       round_enable <= 1'b0;
+-    end else if (cfg_taken) begin
+-      cfg_active <= cfg_word;
++    end else begin
+       round_enable <= round_enable_pending;
++      if (cfg_taken)
++        cfg_active <= cfg_word;
      end
    end
+ 

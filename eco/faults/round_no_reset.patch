@@ -2,11 +2,11 @@ deliberate test bug: the main reset leaves round_enable as it was, so round_acti
 
 --- a/rtl/abf_sequencer.sv
 +++ b/rtl/abf_sequencer.sv
-@@ -518,7 +518,6 @@
-       block_event <= 1'b0;
-       cfg_taken <= 1'b0;
+@@ -529,7 +529,6 @@
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
        cfg_active <= block_fields(CONFIG_DEFAULT);
 -      round_enable <= 1'b0;
-     end else begin
-       trk_block_start <= rb_ready && committed.block_first;
-       block_event <= rb_ready && committed.block_first;
+     end else if (cfg_taken) begin
+       cfg_active <= cfg_word;
+       round_enable <= round_enable_pending;
