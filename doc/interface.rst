@@ -274,7 +274,7 @@ An update sampled on the first to fifth ``ring_clk`` edge after an update that w
    * - 63:56
      - ``block_count``
      - 0
-     - status, blocks started since the main reset, modulo 256
+     - status, blocks whose first snapshot has been read since the main reset, modulo 256
    * - 71:64
      - reserved
      - 0
