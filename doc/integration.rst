@@ -123,7 +123,7 @@ Software selects and tells the revisions apart through the register ring (interf
    * - 45
      - ``round_enable``
      - read back as written, no effect
-     - rounding on from the first read of the block after the update reaches ``clk``
+     - rounding on from the next block boundary after the update reaches ``clk`` (interface specification, section "Register ring")
    * - 51
      - ``round_active``
      - reads 0

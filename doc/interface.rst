@@ -280,7 +280,15 @@ An update sampled on the first to fifth ``ring_clk`` edge after an update that w
      - 0
      - status, reads 0
 
-Fields 0 to 34 take effect at the first read of the next block after the transfer reaches ``clk`` (see the block specification's configuration boundaries). The status word is sampled in ``clk`` and crosses to ``ring_clk`` continuously, so a capture returns a status no older than about 4 ``ring_clk`` cycles.
+A transfer reaches ``clk`` on the third rising ``clk`` edge after the ``ring_clk`` edge on which its update acts, or on the fourth when its synchronizer resolves late. Fields 0 to 34, and ``round_enable`` in the late change, take effect at the next block boundary, the ``clk`` edge on which the block's first snapshot is committed (block specification, section "Configuration boundaries"). Each block runs wholly on one word, the latest that reached ``clk`` before its boundary. A word that reaches ``clk`` on that edge or later waits for the next block, and a waiting word is dropped only when a later word replaces it. No port shows the boundary, but it comes:
+
+- at least 4 ``clk`` cycles after the transfer of the frame start that completes the block's half,
+- at least 126 ``clk`` cycles (143 at ``P = 2``) before the block's first beam sample is transferred,
+- after the old block's last ``phase_valid`` pulse, when a word is waiting.
+
+A word that reaches ``clk`` no later than the third rising ``clk`` edge after that frame start's transfer is therefore in effect for the block, unless a later word replaces it, and a word that reaches ``clk`` 126 cycles (143 at ``P = 2``) or less before the block's first beam sample waits for the next block.
+
+The status word is sampled in ``clk`` and crosses to ``ring_clk`` continuously, so a capture returns a status no older than about 4 ``ring_clk`` cycles.
 
 Resets
 ------

@@ -755,14 +755,14 @@ The carrier tracker keeps to the 18-cycle period at ``P = 2``. A rotation is ans
      - 9,360 (9,216 + 144)
      - 5,040 (4,896 + 144)
 
-A block boundary costs only the wait for the new block's first cos and sin. The first snapshot of a block issues right after the last one of the old block, and the core clock stops at its derotation until the tracker, having stepped the old block's last frame, has answered. The derotation comes 32 cycles after the old block's last correlation, so the wait is the tracker's time for its last loop steps and one rotation, less 32 cycles. A waiting configuration drains the array instead, four periods after the last issue, and waits for the tracker to be idle before the first read. The figures are those of the workload and ``config_midblock`` runs of ``make bench`` and ``make bench-p2``.
+A block boundary costs only the wait for the new block's first cos and sin. The first snapshot of a block issues right after the last one of the old block, and the core clock stops at its derotation until the tracker, having stepped the old block's last frame, has answered. The derotation comes 32 cycles after the old block's last correlation, so the wait is the tracker's time for its last loop steps and one rotation, less 32 cycles. A waiting configuration drains the array instead, four periods after the last issue, and the new block's first snapshot commits only once the tracker is idle. The figures are those of the workload and ``config_midblock`` runs of ``make bench`` and ``make bench-p2``.
 
 Configuration boundaries
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-Configuration captured from the ring takes effect at the first read of a block, and the model applies it from that block on (finding R4). When a newly captured configuration is waiting at a block boundary, the sequencer lets every term update and loop step of the old block finish before the first read of the new block, so no operation of the old block runs with the new shift, mask or gains. Blocks without a waiting configuration keep the overlap.
+A block's configuration boundary is the cycle in which the sequencer commits the block's first snapshot. A captured word that is waiting then is loaded into the active configuration and released in the crossing in that same cycle, and the model applies it from that block on (finding R4). A word captured in that cycle or later waits for the next block, so every block runs wholly on one word, and a waiting word is dropped only when a later capture replaces it. With a word waiting, the commit itself waits until the old block has left the array and the tracker is idle, so every term update and loop step of the old block runs with the old shift, mask and gains. The commit comes at least 13 cycles before the snapshot issues (its first read), and the input scaling, which is taken a cycle ahead of the issue, already has the new shift. Blocks without a waiting configuration keep the overlap.
 
-The ``input_shift``, ``forget_shift``, ``pilot_mask``, ``kp_shift``, ``ki_shift`` and ``corr_threshold`` fields are all applied this way.
+The ``input_shift``, ``forget_shift``, ``pilot_mask``, ``kp_shift``, ``ki_shift`` and ``corr_threshold`` fields, and ``round_enable`` in the late change, are all applied this way. The interface specification (section "Register ring") places the boundary against the ports.
 
 Clocks, resets and test
 -----------------------
@@ -801,7 +801,7 @@ All flops are scan flops in 9 chains, 8 on ``clk`` and 1 on ``ring_clk``, never 
 Late change
 -----------
 
-The late change rounds the forgetting term to nearest. Each stored component's adder carry-in becomes ``NAND(round_enable, forget_enable, T[k-1])``. ``round_enable`` is ring bit 45, which the base revision keeps as a pending flop in ``clk`` (``round_enable_pending`` in the configuration crossing, captured with the rest of the word but unused). The status path of bit 51 is kept as well: in the base its source is ``round_enable_pending`` gated by ``scan_mode``, which reads 0 in functional mode and keeps the status flops through synthesis, since a flop with a constant input is removed. The late change adds one ``clk`` flop that loads the pending bit at the first read of a block, like every other field. Status bit ``round_active`` reports that flop, and is 0 in the base, so software can tell the revisions apart (finding R12). Rounding is supported with ``forget_shift`` 1 to 3 (``k`` = 5, 6 and 8), and software leaves ``round_enable`` clear with ``forget_shift`` 0: at ``k = 4`` the rounded diagonal can fall to 7 (exponent 2), and zero input on a sub-band not yet visited then takes ``L`` past its 16 bits (design review S28). The block does not guard the setting; the convergence figures advise leaving rounding off in any case. The ring length and map are the same in both revisions. The base revision must close the term loop with at least 0.15 ns of setup slack at the slow corner so that the change closes without moving the clock tree, macros or pins.
+The late change rounds the forgetting term to nearest. Each stored component's adder carry-in becomes ``NAND(round_enable, forget_enable, T[k-1])``. ``round_enable`` is ring bit 45, which the base revision keeps as a pending flop in ``clk`` (``round_enable_pending`` in the configuration crossing, captured with the rest of the word but unused). The status path of bit 51 is kept as well: in the base its source is ``round_enable_pending`` gated by ``scan_mode``, which reads 0 in functional mode and keeps the status flops through synthesis, since a flop with a constant input is removed. The late change adds one ``clk`` flop that loads the pending bit at a block's configuration boundary, like every other field (section "Configuration boundaries"). Status bit ``round_active`` reports that flop, and is 0 in the base, so software can tell the revisions apart (finding R12). Rounding is supported with ``forget_shift`` 1 to 3 (``k`` = 5, 6 and 8), and software leaves ``round_enable`` clear with ``forget_shift`` 0: at ``k = 4`` the rounded diagonal can fall to 7 (exponent 2), and zero input on a sub-band not yet visited then takes ``L`` past its 16 bits (design review S28). The block does not guard the setting; the convergence figures advise leaving rounding off in any case. The ring length and map are the same in both revisions. The base revision must close the term loop with at least 0.15 ns of setup slack at the slow corner so that the change closes without moving the clock tree, macros or pins.
 
 Planned size
 ------------
