@@ -288,7 +288,7 @@ A transfer reaches ``clk`` on the third rising ``clk`` edge after the ``ring_clk
 
 A word that reaches ``clk`` no later than the third rising ``clk`` edge after that frame start's transfer is therefore in effect for the block, unless a later word replaces it, and a word that reaches ``clk`` 126 cycles (143 at ``P = 2``) or less before the block's first beam sample waits for the next block.
 
-The status word is sampled in ``clk`` and crosses to ``ring_clk`` continuously, so a capture returns a status no older than about 4 ``ring_clk`` cycles.
+The status word is sampled in ``clk`` once per round trip of its handshake, every 6 ``ring_clk`` cycles, and the ring side loads each sample on the third ``ring_clk`` edge after it. A capture therefore returns a status no older than 9 ``ring_clk`` cycles: a change in ``clk`` is shown by every capture whose ``ring_capture`` is sampled on the ninth ``ring_clk`` edge after the change or later.
 
 Resets
 ------
