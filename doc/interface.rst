@@ -299,7 +299,7 @@ Resets
    * - event
      - outcome
    * - ``rst_n`` low, any time
-     - ``snap_ready``, ``beam_valid`` and ``phase_valid`` fall at once (asynchronously); the snapshot buffer, written maps, visited bits, factor state in flops, tracker and status are cleared; samples in flight are lost; the configuration shadow and the ring are untouched
+     - ``snap_ready``, ``beam_valid`` and ``phase_valid`` fall at once (asynchronously); the snapshot buffer, written maps, visited bits, factor state in flops, tracker and status are cleared, and a capture returns status 0; samples in flight are lost; the configuration shadow and the ring are untouched
    * - ``rst_n`` rises
      - the ``clk`` domain leaves reset on the second ``clk`` rising edge after; it then asks the ring side for a capture of the shadow, and ``snap_ready`` rises only after that capture has arrived; the first transfer accepted is the first one in which ``snap_ready`` is high, and it is taken like any other
    * - ``ring_rst_n`` low, any time
