@@ -303,9 +303,11 @@ Resets
    * - ``rst_n`` rises
      - the ``clk`` domain leaves reset on the second ``clk`` rising edge after; it then asks the ring side for a capture of the shadow, and ``snap_ready`` rises only after that capture has arrived; the first transfer accepted is the first one in which ``snap_ready`` is high, and it is taken like any other
    * - ``ring_rst_n`` low, any time
-     - the ring, the shadow and the status copy return to their defaults; ``ring_so`` is 0; the ``clk`` domain keeps running on its held configuration and never captures the defaults or a partial word; ``ring_rst_n`` must stay low for at least 2 ``clk`` cycles, and ``clk`` must run
+     - the ring, the shadow and the status copy return to their defaults; ``ring_so`` is 0; the ``clk`` domain keeps running on its held configuration and, except in the case below, never captures the defaults or a partial word; ``ring_rst_n`` must stay low for at least 2 ``clk`` cycles, and ``clk`` must run
    * - ``ring_rst_n`` rises
      - the ring leaves reset on the third ``ring_clk`` rising edge after; pin values sampled before that edge are ignored, and those sampled on it and after are taken (and act one edge later, as every ring access does); a capture sampled on the third or fourth edge returns status 0, and one sampled on the fifth edge or later returns the status, since the status handshake has then run once
+   * - ``ring_rst_n`` low before the capture that the release of ``rst_n`` asks for has arrived
+     - the ``clk`` domain takes, whole, either the word that the shadow held or the defaults; ``snap_ready`` rises once that capture has arrived, before the sixth ``ring_clk`` edge after ``ring_rst_n`` rises
    * - an update followed by ``ring_rst_n`` low within about 4 ``clk`` cycles
      - the transfer either completes with the updated word or is dropped; a word is never applied in part
    * - ``rst_n`` low while a transfer from the ring is in flight
