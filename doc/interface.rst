@@ -308,8 +308,8 @@ Resets
      - the ring leaves reset on the third ``ring_clk`` rising edge after; pin values sampled before that edge are ignored, and those sampled on it and after are taken (and act one edge later, as every ring access does); a capture sampled on the third or fourth edge returns status 0, and one sampled on the fifth edge or later returns the status, since the status handshake has then run once
    * - ``ring_rst_n`` low before the capture that the release of ``rst_n`` asks for has arrived
      - the ``clk`` domain takes, whole, either the word that the shadow held or the defaults; ``snap_ready`` rises once that capture has arrived, before the sixth ``ring_clk`` edge after ``ring_rst_n`` rises
-   * - an update followed by ``ring_rst_n`` low within about 4 ``clk`` cycles
-     - the transfer either completes with the updated word or is dropped; a word is never applied in part
+   * - ``ring_rst_n`` falls less than 2 ``clk`` cycles after the ``ring_clk`` edge on which an update acts
+     - the transfer either completes with the updated word or is dropped; a word is never applied in part; a later fall always lets the transfer complete
    * - ``rst_n`` low while a transfer from the ring is in flight
      - the transfer is dropped; after the release, the ``clk`` domain asks for the shadow again, which holds the updated word
 
