@@ -99,7 +99,7 @@ Clocks, resets and modes
 
 Port budgets count from the mean clock arrival at the block's registers: 2.6 ns in and out on the snapshot port, 3.6 ns on the beam port and the ``clk`` scan ports, 3.3 ns on the phase port and 16 ns on the ring. The chip's tree must allow for the block's own insertion delay, which the timing views give at each corner. The clock plan expects a register mean of about 2.52 ns at the slow corner on this outline, against 2.875 ns measured on the earlier outline in run full-10 and 2.822 ns in run f16's sign-off on this one.
 
-``rst_n`` needs ``clk`` running to release. ``ring_rst_n`` must stay low for at least 2 ``clk`` cycles with ``clk`` running. After a main reset the block asks the ring for its configuration, so ``snap_ready`` rises only once ``ring_clk`` runs and the ring is out of reset.
+``rst_n`` needs ``clk`` running to release. ``ring_rst_n`` must stay low for at least 2 ``clk`` cycles with ``clk`` running. After a main reset the block asks the ring for its configuration, so ``snap_ready`` rises only once ``ring_clk`` runs and the ring is out of reset. Otherwise ``ring_clk`` may stop between any two of its edges, during a transfer or outside one, and run again later. The main domain runs on, an update that has acted still reaches ``clk``, and the ring and its handshakes carry on when the clock returns. The ring's rules in the interface specification count ``ring_clk`` edges, so they hold across a stop.
 
 Test
 ----
