@@ -792,7 +792,7 @@ Clocks, resets and test
      - mode
      - ``scan_en = 1``, ``scan_mode = 1``, both clocks at 25 MHz
 
-Configuration crosses from ``ring_clk`` to ``clk`` as a held shadow word with a four-phase request and acknowledge pair. The ``clk`` side captures the shadow only on a rising synchronized request, and only while its synchronized copy of ``ring_rst_n`` shows the ring out of reset. A ring reset clears the shadow and the request through a ``clk``-side register one cycle after that copy blocks captures, so the shadow never changes during a capture and a ring reset never causes one. Captures stay blocked for one more cycle after the clear ends, because a request sampled before the clear can still be in the synchronizer after a short ring-reset pulse. The synchronizer of ``ring_rst_n`` and the clear register have no main reset, so they work through a main reset and at power-up. In scan mode the shadow is cleared by the ring reset directly. Status crosses back the same way, from a held ``clk``-side status word.
+Configuration crosses from ``ring_clk`` to ``clk`` as a held shadow word with a four-phase request and acknowledge pair. The ``clk`` side captures the shadow only on a rising synchronized request, and only while its synchronized copy of ``ring_rst_n`` shows the ring out of reset. A ring reset clears the shadow and the request through a ``clk``-side register one cycle after that copy blocks captures, so the shadow never changes during a capture and a ring reset never causes one. Captures stay blocked for one more cycle after the clear ends, because a request sampled before the clear can still be in the synchronizer after a short ring-reset pulse. The synchronizer of ``ring_rst_n`` and the clear register have no main reset, so they work through a main reset and at power-up. In scan mode the shadow is cleared by the ring reset directly. Status crosses back the same way, from a held ``clk``-side status word. A ring-side synchronizer of ``rst_n`` holds the ring side's request low and clears its status copy while the main reset is low, since the ``clk`` side cannot answer then. An update during a main reset therefore waits in the shadow for the capture that the release asks for, and a capture during a main reset returns status 0.
 
 A main reset alone clears the datapath, the written maps and the visited bits, drops ``snap_ready`` and both valids, and after its release asks the ring side for one capture of the shadow. ``snap_ready`` rises only after that capture. A ring reset alone returns the ring and its shadow to defaults and leaves the main domain running on its held configuration. No port accepts a transfer while the logic behind it is in reset. The ring's reset ends on the third ``ring_clk`` rising edge after ``ring_rst_n`` rises, and shifts, updates and captures before that edge are ignored.
 
