@@ -652,7 +652,7 @@ For ``P = 2`` the period is 18 cycles and the rows start at ``T = 0, 14, 30, 46,
 
 A sub-band change inserts one idle period. Both units still read the new sub-band's terms and write back the old one's in the same slots, which can ask for four accesses in one cycle, so no placement keeps every read and write of the three macros apart. The factor store therefore keeps only the reads apart by its placement and holds a write that meets a read for the next cycle, which the placement leaves free. A snapshot that swaps waits while another snapshot that reads the factor store, or another that writes it, is still in the wavefront. Only sub-bands of fewer than eight snapshots meet this wait.
 
-The carrier tracker keeps to the 18-cycle period at ``P = 2``. A rotation is answered 15 cycles after its request is accepted, so one is served every 16 cycles. ``PP_f[15:0]`` is formed at the accept as a carry-save pair of ``PH_b`` and the multiples of ``FR_b`` for two bits of ``f + 1`` at a time. Since every rotation starts from (19898, 0), the vector after the first three iterations is one of four, and it is looked up in the start cycle together with the residual, which is added straight from the carry-save pair for each of the four decisions. The quadrant is applied in iteration 15, whose step moves x and y by at most 2. The vectoring CORDIC takes one iteration per cycle, with the pre-rotation and iteration 0 in its start cycle, and the next detection may start in the cycle that moves a result to the loop filter, so a detection takes 17 cycles. The loop filter is unchanged at 16 cycles per step, and a loop step ends 29 cycles after the beam sample that triggers it has left the block. On the tracker synthesized alone for the slow corner, the slowest ``P = 2`` path takes 3.9 ns, against 4.2 ns for an iteration of the ``P = 1`` rotation CORDIC.
+The carrier tracker keeps to the 18-cycle period at ``P = 2``. A rotation is answered 15 cycles after its request is accepted, so one is served every 16 cycles. ``PP_f[15:0]`` is formed at the accept as a carry-save pair of ``PH_b`` and the multiples of ``FR_b`` for two bits of ``f + 1`` at a time. Since every rotation starts from (19898, 0), the vector after the first three iterations is one of four, and it is looked up in the start cycle together with the residual, which is added straight from the carry-save pair for each of the four decisions. The quadrant is applied in iteration 15, whose step moves x and y by at most 2. The vectoring CORDIC takes one iteration per cycle, with the pre-rotation and iteration 0 in its start cycle, and the next detection may start in the cycle that moves a result to the loop filter, so a detection takes 17 cycles. The loop filter is unchanged at 16 cycles per step. With ``beam_ready`` high, the ``phase_valid`` pulse of a step is sampled high no later than the 29th rising ``clk`` edge after the edge that transfers the beam sample that triggers it. With ``beam_ready`` low the sample can leave after its step. On the tracker synthesized alone for the slow corner, the slowest ``P = 2`` path takes 3.9 ns, against 4.2 ns for an iteration of the ``P = 1`` rotation CORDIC.
 
 ``make bench-p2`` runs the testbench on a copy of the RTL with ``P = 2``. All twelve runs pass, and every beam sample and phase word matches the model.
 
