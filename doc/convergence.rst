@@ -102,4 +102,30 @@ With rounding at ``k`` = 4 the likelihood weight can leave its 16 bits. A diagon
 Carrier loop
 ~~~~~~~~~~~~
 
-The carrier loop locks, with ``phase_lock`` set and held, within 48 frames from the start and within 48 frames after a 1/8-turn phase step, with a frequency offset of 0.002 turn per frame and the desired signal at 10 dB SNR per antenna (bench case ``phase_step``, where it locks at frame 39 and again 39 frames after the step). The vector generator fails if the model does not lock within that limit. At 0 dB SNR per antenna the phase noise of the correlation is close to the lock window, and ``phase_lock`` is set in only about a third of the steps.
+We run the carrier loop on the scenario of bench case ``phase_step``: the desired signal at 10 dB SNR per antenna with a frequency offset of 0.002 turn per frame and a 1/8-turn phase step at frame 64 (frames counted from the first after the main reset), the convergence scenario's interferer, and complex noise of 5 LSB rms (3.5 LSB per component). The table gives, over 200 noise streams of 192 frames (scenario seeds 1000 to 1199), the frame at which ``phase_lock`` is first set and the number of frames after the step at which it is set again, for that scenario and two variants.
+
+.. list-table:: Lock of the carrier loop over 200 noise streams
+   :header-rows: 1
+
+   * - scenario
+     - first set
+     - held from then to the step
+     - set again after the step
+     - held from then to frame 191
+   * - interferer, 5 LSB rms complex noise
+     - frame 17 to 55, median 33
+     - 123 streams
+     - 39 to 47 frames, median 39
+     - 168 streams
+   * - no interferer, 5 LSB rms complex noise
+     - frame 10
+     - 169 streams
+     - 39 frames
+     - 195 streams
+   * - interferer, 5 LSB rms per component
+     - frame 12 to 39, median 23
+     - 118 streams
+     - 39 to 50 frames, median 39
+     - 177 streams
+
+Noise clears the lock now and then, and the loop sets it again. The bench case's own stream locks at frame 39 and again 39 frames after the step, and holds the lock both times. The vector generator fails if that stream does not lock, and hold the lock, within 48 frames from the start and after the step. At 0 dB SNR per antenna the phase noise of the correlation is close to the lock window, and ``phase_lock`` is set in only about a third of the steps.
