@@ -83,6 +83,11 @@ The float RLS figures move between columns because the float RLS takes its refer
 
 With the bit clear the fixed-point beam converges to within 1 dB of the optimum SINR, and the weights settle at the least-squares solution rather than a fraction of it (finding R1). The weight error comes from the resolution of the diagonal terms. With ``input_shift`` 1, a noise-level innovation gives an increment ``E_i`` below 1 LSB, which truncates to zero, so the diagonals of rows 1 to 7 rest at the floor left by the truncated forgetting term (``2^k - 1``, 63 at ``k`` = 6) against 18.7 LSB in the float RLS. This acts as a diagonal load of about four times the noise power and costs about 0.7 dB of SINR. With ``input_shift`` 3 the increments are resolved and the SINR matches the float RLS, at the price of saturating inputs above half of the converter's range.
 
+Decision sub-bands
+~~~~~~~~~~~~~~~~~~
+
+The figures above are those of the four pilot sub-bands. The other 12 adapt on their own decisions, which are mostly wrong while the interferer is not yet suppressed, so from a main reset with the default ``pilot_mask`` they never converge. After 320 updates of the convergence scenario, averaged over the last 100 as above, their suppression is -3.7 to 26.5 dB and their SINR -34.4 to -13.0 dB. With pilots sent on every sub-band and ``pilot_mask`` 0xFFFF for the first 8 blocks, then the default mask with data on the 12 sub-bands, they track like the pilot sub-bands: 61.6 to 72.1 dB of suppression and 7.9 to 8.4 dB of SINR, against 60.4 to 72.3 dB and 7.9 to 8.4 dB on the pilot sub-bands of the same run. Four such blocks were not enough.
+
 Rounding and truncation
 ~~~~~~~~~~~~~~~~~~~~~~~
 
