@@ -289,7 +289,7 @@ One snapshot update takes ``36/P`` cycles of the internal units (one term operat
 
 The weight recurrence (combiner, slicer, partial errors, 8 weight operations) depends on the weights of the previous snapshot, so it must fit in ``36/P`` cycles. The combiner has ``P`` complex multiply lanes for that reason. Backpressure on ``beam_ready`` never stalls the rotation array: the sequencer issues a snapshot only when the beam output FIFO has room for every sample in flight.
 
-At ``P = 1``, and at ``P = 2`` between sub-bands of eight snapshots or more, a sub-band change costs at most 36 cycles more than a snapshot, so a block of 256 snapshots takes at most ``256 * 36/P + 576`` cycles. At ``P = 2`` the factor store serves one reading and one writing snapshot at a time (section "Internal unit schedule"), so the first snapshot of a sub-band issues no earlier than 9 periods after the first snapshot of the sub-band before it, and its last snapshot no earlier than 9 periods after the last snapshot of the sub-band before it. Only sub-bands of fewer than eight snapshots meet this wait. It follows a sub-band of ``n < 8`` snapshots (up to ``10 - n`` periods from its last snapshot), precedes a sub-band of one snapshot and falls inside sub-bands of 2 to 7 snapshots. Two beam samples of a block are then up to 9 periods (162 cycles) apart with ``beam_ready`` high, and never more. The factor swap is overlapped with the last snapshot of the old sub-band and the first of the new one, word by word. The three terms of each factor-store address become final in the same slot, each word is written back after its last update, and the next sub-band's word is read before its first use.
+At ``P = 1``, and at ``P = 2`` between sub-bands of eight snapshots or more, a sub-band change costs at most 36 cycles more than a snapshot, so a block of 256 snapshots takes at most ``256 * 36/P + 576`` cycles. At ``P = 2`` the factor store serves one reading and one writing snapshot at a time (section "Internal unit schedule"), so the first snapshot of a sub-band issues no earlier than 9 periods after the first snapshot of the sub-band before it, and its last snapshot no earlier than 9 periods after the last snapshot of the sub-band before it. This wait follows a sub-band of ``n < 8`` snapshots (up to ``10 - n`` periods from its last snapshot), precedes a sub-band of one snapshot and falls inside sub-bands of 2 to 7 snapshots. Two beam samples of a block are then up to 9 periods (162 cycles) apart with ``beam_ready`` high, and never more. The factor swap is overlapped with the last snapshot of the old sub-band and the first of the new one, word by word. The three terms of each factor-store address become final in the same slot, each word is written back after its last update, and the next sub-band's word is read before its first use.
 
 The detailed slot table for ``P = 1`` and ``P = 2`` and the factor store's port table are given in the section on the internal unit schedule below.
 
