@@ -202,7 +202,7 @@ The ring is a 72-bit shift register on ``ring_clk``. ``ring_si``, ``ring_capture
      - x
      - update: the shadow ``<= ring[47:0]`` and a transfer to ``clk`` starts; the ring is not shifted, and a capture in the same edge is ignored
 
-An update sampled on the first to fifth ``ring_clk`` edge after an update that was taken is ignored, because the earlier transfer to ``clk`` is still in flight. A host that shifts all 72 bits between updates never meets this case. The capture that the release of ``rst_n`` asks for (section "Resets") is such a transfer: an update sampled on the third to seventh ``ring_clk`` edge after ``rst_n`` rises is ignored. An update sampled while ``rst_n`` is low, or on the first or second edge after it rises, is taken into the shadow and reaches ``clk`` with that capture.
+An update sampled on the first to fifth ``ring_clk`` edge after an update that was taken is ignored, because the earlier transfer to ``clk`` is still in flight. A host that shifts all 72 bits between updates never meets this case. The capture that the release of ``rst_n`` asks for (section "Resets") is such a transfer, so an update sampled on the third to seventh ``ring_clk`` edge after ``rst_n`` rises is ignored. An update sampled while ``rst_n`` is low, or on the first or second edge after it rises, is taken into the shadow and reaches ``clk`` with that capture.
 
 .. list-table:: Ring map
    :header-rows: 1
@@ -288,7 +288,7 @@ A transfer reaches ``clk`` on the third rising ``clk`` edge after the ``ring_clk
 
 A word that reaches ``clk`` no later than the third rising ``clk`` edge after that frame start's transfer is therefore in effect for the block, unless a later word replaces it, and a word that reaches ``clk`` 126 cycles (143 at ``P = 2``) or less before the block's first beam sample waits for the next block.
 
-The status word is sampled in ``clk`` once per round trip of its handshake, every 6 ``ring_clk`` cycles, and the ring side loads each sample on the third ``ring_clk`` edge after it. A capture therefore returns a status no older than 9 ``ring_clk`` cycles: a change in ``clk`` is shown by every capture whose ``ring_capture`` is sampled on the ninth ``ring_clk`` edge after the change or later.
+The status word is sampled in ``clk`` once per round trip of its handshake, every 6 ``ring_clk`` cycles, and the ring side loads each sample on the third ``ring_clk`` edge after it. A capture therefore returns a status no older than 9 ``ring_clk`` cycles. A change in ``clk`` is shown by every capture whose ``ring_capture`` is sampled on the ninth ``ring_clk`` edge after the change or later.
 
 Resets
 ------
