@@ -86,7 +86,7 @@ With the bit clear the fixed-point beam converges to within 1 dB of the optimum 
 Decision sub-bands
 ~~~~~~~~~~~~~~~~~~
 
-The figures above are those of the four pilot sub-bands. The other 12 adapt on their own decisions, which are mostly wrong while the interferer is not yet suppressed, so from a main reset with the default ``pilot_mask`` they never converge. After 320 updates of the convergence scenario, averaged over the last 100 as above, their suppression is -3.7 to 26.5 dB and their SINR -34.4 to -13.0 dB. With pilots sent on every sub-band and ``pilot_mask`` 0xFFFF for the first 8 blocks, then the default mask with data on the 12 sub-bands, they track like the pilot sub-bands: 61.6 to 72.1 dB of suppression and 7.9 to 8.4 dB of SINR, against 60.4 to 72.3 dB and 7.9 to 8.4 dB on the pilot sub-bands of the same run. Four such blocks were not enough.
+The figures above are those of the four pilot sub-bands. The other 12 adapt on their own decisions, and from a main reset with the default ``pilot_mask`` they never converge. After 320 updates of the convergence scenario, averaged over the last 100 as above, their suppression is -3.7 to 26.5 dB and their SINR -34.4 to -13.0 dB. With pilots sent on every sub-band and ``pilot_mask`` 0xFFFF for the first 8 blocks, then the default mask with data on the 12 sub-bands, they track like the pilot sub-bands: 61.6 to 72.1 dB of suppression and 7.9 to 8.4 dB of SINR, against 60.4 to 72.3 dB and 7.9 to 8.4 dB on the pilot sub-bands of the same run. Four such blocks were not enough.
 
 Rounding and truncation
 ~~~~~~~~~~~~~~~~~~~~~~~

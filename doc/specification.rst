@@ -175,7 +175,7 @@ The symbol ``(sr, si)``, each +1 or -1, is the pilot on pilot sub-bands. Elsewhe
 
 - ``Rr = (sr * Cos_f - si * Sin_f) >> 3``, ``Ri = (sr * Sin_f + si * Cos_f) >> 3``.
 
-A sub-band outside ``pilot_mask`` adapts on its own decisions, which are right only once its weights suppress the interference. Its ``pilot_mask`` bit must therefore be set, with pilots sent on it, until it has converged (convergence study, section "Decision sub-bands").
+A sub-band outside ``pilot_mask`` adapts on its own decisions and need not converge from a main reset. Its ``pilot_mask`` bit must therefore be set, with pilots sent on it, until it has converged (convergence study, section "Decision sub-bands").
 
 Pilots
 ^^^^^^
