@@ -202,7 +202,7 @@ The ring is a 72-bit shift register on ``ring_clk``. ``ring_si``, ``ring_capture
      - x
      - update: the shadow ``<= ring[47:0]`` and a transfer to ``clk`` starts; the ring is not shifted, and a capture in the same edge is ignored
 
-An update sampled on the first to fifth ``ring_clk`` edge after an update that was taken is ignored, because the earlier transfer to ``clk`` is still in flight. A host that shifts all 72 bits between updates never meets this case. The capture that the release of ``rst_n`` asks for (section "Resets") is such a transfer, so an update sampled on the third to seventh ``ring_clk`` edge after ``rst_n`` rises is ignored. An update sampled while ``rst_n`` is low, or on the first or second edge after it rises, is taken into the shadow and reaches ``clk`` with that capture.
+An update sampled on the first to fifth ``ring_clk`` edge after an update that was taken is ignored while ``rst_n`` stays high, because the earlier transfer to ``clk`` is still in flight. A host that shifts all 72 bits between updates never meets this case. A main reset ends the transfer, and an update sampled while ``rst_n`` is low is taken into the shadow. The one exception is an update on the first edge after ``rst_n`` falls within those five edges, which may be taken or ignored. The capture that the release of ``rst_n`` asks for (section "Resets") is a transfer like any other, so an update sampled on the third to seventh ``ring_clk`` edge after ``rst_n`` rises is ignored. An update taken while ``rst_n`` is low, or on the first or second edge after it rises, reaches ``clk`` with that capture.
 
 .. list-table:: Ring map
    :header-rows: 1
