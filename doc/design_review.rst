@@ -23,7 +23,7 @@ First review
    * - R2
      - Single-port factor macros need 15 write-backs and 15 reads per sub-band change. Done serially at P = 2 this gives 10,240 cycles per block, over the old bound of 9,792.
      - serious
-     - The swap is overlapped word by word with the last and first snapshots. A sub-band change costs at most 36 cycles at any P (576 per block), and the update rate is bounded separately.
+     - The swap is overlapped word by word with the last and first snapshots. A sub-band change costs at most 36 cycles at P = 1, and at P = 2 between sub-bands of eight snapshots or more (576 per block), and the update rate is bounded separately.
      - bench ``workload`` figures and the two goals in the limits
    * - R3
      - Constant phase offset, gains 1/8 and 1/128. Sixteen block-end steps on the same stale error move the phase by about 2.9 times the offset, and the error grows about 1.9 times per block.
@@ -116,7 +116,7 @@ Second review
    * - S4
      - With saturated input, the overlap of the last snapshot of a block with the first of the next lets old-block term updates and loop steps run with a configuration that applies only from the new block.
      - serious
-     - When a captured configuration is waiting at a block boundary, the first read of the new block waits until the old block's term updates and loop steps are done. Other blocks keep the overlap.
+     - When a captured configuration is waiting at a block boundary, the commit of the new block's first snapshot, which takes the word, waits until the old block's term updates and loop steps are done. Other blocks keep the overlap.
      - bench run ``config_midblock``
    * - S5
      - A net to a pin edge that faces away from its driver, or into a channel closed at one end, must be routed round the whole macro stack, while every placement estimate draws it straight through the macros. In run full-1 this gave 1.8 ns of slew on SRAM inputs, 312 fF on SRAM outputs, setup misses of 2.7 ns on the read address and clock leaves of 644 ps, none of them visible before routing.

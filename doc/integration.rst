@@ -129,7 +129,7 @@ Software selects and tells the revisions apart through the register ring (interf
      - reads 0
      - the ``clk``-side rounding enable
 
-To find the revision, software writes ``round_enable`` as 1 with an update, waits for the next block to start, captures and reads bit 51. It reads 1 in the late change and 0 in the base. With ``round_enable`` at its default of 0 both revisions read 0, so the bit tells nothing until rounding has been asked for. Software that wants the base arithmetic in either revision leaves ``round_enable`` at 0. Rounding is supported with ``forget_shift`` 1 to 3 only; with ``forget_shift`` 0 software must leave ``round_enable`` clear, since the likelihood weight can then pass its 16 bits (design review S28).
+To find the revision, software writes ``round_enable`` as 1 with an update, captures until ``block_count`` shows that a block has started after the update reached ``clk``, and reads bit 51 of that capture. It reads 1 in the late change and 0 in the base. With ``round_enable`` at its default of 0 both revisions read 0, so the bit tells nothing until rounding has been asked for. Software that wants the base arithmetic in either revision leaves ``round_enable`` at 0. Rounding is supported with ``forget_shift`` 1 to 3 only; with ``forget_shift`` 0 software must leave ``round_enable`` clear, since the likelihood weight can then pass its 16 bits (design review S28).
 
 Views
 -----
