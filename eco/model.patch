@@ -171,10 +171,10 @@ index 1f98f4a..8065576 100644
      ]
      for name, value in figures:
 diff --git a/model/gen_vectors.py b/model/gen_vectors.py
-index a527a8b..bce9f8d 100644
+index 85dbccc..cb6983e 100644
 --- a/model/gen_vectors.py
 +++ b/model/gen_vectors.py
-@@ -24,13 +24,14 @@ WRITE, READ, MAIN_RESET, RING_RESET = 1, 2, 3, 4
+@@ -25,13 +25,14 @@ RESET_HOLD, RESET_RELEASE, READ_ALL, RACE_WRITE = 5, 6, 7, 8
  MARKER_GAP = 0xFFFF
  WRITE_MARGIN = 32                           # beam samples between a write and the block end
  PROCESSING_FIELDS = ('forget_shift', 'input_shift', 'pilot_mask', 'kp_shift', 'ki_shift',
@@ -190,7 +190,7 @@ index a527a8b..bce9f8d 100644
  
  
  # FILE FORMATS
-@@ -92,7 +93,7 @@ def step_triggers(result, starts):
+@@ -93,7 +94,7 @@ def step_triggers(result, starts):
  
  def status_word(result, sticky_bits):
      lock = result.phases[-1][1] if result.phases else 0
@@ -199,7 +199,7 @@ index a527a8b..bce9f8d 100644
  
  
  def hex_file(words, digits):
-@@ -125,7 +126,8 @@ def run_with_events(snapshots, configs):
+@@ -126,7 +127,8 @@ def run_with_events(snapshots, configs):
          beams.extend(block_beams)
          phases.extend(block_phases)
      saturations = [n for n, entry in enumerate(processor.trace) if entry[3].saturated]
@@ -209,25 +209,25 @@ index a527a8b..bce9f8d 100644
      return result, saturations, starts, doubled_fills(snapshots)
  
  
-@@ -198,6 +200,9 @@ class Case:
-     the block ends. A write at an exact block boundary applies one block later,
+@@ -200,6 +202,9 @@ class Case:
      because the first read of the next block has already happened (this needs
      the next half to be full, so such writes are used with saturated input only).
-+
+ 
 +    Reads may follow a main reset at once. They find the shadow, clear sticky
 +    bits and round_active low, because no block has started since the reset.
-     """
- 
-     def __init__(self, name):
-@@ -207,6 +212,7 @@ class Case:
++
+     A main reset may also be held low across ring operations. Held before any
+     traffic, it leaves the configuration to the writes at 0. Held after the
+     traffic, it ends the run and clears the status.
+@@ -212,6 +217,7 @@ class Case:
          self.configs = {0: CONFIG_DEFAULT}
          self.segments = [[]]
          self.notes = []
 +        self.reset_index = None
+         self.race_block = None
+         self.released_at = None
  
-     def send(self, snapshots):
-         self.segments[-1].extend(snapshots)
-@@ -236,6 +242,7 @@ class Case:
+@@ -265,6 +271,7 @@ class Case:
      def main_reset(self, after):
          self.ops.append((after, MAIN_RESET, None))
          self.reset_at = after
@@ -235,7 +235,7 @@ index a527a8b..bce9f8d 100644
          self.before_configs = self.configs
          self.configs = {0: self.shadow}
          self.segments.append([])
-@@ -247,14 +254,19 @@ class Case:
+@@ -276,14 +283,19 @@ class Case:
              self.before = None
              self.result, *events = run_with_events(self.segments[0], self.configs)
              self.starts = events[1]
@@ -253,11 +253,11 @@ index a527a8b..bce9f8d 100644
              assert after <= len((self.before or self.result).beams), (self.name, after)
 +        self.read_starts = events[1]
 +        self.round_off = self.run_round_off(events) if self.rounds() else None
+         if self.race_block is not None:
+             self.run_early()
          sticky = Sticky(self.name, *events)
-         cleared = self.ring_lines(sticky)
-         if self.before is None:
-@@ -263,6 +275,46 @@ class Case:
-             self.final_bits = int(self.result.sat_seen) << 1 | int(self.result.dup_seen)
+@@ -298,6 +310,46 @@ class Case:
+             self.final_status = 0
          return self
  
 +    def rounds(self):
@@ -300,10 +300,10 @@ index a527a8b..bce9f8d 100644
 +                active = cfg.round_enable
 +        return active
 +
-     def ring_lines(self, sticky):
-         """Fill ring.hex, where a read carries the sticky bits that it must find, and
-         return the latest time of a clear."""
-@@ -280,8 +332,11 @@ class Case:
+     def run_early(self):
+         """Outputs with the racing word applied one block early. Both runs must have the
+         same samples and loop steps, and must part at the first sample of the raced block."""
+@@ -331,8 +383,11 @@ class Case:
                  if cfg.clear_sticky:
                      sticky.apart(after, start + length + 2, 'clear')
                      cleared = start + length + 2
@@ -313,10 +313,10 @@ index a527a8b..bce9f8d 100644
 -                word = cfg.to_word() | sticky.status(after - 1, start + 1, cleared) << 48
 +                word = (cfg.to_word() | sticky.status(after - 1, start + 1, cleared) << 48
 +                        | self.round_active(after, start) << 51)
+             elif kind == READ_ALL:
+                 word = cfg.to_word() | self.full_status(after, start, sticky, cleared, held) << 48
              self.ring_words.append(ring_word(after, kind, word))
-             start += length
-         return cleared
-@@ -307,6 +362,15 @@ class Case:
+@@ -374,6 +429,15 @@ class Case:
              out['beam_before.hex'] = hex_file([beam_word(b) for b in before.beams], 10)
              out['phase_before.hex'] = hex_file([phase_word(v, l) for v, l in before.phases], 9)
              out['counts_before.hex'] = hex_file([len(before.beams), len(before.phases)], 8)
@@ -332,7 +332,7 @@ index a527a8b..bce9f8d 100644
          return out
  
  
-@@ -358,27 +422,32 @@ def case_backpressure():
+@@ -437,27 +501,32 @@ def case_backpressure():
      return case.run()
  
  
@@ -372,7 +372,7 @@ index a527a8b..bce9f8d 100644
  
  
  def case_interferer():
-@@ -479,13 +548,44 @@ def case_zero_input():
+@@ -558,13 +627,44 @@ def case_zero_input():
      return case
  
  
@@ -422,7 +422,7 @@ index a527a8b..bce9f8d 100644
  
  
  LANE_TURNS = (1, 1, 1j, -1, -1j, 1, 1j, -1)   # antenna m carries the symbol times LANE_TURNS[m]
-@@ -506,7 +606,7 @@ def lane_snapshot(rng, level, subband, frame_start=True):
+@@ -585,7 +685,7 @@ def lane_snapshot(rng, level, subband, frame_start=True):
  
  def case_saturation():
      case = Case('saturation')
@@ -431,7 +431,7 @@ index a527a8b..bce9f8d 100644
      case.write(0, held)
      rng = random.Random(91)
      levels = [2] + [2000] * 5 + [2] * 4                # peak input of each block in LSB
-@@ -522,9 +622,9 @@ def case_saturation():
+@@ -601,9 +701,9 @@ def case_saturation():
      snapshots.append(lane_snapshot(rng, 2, 14))
      case.send(snapshots)
  
@@ -443,7 +443,7 @@ index a527a8b..bce9f8d 100644
      assert case.write(6 * 2 * FRAMES + 10, spare) is None
      case.read(6 * 2 * FRAMES + 12)
      case.run()
-@@ -534,9 +634,9 @@ def case_saturation():
+@@ -613,9 +713,9 @@ def case_saturation():
      return case
  
  

@@ -24,6 +24,19 @@ module abf_tb;
   localparam logic [7:0] OP_READ = 8'd2;
   localparam logic [7:0] OP_MAIN_RESET = 8'd3;
   localparam logic [7:0] OP_RING_RESET = 8'd4;
+  localparam logic [7:0] OP_RESET_HOLD = 8'd5;
+  localparam logic [7:0] OP_RESET_RELEASE = 8'd6;
+  localparam logic [7:0] OP_READ_ALL = 8'd7;
+  localparam logic [7:0] OP_RACE_WRITE = 8'd8;
+
+  // CONFIGURATION RACE
+  localparam int RACE_WAIT_UPDATE = 73;       // ring_clk edge of the waiting word's update
+  localparam int RACE_TRAFFIC_EDGE = 33;      // ring_clk edge of the main reset release
+  localparam int RACE_SETTLE = 64;            // clk cycles from the release to the traffic
+  localparam int RACE_SWEEP = 3;              // races on each side of the change of outcome
+  localparam int MAX_RACES = 32;
+  localparam real RACE_PHASE = 0.25;          // of the racing update's edge in the clk period
+  localparam int HOLD_RING_CYCLES = 30;
 
   // PORTS
   logic         clk = 1'b0;
@@ -98,6 +111,8 @@ module abf_tb;
   logic [40:0]  beam_before_mem [BEAM_DEPTH];
   logic [36:0]  phase_mem [PHASE_DEPTH];
   logic [36:0]  phase_before_mem [PHASE_DEPTH];
+  logic [40:0]  beam_early_mem [BEAM_DEPTH];
+  logic [36:0]  phase_early_mem [PHASE_DEPTH];
   logic [32:0]  step_mem [PHASE_DEPTH];
   int           step_limit [PHASE_DEPTH];
   logic [32:0]  count_mem [4];
@@ -108,6 +123,9 @@ module abf_tb;
   int phase_count;
   int beam_before_count;
   int phase_before_count;
+  int race_writes;
+  int repetitions = 1;
+  longint cycle_limit;
   int marker_number [SNAP_DEPTH];
   int marker_total;
   int main_reset_ops;
@@ -124,6 +142,10 @@ module abf_tb;
   longint release_cycle = -1;
   int     main_resets_done = 0;
   int     beam_total = 0;
+  int     beam_base = 0;                    // beam_total when the current repetition began
+  int     repetition = 0;
+  bit     main_reset_held = 1'b0;
+  bit     cleared_at_end = 1'b0;            // a held main reset ended the traffic
 
   // SNAPSHOT DRIVER
   int  snap_index = 0;
@@ -163,6 +185,17 @@ module abf_tb;
   bit     lock_trace [PHASE_DEPTH];
   int     phase_total = 0;
 
+  // RACE RECORD
+  // A race run follows beam.hex, where the racing word applies a block after the raced
+  // block, or beam_early.hex, where it applies from the raced block
+  int     race_branch = 0;                  // 0 open, 1 a block later, 2 in the raced block
+  int     race_block = 0;
+  longint first_snapshot_cycle = 0;
+  int     race_total = 0;
+  int     race_offset = 0;
+  bit     race_tried [int];
+  real    ring_stretch_ns = 0.0;
+
   // RING HOST RECORD
   logic [47:0] shadow_expected = SHADOW_DEFAULT;
   bit     clear_sticky_used = 1'b0;
@@ -175,9 +208,17 @@ module abf_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // A race stretches one low phase of ring_clk by less than a clk period, which sets the
+  // phase of the ring_clk edges against clk for the rest of the race
   initial begin
     #(RING_START_NS);
-    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+    forever begin
+      #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+      if (!ring_clk && ring_stretch_ns > 0.0) begin
+        #(ring_stretch_ns);
+        ring_stretch_ns = 0.0;
+      end
+    end
   end
 
   // FAILURE
@@ -189,6 +230,35 @@ module abf_tb;
   endtask
 
   // CASE LOADING
+  // The two race writes follow the writes before traffic, and the bench does the main resets
+  task automatic load_race();
+    int first;
+    int early_beams;
+    int early_phases;
+    first = 0;
+    while (first < ring_count && ring_mem[first][79:72] != OP_RACE_WRITE) begin
+      if (ring_mem[first][79:72] != OP_WRITE || ring_mem[first][111:80] != 0)
+        fail($sformatf("ring line %0d: only writes before traffic may come ahead of the race writes", first));
+      first++;
+    end
+    if (race_writes != 2 || first + 2 != ring_count || main_reset_ops != 0 || marker_total != 0)
+      fail("a race case ends with its two race writes and has no main reset of its own");
+
+    require_file("beam_early.hex");
+    require_file("phase_early.hex");
+    for (int i = 0; i < BEAM_DEPTH; i++) beam_early_mem[i] = {1'b1, 40'd0};
+    for (int i = 0; i < PHASE_DEPTH; i++) phase_early_mem[i] = {1'b1, 36'd0};
+    $readmemh({case_dir, "beam_early.hex"}, beam_early_mem);
+    $readmemh({case_dir, "phase_early.hex"}, phase_early_mem);
+    early_beams = BEAM_DEPTH;
+    for (int i = BEAM_DEPTH - 1; i >= 0; i--) if (beam_early_mem[i][40]) early_beams = i;
+    early_phases = PHASE_DEPTH;
+    for (int i = PHASE_DEPTH - 1; i >= 0; i--) if (phase_early_mem[i][36]) early_phases = i;
+    if (early_beams != beam_count || early_phases != phase_count)
+      fail($sformatf("beam_early.hex and phase_early.hex have %0d and %0d lines, beam.hex and phase.hex %0d and %0d",
+                     early_beams, early_phases, beam_count, phase_count));
+  endtask
+
   task automatic require_file(input string name);
     int handle;
     handle = $fopen({case_dir, name}, "r");
@@ -275,15 +345,19 @@ module abf_tb;
       end
     end
     main_reset_ops = 0;
+    race_writes = 0;
     for (int i = 0; i < ring_count; i++) begin
       case (ring_mem[i][79:72])
-        OP_WRITE, OP_READ, OP_RING_RESET: ;
+        OP_WRITE, OP_READ, OP_RING_RESET, OP_RESET_HOLD, OP_RESET_RELEASE, OP_READ_ALL: ;
         OP_MAIN_RESET: main_reset_ops++;
+        OP_RACE_WRITE: race_writes++;
         default: fail($sformatf("ring line %0d has unknown kind %0d", i, ring_mem[i][79:72]));
       endcase
       if (i > 0 && ring_mem[i][111:80] < ring_mem[i-1][111:80])
         fail($sformatf("ring line %0d goes back in after_beams", i));
     end
+    if (race_writes > 0)
+      load_race();
     if (marker_total != main_reset_ops)
       fail($sformatf("%0d markers for %0d main resets", marker_total, main_reset_ops));
     if (main_reset_ops > 1)
@@ -334,9 +408,10 @@ module abf_tb;
     dup_expected = 1'b0;
     block_total = 0;
     phase_total = 0;
+    race_branch = 0;
 
     // Snapshots left before the marker are dropped with the reset
-    if (traffic_on) begin
+    if (traffic_on && !main_reset_held) begin
       while (snap_index < snap_count && marker_number[snap_index] == 0)
         snap_index++;
       if (snap_index >= snap_count)
@@ -420,6 +495,8 @@ module abf_tb;
 
     if (snap_ready) begin
       note_accepted(entry);
+      if (snap_index == 0)
+        first_snapshot_cycle = cycle;
       snap_index++;
       snap_loaded = 1'b0;
       last_progress = cycle;
@@ -468,8 +545,26 @@ module abf_tb;
     label = "";
     if (!after_main_reset)
       label = " before the reset";
+    if (race_writes > 0)
+      label = $sformatf(" in race %0d (offset %0d)", race_total, race_offset);
+    if (race_branch != 0)
+      label = $sformatf("%s with the racing word from block %0d", label, race_block + 2 - race_branch);
     return label;
   endfunction
+
+  // The first output that differs between the two race files picks the file for the rest
+  // of the repetition
+  task automatic choose_branch(input bit late, input bit early, input string output_name,
+                               input string got, input string want_late, input string want_early);
+    if (late)
+      race_branch = 1;
+    else if (early)
+      race_branch = 2;
+    else
+      fail($sformatf("%s%s: got %s, expected %s with the racing word from block %0d or %s from block %0d",
+                     output_name, segment_label(), got, want_late, race_block + 1, want_early,
+                     race_block));
+  endtask
 
   task automatic accept_beam();
     logic [39:0] got;
@@ -485,6 +580,16 @@ module abf_tb;
         fail($sformatf("unexpected beam sample %0d: subband %0d frame %0d data %08h",
                        beam_index, beam_subband, beam_frame, beam_data));
       want = beam_mem[beam_index];
+      if (race_writes > 0 && race_branch == 0 && beam_early_mem[beam_index] != want) begin
+        race_block = block_total;
+        choose_branch(got == want[39:0], got == beam_early_mem[beam_index][39:0],
+                      $sformatf("beam sample %0d", beam_index),
+                      $sformatf("subband %0d frame %0d data %08h", beam_subband, beam_frame, beam_data),
+                      $sformatf("data %08h", want[31:0]),
+                      $sformatf("data %08h", beam_early_mem[beam_index][31:0]));
+      end
+      if (race_branch == 2)
+        want = beam_early_mem[beam_index];
     end
     if (got != want[39:0])
       fail($sformatf("beam sample %0d%s: got subband %0d frame %0d data %08h, expected subband %0d frame %0d data %08h",
@@ -548,6 +653,18 @@ module abf_tb;
         fail($sformatf("unexpected phase step %0d: lock %b value %08h", phase_index, phase_lock,
                        phase_value));
       want = phase_mem[phase_index];
+      if (race_writes > 0 && race_branch == 0 && phase_early_mem[phase_index] != want) begin
+        race_block = block_total - 1;
+        choose_branch({phase_lock, phase_value} === want[32:0],
+                      {phase_lock, phase_value} === phase_early_mem[phase_index][32:0],
+                      $sformatf("phase step %0d", phase_index),
+                      $sformatf("lock %b value %08h", phase_lock, phase_value),
+                      $sformatf("lock %b value %08h", want[32], want[31:0]),
+                      $sformatf("lock %b value %08h", phase_early_mem[phase_index][32],
+                                phase_early_mem[phase_index][31:0]));
+      end
+      if (race_branch == 2)
+        want = phase_early_mem[phase_index];
     end
     if ({phase_lock, phase_value} !== want[32:0])
       fail($sformatf("phase step %0d%s: got lock %b value %08h, expected lock %b value %08h",
@@ -649,6 +766,35 @@ module abf_tb;
     main_resets_done++;
   endtask
 
+  // A held reset falls at these offsets after a ring_clk edge, one for each repetition
+  real hold_offsets [6] = '{1.3, 8.9, 16.4, 23.7, 31.2, 38.5};
+
+  // A reset held after the traffic waits for all of its outputs
+  task automatic main_reset_hold(input real offset_ns);
+    if (traffic_on) begin
+      wait (snap_index >= snap_count && beam_index >= beam_count && phase_index >= phase_count);
+      cleared_at_end = 1'b1;
+    end
+    @(posedge ring_clk);
+    #(offset_ns);
+    rst_n = 1'b0;
+    main_reset_held = 1'b1;
+    main_reset_event = 1'b1;
+    $display("main reset held from %0.1f ns after a ring_clk edge", offset_ns);
+    #0.1;
+    if (snap_ready !== 1'b0 || beam_valid !== 1'b0 || phase_valid !== 1'b0)
+      fail("snap_ready, beam_valid or phase_valid did not fall at once with rst_n");
+    repeat (HOLD_RING_CYCLES) @(negedge ring_clk);
+  endtask
+
+  task automatic main_reset_release();
+    @(posedge clk);
+    #(0.3 * period_ns);
+    rst_n = 1'b1;
+    main_reset_held = 1'b0;
+    release_cycle = cycle;
+  endtask
+
   // An update followed at once by a ring reset is repeated at these clk offsets
   int quick_offsets [5] = '{0, 1, 2, 4, 6};
 
@@ -733,6 +879,14 @@ module abf_tb;
       end
       OP_MAIN_RESET: main_reset_pulse();
       OP_RING_RESET: ring_reset_pulse(-1, 1'b1);
+      OP_RESET_HOLD: main_reset_hold(hold_offsets[repetition % $size(hold_offsets)]);
+      OP_RESET_RELEASE: main_reset_release();
+      OP_READ_ALL: begin
+        ring_read(readback);
+        if (readback !== word)
+          fail($sformatf("ring read %0d: configuration %012h status %06h, expected %012h status %06h",
+                         index, readback[47:0], readback[71:48], word[47:0], word[71:48]));
+      end
       default: ;
     endcase
     last_progress = cycle;
@@ -759,6 +913,8 @@ module abf_tb;
         junk_payload = 1'b1;
       end
       "snapshot_faults": junk_payload = 1'b1;
+      "config_race", "reset_held_update": ;
+      "reset_held_status": repetitions = $size(hold_offsets);
       "phase_step":
         if (lock_within <= 0)
           fail("phase_step needs +lock_within=FRAMES");
@@ -766,6 +922,8 @@ module abf_tb;
     endcase
     $display("test %s, case %s, clk %0.3f ns, seed %0d", test_name, case_name, period_ns, seed);
     load_case();
+    cycle_limit = 64'd200000 + longint'(race_writes > 0 ? MAX_RACES : repetitions) *
+                  (64'd60 * snap_count + 64'd8000 * ring_count);
 
     // Ring out of reset first, then the main domain
     repeat (3) @(negedge ring_clk);
@@ -778,7 +936,33 @@ module abf_tb;
     last_progress = cycle;
     setup_done = 1'b1;
 
-    // Operations before traffic, then time for the last transfer to reach clk
+    if (race_writes > 0) begin
+      race_search();
+    end else begin
+      for (repetition = 0; repetition < repetitions; repetition++)
+        play_case();
+    end
+    ring_ops_done = 1'b1;
+  end
+
+  // A repetition sends the stream again from its first snapshot
+  task automatic start_repetition();
+    traffic_on = 1'b0;
+    snap_index = 0;
+    snap_loaded = 1'b0;
+    cleared_at_end = 1'b0;
+    beam_base = beam_total;
+  endtask
+
+  // Operations before traffic, then time for the last transfer to reach clk
+  task automatic play_case();
+    int op;
+    int used;
+    if (repetition > 0) begin
+      wait (snap_index >= snap_count && (cleared_at_end ||
+            (beam_index >= beam_count && phase_index >= phase_count)));
+      start_repetition();
+    end
     op = 0;
     while (op < ring_count && ring_mem[op][111:80] == 0) begin
       ring_operation(op, used);
@@ -789,19 +973,163 @@ module abf_tb;
     traffic_on = 1'b1;
 
     while (op < ring_count) begin
-      wait (beam_total >= int'(ring_mem[op][111:80]));
+      wait (beam_total - beam_base >= int'(ring_mem[op][111:80]));
       ring_operation(op, used);
       op += used;
     end
-    ring_ops_done = 1'b1;
-  end
+  endtask
+
+  // RACE OF A WRITE AGAINST A BLOCK START
+  // The search looks for the offset at which the racing word stops reaching the raced block,
+  // then runs every offset within RACE_SWEEP cycles of that change
+  task automatic race_search();
+    int early_offset;
+    int late_offset;
+    int offset;
+    int branch;
+    int first_beam;
+
+    // The earliest offset shifts the racing word in right after the waiting word's update
+    early_offset = pair_cycles() * ((RACE_WAIT_UPDATE + 74 - RACE_TRAFFIC_EDGE) / 2);
+    race_trial(early_offset, branch, first_beam);
+    if (branch != 2)
+      fail($sformatf("the racing word, updated about %0d cycles before block %0d's first beam sample, waited a block",
+                     first_beam - early_offset, race_block));
+    late_offset = first_beam;
+    race_trial(late_offset, branch, first_beam);
+    if (branch != 1)
+      fail($sformatf("the racing word, updated at block %0d's first beam sample, applied from that block",
+                     race_block));
+
+    while (late_offset - early_offset > 1) begin
+      offset = (early_offset + late_offset) / 2;
+      race_trial(offset, branch, first_beam);
+      if (branch == 2)
+        early_offset = offset;
+      else
+        late_offset = offset;
+    end
+
+    for (offset = early_offset - RACE_SWEEP + 1; offset < late_offset + RACE_SWEEP; offset++)
+      if (!race_tried.exists(offset))
+        race_trial(offset, branch, first_beam);
+    $display("racing word in block %0d up to an offset of %0d cycles, in block %0d from %0d, %0d races",
+             race_block, early_offset, race_block + 1, late_offset, race_total);
+  endtask
+
+  // The main reset release sets the phase of the block schedule, so the traffic follows it
+  // at a fixed distance. The release is delayed by whole clk cycles after a ring_clk edge,
+  // and the racing update moves in steps of two ring_clk edges, which are nearly a whole
+  // number of clk cycles. One step of the offset thus moves the update one cycle against the
+  // blocks.
+  task automatic race_trial(input int offset, output int branch, output int first_beam);
+    int op;
+    int used;
+    int pairs;
+    int delay;
+    int update_edge;
+    real stretch;
+    longint update_cycle;
+    logic [71:0] waiting;
+    logic [71:0] racing;
+
+    if (race_total >= MAX_RACES)
+      fail($sformatf("more than %0d races", MAX_RACES));
+    race_total++;
+    race_offset = offset;
+    race_tried[offset] = 1'b1;
+    start_repetition();
+
+    op = 0;
+    while (ring_mem[op][79:72] != OP_RACE_WRITE) begin
+      ring_operation(op, used);
+      op += used;
+    end
+    waiting = ring_mem[op][71:0];
+    racing = ring_mem[op + 1][71:0];
+
+    pairs = (offset + pair_cycles() - 1) / pair_cycles();
+    delay = pairs * pair_cycles() - offset;
+    update_edge = RACE_TRAFFIC_EDGE + 2 * pairs;
+    if (update_edge - 72 <= RACE_WAIT_UPDATE)
+      fail($sformatf("an offset of %0d cycles leaves no room to shift the racing word in after the waiting one", offset));
+
+    // Consecutive ring_clk edges lie half a clk period apart in phase, so every edge from
+    // here to the racing update keeps a quarter period away from the clk rising edges
+    @(posedge ring_clk);
+    stretch = RACE_PHASE - clk_phase($realtime + update_edge * RING_PERIOD_NS);
+    ring_stretch_ns = (stretch - $floor(stretch)) * period_ns;
+    #1.0;
+    rst_n = 1'b0;
+    main_reset_held = 1'b1;
+    main_reset_event = 1'b1;
+    #0.1;
+    if (snap_ready !== 1'b0 || beam_valid !== 1'b0 || phase_valid !== 1'b0)
+      fail("snap_ready, beam_valid or phase_valid did not fall at once with rst_n");
+
+    for (int edge_number = 1; edge_number <= update_edge; edge_number++) begin
+      @(negedge ring_clk);
+      ring_capture = 1'b0;
+      ring_update = edge_number == RACE_WAIT_UPDATE || edge_number == update_edge;
+      if (edge_number <= 72)
+        ring_si = waiting[edge_number - 1];
+      else if (edge_number > update_edge - 73 && edge_number < update_edge)
+        ring_si = racing[edge_number - update_edge + 72];
+      else
+        ring_si = 1'b0;
+      if (edge_number == RACE_TRAFFIC_EDGE)
+        fork
+          start_race_traffic(delay);
+        join_none
+    end
+    @(posedge ring_clk);
+    update_cycle = cycle;
+    shadow_expected = racing[47:0];
+    @(negedge ring_clk);
+    ring_update = 1'b0;
+    ring_si = 1'b0;
+    repeat (8) @(negedge ring_clk);
+    last_progress = cycle;
+
+    wait (beam_index >= beam_count && phase_index >= phase_count);
+    branch = race_branch;
+    first_beam = int'(block_start[race_block] - update_cycle) + offset;
+    $display("race %0d: offset %0d, update %0d cycles after the first snapshot and %0d before block %0d's first beam sample, racing word in block %0d",
+             race_total, offset, update_cycle - first_snapshot_cycle, block_start[race_block] - update_cycle,
+             race_block, race_block + 2 - branch);
+  endtask
+
+  task automatic start_race_traffic(input int delay);
+    @(posedge ring_clk);
+    repeat (delay + 1) @(posedge clk);
+    #(0.3 * period_ns);
+    rst_n = 1'b1;
+    main_reset_held = 1'b0;
+    release_cycle = cycle;
+    repeat (RACE_SETTLE) @(posedge clk);
+    #(0.25 * period_ns);
+    if (snap_ready !== 1'b1)
+      fail($sformatf("snap_ready still low %0d cycles after the main reset release", RACE_SETTLE));
+    traffic_on = 1'b1;
+  endtask
+
+  function automatic int pair_cycles();
+    return int'(2.0 * RING_PERIOD_NS / period_ns);
+  endfunction
+
+  // Where an instant falls in the clk period, 0 at a rising edge
+  function automatic real clk_phase(input real at_ns);
+    real periods;
+    periods = (at_ns - period_ns / 2.0) / period_ns;
+    return periods - $floor(periods);
+  endfunction
 
   // END OF RUN
   initial begin : finish_run
     logic [71:0] status_word;
     wait (setup_done);
     wait (ring_ops_done && traffic_on && snap_index >= snap_count && after_main_reset &&
-          beam_index >= beam_count && phase_index >= phase_count);
+          (cleared_at_end || (beam_index >= beam_count && phase_index >= phase_count)));
     finishing = 1'b1;
     repeat (DRAIN_CYCLES) @(negedge clk);
 
@@ -819,7 +1147,7 @@ module abf_tb;
   // GLOBAL TIME LIMIT
   initial begin
     wait (setup_done);
-    wait (cycle > 64'd200000 + 64'd60 * snap_count + 64'd8000 * ring_count);
+    wait (cycle > cycle_limit);
     fail("watchdog: run time limit reached");
   end
 
