@@ -171,7 +171,7 @@ index 1f98f4a..8065576 100644
      ]
      for name, value in figures:
 diff --git a/model/gen_vectors.py b/model/gen_vectors.py
-index 85dbccc..cb6983e 100644
+index a06b8c6..1745237 100644
 --- a/model/gen_vectors.py
 +++ b/model/gen_vectors.py
 @@ -25,13 +25,14 @@ RESET_HOLD, RESET_RELEASE, READ_ALL, RACE_WRITE = 5, 6, 7, 8
@@ -443,16 +443,18 @@ index 85dbccc..cb6983e 100644
      assert case.write(6 * 2 * FRAMES + 10, spare) is None
      case.read(6 * 2 * FRAMES + 12)
      case.run()
-@@ -613,9 +713,9 @@ def case_saturation():
+@@ -654,10 +754,10 @@ def case_reset_held_status():
      return case
  
  
 -CASES = [case_workload, case_backpressure, case_reset_main, case_reset_ring, case_interferer,
 -         case_phase_step, case_config_midblock, case_snapshot_faults, case_ring_handshake,
--         case_zero_input, case_revision, case_saturation]
+-         case_zero_input, case_revision, case_saturation, case_config_race,
+-         case_reset_held_update, case_reset_held_status]
 +CASES = [case_workload, case_backpressure, case_round_reset_main, case_round_reset_ring,
 +         case_interferer, case_phase_step, case_config_midblock, case_snapshot_faults,
-+         case_ring_handshake, case_zero_input, case_round_midblock, case_saturation]
++         case_ring_handshake, case_zero_input, case_round_midblock, case_saturation,
++         case_config_race, case_reset_held_update, case_reset_held_status]
  
  
  # MAIN
