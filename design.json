@@ -85,7 +85,10 @@
       "+test=ring_handshake",
       "+test=zero_input",
       "+test=revision",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=config_race",
+      "+test=reset_held_update",
+      "+test=reset_held_status"
     ]
   },
   "spec": "doc/specification.rst",
