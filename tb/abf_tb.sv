@@ -97,6 +97,9 @@ module abf_tb;
   string test_name = "workload";
   string case_name;
   string case_dir;
+  string run_dir;
+  string case_folders [$];                  // cases in turn, "" for the run's own folder
+  string case_label;                        // the case in play, as messages name it
   real   period_ns = 7.272;
   int    seed = 1;
   int    lock_within = 0;
@@ -135,7 +138,6 @@ module abf_tb;
   longint last_progress = 0;
   bit     setup_done = 1'b0;
   bit     traffic_on = 1'b0;
-  bit     ring_ops_done = 1'b0;
   bit     finishing = 1'b0;
   bit     main_reset_event = 1'b0;
   bit     after_main_reset = 1'b0;
@@ -224,7 +226,7 @@ module abf_tb;
   // FAILURE
   // The calling process must not run on after $finish, so it waits here for the end
   task automatic fail(input string message);
-    $display("BENCH FAIL %s: %s (cycle %0d, %0t)", test_name, message, cycle, $time);
+    $display("BENCH FAIL %s: %s (cycle %0d, %0t)", case_label, message, cycle, $time);
     $finish;
     wait (1'b0);
   endtask
@@ -384,7 +386,7 @@ module abf_tb;
     end
 
     $display("case %s: %0d snapshots, %0d ring operations, %0d beam samples, %0d phase steps",
-             case_name, snap_count, ring_count, beam_count, phase_count);
+             case_label, snap_count, ring_count, beam_count, phase_count);
   endtask
 
   // TRACE
@@ -894,15 +896,16 @@ module abf_tb;
 
   // SETUP AND RING HOST
   initial begin : host
-    int op;
-    int used;
+    string start_at;
+    int first;
     void'($value$plusargs("test=%s", test_name));
     case_name = test_name;
+    case_label = test_name;
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("lock_within=%d", lock_within));
     trace_enable = $test$plusargs("trace");
-    case_dir = {"tests/cases/", case_name, "/"};
+    run_dir = {"tests/cases/", case_name, "/"};
     void'($urandom(seed));
 
     case (test_name)
@@ -913,16 +916,51 @@ module abf_tb;
         junk_payload = 1'b1;
       end
       "snapshot_faults": junk_payload = 1'b1;
-      "config_race", "reset_held_update": ;
-      "reset_held_status": repetitions = $size(hold_offsets);
+      "config_race", "reset_held_update", "reset_held_status": ;
       "phase_step":
         if (lock_within <= 0)
           fail("phase_step needs +lock_within=FRAMES");
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("test %s, case %s, clk %0.3f ns, seed %0d", test_name, case_name, period_ns, seed);
+
+    // Cases folded into a run follow its own, each in a folder inside the run's folder
+    case_folders = '{""};
+
+    // +start_at=FOLDER skips the cases ahead of that one, to show what a later case finds
+    first = 0;
+    if ($value$plusargs("start_at=%s", start_at)) begin
+      while (first < case_folders.size() && case_folders[first] != start_at)
+        first++;
+      if (first == case_folders.size())
+        fail($sformatf("no case %s in run %s", start_at, test_name));
+    end
+
+    for (int number = first; number < case_folders.size(); number++)
+      run_case(case_folders[number]);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+  // CASES IN TURN
+  // Every case starts from both resets, released as at power-up, so that it finds the block as
+  // a run of its own would
+  task automatic run_case(input string folder);
+    case_dir = folder == "" ? run_dir : {run_dir, folder, "/"};
+    case_label = folder == "" ? test_name : {test_name, "/", folder};
+    if (setup_done) begin
+      setup_done = 1'b0;
+      @(negedge ring_clk);
+      rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      ring_si = 1'b0;
+      ring_update = 1'b0;
+      ring_capture = 1'b0;
+    end
+    clear_record();
+    repetitions = case_label == "reset_held_status" ? $size(hold_offsets) : 1;
     load_case();
-    cycle_limit = 64'd200000 + longint'(race_writes > 0 ? MAX_RACES : repetitions) *
+    cycle_limit = cycle + 64'd200000 + longint'(race_writes > 0 ? MAX_RACES : repetitions) *
                   (64'd60 * snap_count + 64'd8000 * ring_count);
 
     // Ring out of reset first, then the main domain
@@ -942,8 +980,56 @@ module abf_tb;
       for (repetition = 0; repetition < repetitions; repetition++)
         play_case();
     end
-    ring_ops_done = 1'b1;
-  end
+    finish_case();
+  endtask
+
+  // Bench records as at power-up
+  task automatic clear_record();
+    traffic_on = 1'b0;
+    finishing = 1'b0;
+    main_reset_event = 1'b0;
+    after_main_reset = 1'b0;
+    release_cycle = -1;
+    main_resets_done = 0;
+    beam_total = 0;
+    beam_base = 0;
+    repetition = 0;
+    main_reset_held = 1'b0;
+    cleared_at_end = 1'b0;
+
+    snap_index = 0;
+    idle_left = 0;
+    snap_loaded = 1'b0;
+    filling = 1'b0;
+    fill_frame = 0;
+    dup_expected = 1'b0;
+    dup_total = 0;
+    ready_low_cycles = 0;
+    offered_at_release = 1'b0;
+    ready_before = 1'b0;
+    half_start_cycle = -100;
+
+    beam_index = 0;
+    phase_index = 0;
+    beam_stalled = 1'b0;
+    phase_held = '0;
+    step_slack = BEAM_DEPTH;
+    stall_left = 0;
+    block_total = 0;
+    phase_total = 0;
+
+    race_branch = 0;
+    race_block = 0;
+    first_snapshot_cycle = 0;
+    race_total = 0;
+    race_offset = 0;
+    race_tried.delete();
+    ring_stretch_ns = 0.0;
+
+    shadow_expected = SHADOW_DEFAULT;
+    clear_sticky_used = 1'b0;
+    write_total = 0;
+  endtask
 
   // A repetition sends the stream again from its first snapshot
   task automatic start_repetition();
@@ -1124,11 +1210,10 @@ module abf_tb;
     return periods - $floor(periods);
   endfunction
 
-  // END OF RUN
-  initial begin : finish_run
+  // END OF A CASE
+  task automatic finish_case();
     logic [71:0] status_word;
-    wait (setup_done);
-    wait (ring_ops_done && traffic_on && snap_index >= snap_count && after_main_reset &&
+    wait (traffic_on && snap_index >= snap_count && after_main_reset &&
           (cleared_at_end || (beam_index >= beam_count && phase_index >= phase_count)));
     finishing = 1'b1;
     repeat (DRAIN_CYCLES) @(negedge clk);
@@ -1140,9 +1225,7 @@ module abf_tb;
              beam_total, phase_total, block_total, ready_low_cycles);
     if (step_slack < BEAM_DEPTH)
       $display("loop steps: at least %0d beam samples to spare", step_slack);
-    $display("BENCH PASS");
-    $finish;
-  end
+  endtask
 
   // GLOBAL TIME LIMIT
   initial begin
@@ -1171,7 +1254,7 @@ module abf_tb;
 
   // TEST GOALS
   task automatic check_test_goals();
-    case (test_name)
+    case (case_label)
       "workload": report_figures();
       "phase_step": check_lock();
       "zero_input": check_frequency_hold();
