@@ -85,10 +85,7 @@
       "+test=ring_handshake",
       "+test=zero_input",
       "+test=revision",
-      "+test=saturation",
-      "+test=config_race",
-      "+test=reset_held_update",
-      "+test=reset_held_status"
+      "+test=saturation"
     ]
   },
   "spec": "doc/specification.rst",

@@ -171,7 +171,7 @@ index 1f98f4a..8065576 100644
      ]
      for name, value in figures:
 diff --git a/model/gen_vectors.py b/model/gen_vectors.py
-index a06b8c6..1745237 100644
+index 4036990..fb2b6b9 100644
 --- a/model/gen_vectors.py
 +++ b/model/gen_vectors.py
 @@ -25,13 +25,14 @@ RESET_HOLD, RESET_RELEASE, READ_ALL, RACE_WRITE = 5, 6, 7, 8
@@ -372,7 +372,7 @@ index a06b8c6..1745237 100644
  
  
  def case_interferer():
-@@ -558,13 +627,44 @@ def case_zero_input():
+@@ -599,13 +668,44 @@ def case_zero_input():
      return case
  
  
@@ -422,7 +422,7 @@ index a06b8c6..1745237 100644
  
  
  LANE_TURNS = (1, 1, 1j, -1, -1j, 1, 1j, -1)   # antenna m carries the symbol times LANE_TURNS[m]
-@@ -585,7 +685,7 @@ def lane_snapshot(rng, level, subband, frame_start=True):
+@@ -626,7 +726,7 @@ def lane_snapshot(rng, level, subband, frame_start=True):
  
  def case_saturation():
      case = Case('saturation')
@@ -431,7 +431,7 @@ index a06b8c6..1745237 100644
      case.write(0, held)
      rng = random.Random(91)
      levels = [2] + [2000] * 5 + [2] * 4                # peak input of each block in LSB
-@@ -601,9 +701,9 @@ def case_saturation():
+@@ -642,9 +742,9 @@ def case_saturation():
      snapshots.append(lane_snapshot(rng, 2, 14))
      case.send(snapshots)
  
@@ -443,18 +443,18 @@ index a06b8c6..1745237 100644
      assert case.write(6 * 2 * FRAMES + 10, spare) is None
      case.read(6 * 2 * FRAMES + 12)
      case.run()
-@@ -654,10 +754,10 @@ def case_reset_held_status():
+@@ -654,10 +754,10 @@ def case_saturation():
      return case
  
  
 -CASES = [case_workload, case_backpressure, case_reset_main, case_reset_ring, case_interferer,
--         case_phase_step, case_config_midblock, case_snapshot_faults, case_ring_handshake,
--         case_zero_input, case_revision, case_saturation, case_config_race,
--         case_reset_held_update, case_reset_held_status]
+-         case_phase_step, case_config_midblock, case_config_midblock_race, case_snapshot_faults,
+-         case_ring_handshake, case_ring_handshake_held_update, case_ring_handshake_held_status,
+-         case_zero_input, case_revision, case_saturation]
 +CASES = [case_workload, case_backpressure, case_round_reset_main, case_round_reset_ring,
-+         case_interferer, case_phase_step, case_config_midblock, case_snapshot_faults,
-+         case_ring_handshake, case_zero_input, case_round_midblock, case_saturation,
-+         case_config_race, case_reset_held_update, case_reset_held_status]
++         case_interferer, case_phase_step, case_config_midblock, case_config_midblock_race,
++         case_snapshot_faults, case_ring_handshake, case_ring_handshake_held_update,
++         case_ring_handshake_held_status, case_zero_input, case_round_midblock, case_saturation]
  
  
  # MAIN

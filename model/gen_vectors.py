@@ -501,6 +501,16 @@ def case_config_midblock():
     return case.run()
 
 
+def case_config_midblock_race():
+    case = Case('config_midblock/race')
+    held = Config(pilot_mask=0x0088)
+    case.write(0, held)
+    scenario = Scenario(101, snr_db=10.0, interferers=(), pilot_mask=0x0088)
+    case.send(short_blocks(scenario, 5, (3, 8)))
+    case.race(1, replace(held, input_shift=2, kp_shift=4), replace(held, input_shift=3, kp_shift=6))
+    return case.run()
+
+
 def case_snapshot_faults():
     case = Case('snapshot_faults')
     case.write(0, CONFIG_DEFAULT)
@@ -544,6 +554,37 @@ def case_ring_handshake():
     case.main_reset(SLOTS + 100)
     case.send(blocks_of(Scenario(62, snr_db=10.0), 1))
     return case.run()
+
+
+def case_ring_handshake_held_update():
+    case = Case('ring_handshake/held_update')
+    case.write(0, CONFIG_DEFAULT)
+    case.hold_reset(0)
+    held = Config.from_word(0x00008321234e)
+    case.write(0, held)
+    case.read_all(0)
+    case.release_reset(0)
+    case.send(short_blocks(Scenario(111, snr_db=10.0, pilot_mask=held.pilot_mask), 1, (4, 12)))
+    case.read(2 * FRAMES - 1)
+    return case.run()
+
+
+def case_ring_handshake_held_status():
+    case = Case('ring_handshake/held_status')
+    case.write(0, CONFIG_DEFAULT)
+    scenario = Scenario(121, snr_db=10.0)
+    snapshots = short_blocks(scenario, 1, (5, 9))
+    snapshots.insert(1, Snapshot(scenario.samples(0, 5), 5))
+    case.send(snapshots)
+    beams = 2 * FRAMES - 1
+    case.read_all(beams)
+    case.hold_reset(beams)
+    case.read_all(beams)
+    case.release_reset(beams)
+    case.run()
+    reads = [word >> 48 & 0xFFFFFF for word in case.ring_words if word >> 72 & 0xFF == READ_ALL]
+    assert reads == [0x000101, 0], ['%06x' % read for read in reads]
+    return case
 
 
 def case_zero_input():
@@ -613,51 +654,10 @@ def case_saturation():
     return case
 
 
-def case_config_race():
-    case = Case('config_race')
-    held = Config(pilot_mask=0x0088)
-    case.write(0, held)
-    scenario = Scenario(101, snr_db=10.0, interferers=(), pilot_mask=0x0088)
-    case.send(short_blocks(scenario, 5, (3, 8)))
-    case.race(1, replace(held, input_shift=2, kp_shift=4), replace(held, input_shift=3, kp_shift=6))
-    return case.run()
-
-
-def case_reset_held_update():
-    case = Case('reset_held_update')
-    case.write(0, CONFIG_DEFAULT)
-    case.hold_reset(0)
-    held = Config.from_word(0x00008321234e)
-    case.write(0, held)
-    case.read_all(0)
-    case.release_reset(0)
-    case.send(short_blocks(Scenario(111, snr_db=10.0, pilot_mask=held.pilot_mask), 1, (4, 12)))
-    case.read(2 * FRAMES - 1)
-    return case.run()
-
-
-def case_reset_held_status():
-    case = Case('reset_held_status')
-    case.write(0, CONFIG_DEFAULT)
-    scenario = Scenario(121, snr_db=10.0)
-    snapshots = short_blocks(scenario, 1, (5, 9))
-    snapshots.insert(1, Snapshot(scenario.samples(0, 5), 5))
-    case.send(snapshots)
-    beams = 2 * FRAMES - 1
-    case.read_all(beams)
-    case.hold_reset(beams)
-    case.read_all(beams)
-    case.release_reset(beams)
-    case.run()
-    reads = [word >> 48 & 0xFFFFFF for word in case.ring_words if word >> 72 & 0xFF == READ_ALL]
-    assert reads == [0x000101, 0], ['%06x' % read for read in reads]
-    return case
-
-
 CASES = [case_workload, case_backpressure, case_reset_main, case_reset_ring, case_interferer,
-         case_phase_step, case_config_midblock, case_snapshot_faults, case_ring_handshake,
-         case_zero_input, case_revision, case_saturation, case_config_race,
-         case_reset_held_update, case_reset_held_status]
+         case_phase_step, case_config_midblock, case_config_midblock_race, case_snapshot_faults,
+         case_ring_handshake, case_ring_handshake_held_update, case_ring_handshake_held_status,
+         case_zero_input, case_revision, case_saturation]
 
 
 # MAIN

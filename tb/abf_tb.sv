@@ -916,7 +916,6 @@ module abf_tb;
         junk_payload = 1'b1;
       end
       "snapshot_faults": junk_payload = 1'b1;
-      "config_race", "reset_held_update", "reset_held_status": ;
       "phase_step":
         if (lock_within <= 0)
           fail("phase_step needs +lock_within=FRAMES");
@@ -925,7 +924,11 @@ module abf_tb;
     $display("test %s, case %s, clk %0.3f ns, seed %0d", test_name, case_name, period_ns, seed);
 
     // Cases folded into a run follow its own, each in a folder inside the run's folder
-    case_folders = '{""};
+    case (test_name)
+      "config_midblock": case_folders = '{"", "race"};
+      "ring_handshake": case_folders = '{"", "held_update", "held_status"};
+      default: case_folders = '{""};
+    endcase
 
     // +start_at=FOLDER skips the cases ahead of that one, to show what a later case finds
     first = 0;
@@ -958,7 +961,7 @@ module abf_tb;
       ring_capture = 1'b0;
     end
     clear_record();
-    repetitions = case_label == "reset_held_status" ? $size(hold_offsets) : 1;
+    repetitions = case_label == "ring_handshake/held_status" ? $size(hold_offsets) : 1;
     load_case();
     cycle_limit = cycle + 64'd200000 + longint'(race_writes > 0 ? MAX_RACES : repetitions) *
                   (64'd60 * snap_count + 64'd8000 * ring_count);
