@@ -35,19 +35,24 @@ def case_name(plusargs):
 
 
 def writes_round_enable(tree, plusargs):
-    """True when a ring write of the run's case sets round_enable."""
-    path = os.path.join(tree, "tests", "cases", case_name(plusargs), "ring.hex")
+    """True when a ring write sets round_enable in the run's case or in a case folded into it."""
+    folder = os.path.join(tree, "tests", "cases", case_name(plusargs))
+    paths = [os.path.join(root, "ring.hex") for root, _, names in sorted(os.walk(folder))
+             if "ring.hex" in names]
+    if not paths:
+        sys.exit(f"TRACE BASE FAIL: no ring.hex in {folder}")
     found = False
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            line = line.strip()
-            if not line or line.startswith("//"):
-                continue
-            if len(line) != 28:
-                sys.exit(f"TRACE BASE FAIL: {path} line {number} is not a ring operation: {line}")
-            kind = int(line[8:10], 16)
-            word = int(line[10:], 16)
-            found = found or (kind == RING_WRITE and (word >> ROUND_ENABLE_BIT) & 1 == 1)
+    for path in paths:
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                line = line.strip()
+                if not line or line.startswith("//"):
+                    continue
+                if len(line) != 28:
+                    sys.exit(f"TRACE BASE FAIL: {path} line {number} is not a ring operation: {line}")
+                kind = int(line[8:10], 16)
+                word = int(line[10:], 16)
+                found = found or (kind == RING_WRITE and (word >> ROUND_ENABLE_BIT) & 1 == 1)
     return found
 
 
