@@ -430,9 +430,13 @@ proc buffer_tree {net} {
 set fanout_buffers 0
 proc feed {net pins} {
   global cts_cluster_size
-  if {[llength $pins] > $cts_cluster_size} {
-    for {set first 0} {$first < [llength $pins]} {incr first $cts_cluster_size} {
-      feed $net [lrange $pins $first [expr {$first + $cts_cluster_size - 1}]]
+  # Groups of one less than the fanout limit, so that a buffer on a full net still takes the
+  # load that the net hands it. Groups of eight split in two on a full net and each half
+  # took a load of its own: run f18's forget_enable ran out of loads to hand at its 46th pin.
+  set group [expr {$cts_cluster_size - 1}]
+  if {[llength $pins] > $group} {
+    for {set first 0} {$first < [llength $pins]} {incr first $group} {
+      feed $net [lrange $pins $first [expr {$first + $group - 1}]]
     }
     return
   }
