@@ -1020,7 +1020,7 @@ Commits ``19318f1``, ``31b6280``, ``c47cb38`` and ``dc3be27`` remove the cells t
 
 ``make equiv-p1`` proves the changed modules equal to the freeze at ``P = 1``, the crossing, core, sequencer, tracker and internal unit as part of the whole block (6 instances, the whole block in about a minute), and ``make equiv-p1-fault`` still fails on the rotation's cosine. ``make bench``, ``make bench-p2`` and ``make trace-compare`` pass all 12 runs, the port traces of the 12 bench runs are identical to those of commit ``13eb5d0`` before the change, and ``make xcheck-reset`` passes, as do sign-off's lock, design, bench, coverage and mutant checks (mutants 28 of 30 and 20 of 20). Synthesis gives 11,881 flops, 61 fewer, and 1,186,090 um2 without buffers, 3,624 um2 less (1,358,545 um2 with scan flops). It gives 64,516 cells without buffers, though, 19 more than the frozen netlist: the sequencer and the crossing lose 40 and 58 cells, but ABC maps the internal unit, the boundary unit and the tracker with 24, 48 and 45 more. Its mapping moves as far on changes that keep the logic, since the RTL of ``24da64e`` gives 64,404 cells with the same scripts. The outline stays as fixed from the frozen netlist.
 
-Three faults of the configuration and status crossings, found by directed tests at the ports (the ``race`` case of bench run ``config_midblock`` and the ``held_update`` and ``held_status`` cases of ``ring_handshake``), change the function after the freeze. A block now takes a waiting word when its first snapshot commits (section "Configuration boundaries"), a ring-side reset synchronizer of ``rst_n`` lets ring updates through during a main reset, and a capture during a main reset returns status 0 (section "Clocks, resets and test"). ``make equiv-p1`` applies the same mends, written against the frozen sources in tb/equiv/mends.patch, to the frozen side, so every other change must still match the freeze, and ``abf_array_lane``, which no module instantiated, is removed from the sources. The mends add the synchronizer's 2 flops and take the per-snapshot take bit out of the sequencer's records. Synthesis gives 68,122 cells with buffers, 27 fewer than before (run f18).
+Three faults of the configuration and status crossings, found by directed tests at the ports (the ``race`` case of bench run ``config_midblock`` and the ``held_update`` and ``held_status`` cases of ``ring_handshake``), change the function after the freeze. A block now takes a waiting word when its first snapshot commits (section "Configuration boundaries"), a ring-side reset synchronizer of ``rst_n`` lets ring updates through during a main reset, and a capture during a main reset returns status 0 (section "Clocks, resets and test"). ``make equiv-p1`` applies the same mends, written against the frozen sources in tb/equiv/mends.patch, to the frozen side, so every other change must still match the freeze, and ``abf_array_lane``, which no module instantiated, is removed from the sources. The mends add the synchronizer's 2 flops and take the per-snapshot take bit out of the sequencer's records. Synthesis gives 64,476 cells without buffers and 68,114 with them, 40 and 35 fewer than before (run f18).
 
 The outline is fixed from the frozen netlist at two targets: the channelizer's notch takes a quarter of the bounding box, and the netlist fills 52% of the L core at the floorplan. The notch is half the box in each direction, so the L core of ``s`` by ``s`` notch and 7.68 um by 7.56 um margins is ``(2s - 15.36)(2s - 15.12) - s^2``, and it must equal ``(A + M) / 0.52`` for the standard-cell area ``A`` with scan flops and the macro area ``M``. The frozen netlist has ``A`` = 1,363,055 um2 and ``M`` = 771,633 um2, so the L core is 4,105,169 um2 and ``s`` = 1,179.95 um, rounded to whole sites and rows.
 

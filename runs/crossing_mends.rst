@@ -1,0 +1,96 @@
+Both revisions on the mended configuration crossing
+===================================================
+
+The configuration and status crossings were changed after the RTL freeze for three faults that directed tests at the ports found (specification, section "RTL freeze"). A block now takes a waiting word in the cycle in which its first snapshot commits, a ring-side reset synchronizer of ``rst_n`` drops the ring side's request during a main reset, and the ring-side status copy is cleared while ``rst_n`` is low. The change touches both revisions, so the base was laid out again from an empty build folder (run f18), and the late change was run again on its final database. Trial f19 gave the boundary unit's diagonal loop the clock-tree skew that the internal unit's term loop has.
+
+Run f18: the base
+-----------------
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`` from an empty build folder at commit ``23c21c5``. The checkout was moved to ``4c8daec`` during detailed routing, so that sign-off's bench, coverage, mutant and gate-level checks ran the folded cases of ``config_midblock`` and ``ring_handshake``; that commit changes no file that a layout stage reads (every stage's stamp hashes its inputs). The base sign-off ran apart from the ECO half, which was started by hand beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (slow)
+     - hold WNS (fast)
+     - term loop
+     - diagonal loop
+   * - placement (ideal clocks)
+     - +0.142 ns
+     -
+     -
+     - +0.727 ns (estimate)
+   * - clock tree
+     - -0.002 ns
+     - +0.100 ns
+     - +0.329 ns
+     - +0.550 ns (estimate)
+   * - global route
+     - -0.093 ns, overflow 0
+     - +0.050 ns
+     - -0.000 ns
+     - +0.17 ns (estimate)
+   * - detailed route
+     - -0.119 ns, 0 violations after 2 antenna rounds
+     - +0.029 ns
+     -
+     -
+   * - ECO round 1, round 2
+     - +0.060 ns, +0.068 ns
+     - +0.052 ns
+     -
+     -
+   * - sign-off (func, extracted)
+     - +0.068 ns
+     - +0.035 ns
+     - +0.206 ns
+     - +0.507 ns
+
+The loop figures at sign-off come from an OpenROAD session on sign-off's final database with its extracted slow SPEF, whose worst slack (+0.07 ns) is sign-off's. The diagonal loop's estimates come from the same kind of session on each stage's database. Sign-off's last line::
+
+    SIGNOFF PASS abf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The floorplan check passed 9 of 9, and the scan shift simulation of the final netlist passed on all 9 chains (11,881 flops). Sign-off's figures: 114.64 mW on the workload, port skew 0.416 ns against 0.5 ns, clock slew 82.0 ps, capacitance 297.2 fF worst against 300 fF, IR drop 0.088% (VDD), LVS on 251,567 instances, 93,891 nets and 305 ports, DRC clean on the 590 rules run (the kit's extra rules and density not run, as sign-off notes), mutants 28 of 30 and 20 of 20, lines 99.88%.
+
+The late change on f18
+----------------------
+
+The late stage of commit ``4c8daec`` stopped with ``Empty command name ""`` in ``move_pin``. The boundary unit's ``forget_enable`` takes 46 loads of the rounding correction, which the stage feeds in groups. In groups of eight, every group after the net was full split in two, each half took a buffer and handed it one of the net's own six loads, and the sixth group found none left. Commit ``21fa4d7`` feeds groups of seven, so that one buffer takes a group and the handed load. With it the stage ran through on f18's final database:
+
+- 561 cells added, 0 moved, 1 removed (the gate that held ``round_active`` at 0), 668 nets routed again, 0 routing or antenna violations;
+- setup +0.138 ns on the placement's estimate after sizing, -0.272 ns extracted (f17's stage: -0.649 ns).
+
+The worst path after the stage runs from ``held_value[25]`` through the rounding correction into ``storage[3].term_diagonal[21]``. Two of the correction's cells drive long wires from the smallest drive (the placement estimate saw neither)::
+
+    core.boundary.diagonal_round.gate_626/Y (sg13g2_o21ai_1)    0.08 pF   1.04 ns
+    core.boundary.diagonal_round.gate_752/Y (sg13g2_nand3b_1)   0.11 pF   1.41 ns
+
+These are the sizing that the ECO rounds (sizing and pin swaps only) are for. The ECO rounds were still running when this record was written, so the ECO revision's sign-off on f18 is open.
+
+Trial f19: skew for the diagonal loop
+-------------------------------------
+
+At f18's tree the boundary unit's storage clock gates arrived ahead of the register mean, and the loop's worst paths started at the forgetting-shift selects (``shift_copy[0].select_register``), 0.33 ns behind those from the held value. The selects' input is the block configuration, which changes only while the array is empty. Trial f19 changed flow/cts.tcl of ``4c8daec`` in two places: the boundary unit's term clock gates (``*.boundary.storage*.gate.gate``) join the internal unit's in the term capture step, which hangs them at the term capture lag, and the six select flops join the term launch step as one group, as the internal unit's control copies do. The change is not on main. Its stages up to placement were taken from f18's build folder, whose stamps equal its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - diagonal loop (estimate)
+     - f18
+     - f19
+   * - clock tree
+     - +0.550 ns (from the selects)
+     - +0.94 ns (from the held value; selects +1.36 ns)
+   * - global route
+     - +0.17 ns (from the selects)
+     - +0.43 ns (from the held value; selects +0.83 ns)
+
+The rest of the design paid for it: the tree's WNS went from -0.002 to -0.019 ns and the term loop from +0.329 to +0.301 ns. Routed, f19 read -0.209 ns, and its first ECO round, which claimed +0.164 ns on its own estimate, read -0.267 ns extracted. Since f18's sign-off already gives the diagonal loop +0.507 ns, the trial stays on its branch and f18 is the base.
+
+Not run or open
+---------------
+
+- The ECO revision's sign-off on f18 (its ECO rounds, fill, GDS, scan shift and ``signoff run`` with signoff/abf_eco.toml).
+- f19's second ECO round and sign-off.
+- The kit's extra DRC rules and the density check (sign-off's note).

@@ -4,40 +4,40 @@
 
 <img src="runs/abf_routed.png" width="280" alt="abf routed">
 
-The picture is the routed GDS of run f16 after its ECO rounds, drawn by `scripts/gds_image.py`: the channelizer's notch at the south-west (a quarter of the box), snapshot half A in the east arm, half B and the factor store in the north arm, and the logic between them.
+The picture is the routed GDS of run f18 after its ECO rounds, drawn by `scripts/gds_image.py`: the channelizer's notch at the south-west (a quarter of the box), snapshot half A in the east arm, half B and the factor store in the north arm, and the logic between them.
 
 ## Status
 
-**The base revision is signed off: run f16 ends SIGNOFF PASS** (29 checks passed) on the trimmed RTL (specification, section "RTL freeze"), from a clean checkout with an empty build folder: `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8` at commit `16e7c11` rebuilt every stage from committed files (synthesis, floorplan, placement, tree, global and detailed routing with its antenna rounds, the ECO stage, fill and GDS), then ran the floorplan check (9 of 9), the scan shift simulation of the final netlist (9 chains) and `signoff run --record`. The outline is the specification's: the notch takes 25.00% of a 2,359.68 x 2,358.72 um box (5,565,824 um2, under the 5,600,000 um2 goal), and the trimmed netlist filled 51.93% of the L core at the floorplan. Setup keeps +0.102 ns at the slow corner after two ECO rounds, hold +0.052 ns at the fast corner, and the term loop +0.151 ns, above the 0.15 ns kept for the late change. Runs full-14 and f15 of the commit before had failed sign-off on a port register 0.522 ns from the register mean and on one pin that the extraction left without parasitics; both causes and their fixes are in the run record "Closure of the trimmed RTL". Later commits change the ECO stage only by its parasitic-island step, which finds none on f16's routed database, and by a switch that only the late change sets (its rounds size and swap pins alone), and they change the late stage. Sign-off's own notes say that the kit's extra DRC rules and the density check were not run at this size. Figures below come from run f16, which run f17 reproduced to the final DEF, unless a row names another run (runs/runs.csv; runs/signoff.csv holds f16's recorded figures). The level is flat, so its timing is already flat.
+**The base revision is signed off: run f18 ends SIGNOFF PASS** (29 checks passed) on the RTL with the configuration crossing's mends (specification, section "RTL freeze"), from an empty build folder: `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8` at commit `23c21c5` rebuilt every stage from committed files (synthesis, floorplan, placement, tree, global and detailed routing with its antenna rounds, the ECO stage, fill and GDS), then ran the floorplan check (9 of 9), the scan shift simulation of the final netlist (9 chains) and `signoff run --record`. The checkout was moved to `4c8daec` during detailed routing, so that sign-off's bench, coverage, mutant and gate-level checks ran the folded bench cases; that commit changes no file that a layout stage reads. The outline is the specification's: the notch takes 25.00% of a 2,359.68 x 2,358.72 um box (5,565,824 um2, under the 5,600,000 um2 goal). Setup keeps +0.068 ns at the slow corner after two ECO rounds, hold +0.035 ns at the fast corner, the term loop +0.206 ns, above the 0.15 ns kept for the late change, and the boundary unit's diagonal loop +0.507 ns. Sign-off's own notes say that the kit's extra DRC rules and the density check were not run at this size. Figures below come from run f18 unless a row names another run (runs/runs.csv; runs/signoff.csv holds f18's recorded figures; the record "Both revisions on the mended configuration crossing", runs/crossing_mends.rst, follows the run). The level is flat, so its timing is already flat.
 
-Open at this commit: **the late change (the ECO revision) is not signed off: it misses setup by 0.049 ns.** Its RTL, model and bench patches and their function checks pass in CI. Run f17 (`make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8` from an empty build folder, its checkout moved from `676e62f` to `687540b` and `a820bac` before the stages that those commits change) rebuilt the base to a final DEF identical to f16's (SIGNOFF PASS again) and then built and signed off the ECO revision. Its late stage (flow/late_change.tcl) edits the internal unit's loop adders in place and, since the boundary unit's carry-in has no net of its own in the trimmed netlist, keeps the base's diagonal sum and XORs onto each of its 26 bits the rounding's flip term (the rounded sum is the base's sum minus `!carry_in`); it added 564 cells, moved none, routed 671 nets again with no violation and read -0.649 ns extracted, and two ECO rounds of sizing took that to -0.049 ns. Sign-off ended `SIGNOFF FAIL abf_eco (not signed off): 29 passed; failed: slack`: setup -0.049 ns at the slow corner on 4 of 24,552 endpoints, all on the boundary unit's diagonal loop, whose base keeps only +0.178 ns against the XOR and buffer that the change puts on it; the equivalence of the late netlist to the ECO synthesis, the frozen pins, outline and clock tree, the late change's goals (564 added and 16 moved, 580 of the 937 allowed), the scan shift of every chain (the one with the new flop a flop longer) and every other check passed. The term loop keeps +0.206 ns in the ECO revision (+0.151 ns in the base). The record "The term loop from placement to sign-off, in both revisions" (runs/term_loop.rst) follows both loops through both revisions. So the ECO revision's hand-off views (`make views-eco` built them from f17's layout in 9 minutes and the views check passed 18 of 18, but they are not for hand-off), `signoff run --release` on both configurations and release 1.0 are open. The base's hand-off views were built by `make views` in f16's checkout from its final database (8 minutes; the views check passed 18 of 18), which f17 reproduced. Design review S28 is decided (rounding with `forget_shift` 1 to 3 only). The floorplan keeps one track pattern per layer since trial tracks-1 (design review S25).
+Open at this commit: **the late change (the ECO revision) is not signed off on f18's layout.** Its RTL, model and bench patches and their function checks pass in CI. The late stage (flow/late_change.tcl, with the feed fix of commit `21fa4d7`) ran on f18's final database: 561 cells added, 0 moved, 1 removed, 668 nets routed again with no violation, setup -0.272 ns extracted, the worst paths inside the rounding correction, whose two smallest gates drive 0.08 and 0.11 pF. Its ECO rounds of sizing and pin swaps, fill, GDS and `signoff run` with signoff/abf_eco.toml had not finished when this commit was made. On the earlier base (run f17) the same stage ended `SIGNOFF FAIL abf_eco (not signed off): 29 passed; failed: slack` at -0.049 ns on the diagonal loop, which that base kept at +0.178 ns against f18's +0.507 ns. So the ECO revision's sign-off, its hand-off views, `signoff run --release` on both configurations and release 1.0 are open, and `signoff/pending` keeps `abf_eco:slack`. The base's hand-off views (`make views`) have not been built from f18's database yet. Design review S28 is decided (rounding with `forget_shift` 1 to 3 only). The floorplan keeps one track pattern per layer since trial tracks-1 (design review S25).
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| main clock, slow corner, setup at placement | 7.272 ns, 0.22 ns uncertainty, 5% OCV; -0.36 ns allowed | WNS -0.180 ns (ideal clocks) | f16 | met |
-| term loop slack kept for the late change | at least 0.15 ns | +0.151 ns into the internal unit's term-register data pins in sign-off (func, slow, extracted; from sign-off's timing table, `core.internal_0.last_imag[7]` to `storage[29].term_imag[21]`), +0.064 ns at the tree and +0.011 ns at global route (full-10: +0.453 ns, full-12: +0.170 ns in sign-off); the boundary unit's diagonal loop +0.178 ns | f16 | met |
-| setup after routing, both modes | met at every corner | func: slow +0.102 ns (`core.boundary.recursion.unit_b_code[0][0]` to `unit_b_result[0][11]`; -0.439 ns on the routed database before the ECO), typical +1.810 ns, fast +2.399 ns; shift +21.052 ns or more | f16 | met |
-| hold after routing | met at every corner | +0.052 ns worst (both modes, fast), +0.114 ns (typical), +0.198 ns (slow) | f16 | met |
-| pins' slew, capacitance and fanout | the kit's Liberty limits | met in both modes at every corner; fanout 8 at most, capacitance 271.6 fF worst against 300 fF | f16 | met |
-| clock trees | clock-pin slew at most 150 ps at typical; port-register skew at most 0.5 ns; SRAM clock pins about 0.9 ns ahead | slew 82.3 ps worst; register mean latency 2.822 ns (slow) in sign-off, 2.767 ns at the tree; port skew 0.286 ns (slow; full-14: 0.522 ns); SRAM leads at the tree 0.82 to 0.95 ns | f16 | met |
-| parasitics | every loaded net annotated | every net annotated at all three corners (full-14: one pin without, see the run record) | f16 | met |
-| routing | no overflow, no DRC or antenna violation | global route overflow 0 after the first route and each repair; detailed routing 0 violations after 67 minutes and 0 antenna nets after two rounds; the ECO rounds left none | f16 | met |
-| DRC, LVS | clean | DRC clean on the 590 rules run (the kit's extra rules and density not run, as sign-off notes), LVS clean (251,524 instances, 94,196 nets, 305 ports) | f16 | met |
-| static IR drop | at most 3% per rail | 0.104% worst rail (1.25 mV, VDD), VSS 0.101% | f16 | met |
-| power on the workload | reported | 114.2 mW at the typical corner | f16 | recorded |
-| RTL against the final netlist | proved equal | passes: every output, register, clock, reset and macro input proved equal; gate simulation passes | f16 | met |
+| main clock, slow corner, setup at placement | 7.272 ns, 0.22 ns uncertainty, 5% OCV; -0.36 ns allowed | WNS +0.142 ns (ideal clocks) | f18 | met |
+| term loop slack kept for the late change | at least 0.15 ns | +0.206 ns into the internal unit's term-register data pins in sign-off (func, slow, extracted; an OpenROAD session on sign-off's database and slow SPEF, `core.internal_0.storage[35].term_real[12]`), +0.329 ns at the tree and -0.000 ns at global route (f16: +0.151 ns in sign-off); the boundary unit's diagonal loop +0.507 ns (f16: +0.178 ns) | f18 | met |
+| setup after routing, both modes | met at every corner | func: slow +0.068 ns (`snapshot_buffer.scan_subband[0]` to `snapshot_buffer.half_a_0.macro`; -0.119 ns on the routed database before the ECO), typical +1.915 ns, fast +2.483 ns; shift +20.985 ns or more | f18 | met |
+| hold after routing | met at every corner | +0.035 ns worst (both modes, fast), +0.108 ns (typical), +0.228 ns (slow) | f18 | met |
+| pins' slew, capacitance and fanout | the kit's Liberty limits | met in both modes at every corner; fanout 8 at most, capacitance 297.2 fF worst against 300 fF | f18 | met |
+| clock trees | clock-pin slew at most 150 ps at typical; port-register skew at most 0.5 ns; SRAM clock pins about 0.9 ns ahead | slew 82.0 ps worst; register mean latency 2.907 ns (slow) in sign-off, 2.859 ns at the tree; port skew 0.416 ns (slow); SRAM leads at the tree 0.87 to 0.99 ns | f18 | met |
+| parasitics | every loaded net annotated | every net annotated at all three corners | f18 | met |
+| routing | no overflow, no DRC or antenna violation | global route overflow 0 after the first route and each repair; detailed routing 0 violations after 55 minutes and 0 antenna nets after two rounds (98 minutes in all); the ECO rounds left none | f18 | met |
+| DRC, LVS | clean | DRC clean on the 590 rules run (the kit's extra rules and density not run, as sign-off notes), LVS clean (251,567 instances, 93,891 nets, 305 ports) | f18 | met |
+| static IR drop | at most 3% per rail | 0.088% worst rail (1.06 mV, VDD), VSS 0.072% | f18 | met |
+| power on the workload | reported | 114.6 mW at the typical corner | f18 | recorded |
+| RTL against the final netlist | proved equal | passes: every output, clock, reset and macro input proved equal, and 12,095 of 12,112 registers' next states (17 rest on 64 random runs of 20,000 cycles, as sign-off notes); gate simulation passes | f18 | met |
 | update rate | update_cycles x P <= 36 | 36 x 1 = 36 | bench workload | met |
 | block overhead | block_cycles - 256 x update_cycles <= 576 | 9,258 - 9,216 = 42 | bench workload | met |
-| cells at P = 1 | corrected to the frozen synthesis (specification, section "Planned size"), against about 30,000 planned; locked `cells` 60,000, synthesized at most 1.5 times that | 64,516 cells synthesized without buffers (68,149 with them; sign-off counts 64,482 without buffers and ties), 76,351 placed with 10,250 buffers | f16 | met (corrected size) |
-| utilization on the L core | 52% at the start | 51.93% at the floorplan, 60.92% after routing and ECO (east arm 54.5%, north arm 64.1%; floorplan check: cells 1,727,704 um2, macros 771,633 um2) | f16 | met |
-| outline | L, notch about a quarter of the box; die area at most 5,600,000 um2 | 2,359.68 x 2,358.72 um box (5,565,824 um2), 1,179.84 x 1,179.36 um notch (25.00%), L core 4,102,692 um2 | f16 | met |
-| bench on RTL | every run passes | 12 of 12 (and 12 of 12 at `P = 2` with `make bench-p2`) | `make bench`, sign-off on f16 | met |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (2 survivors, listed below; 1 in each draw proved equivalent) | f16 sign-off, in CI | met |
-| coverage | 90% lines and branches | 99.88% lines (1,716 of 1,718) and 99.84% branches (607 of 608) after the exclusions in signoff/coverage.toml; the `P == 1` branch of `abf_factor_store` (lines 51 and 52) is not reached | f16 sign-off, in CI | met |
+| cells at P = 1 | corrected to the frozen synthesis (specification, section "Planned size"), against about 30,000 planned; locked `cells` 60,000, synthesized at most 1.5 times that | 64,476 cells synthesized without buffers (68,114 with them; sign-off counts 64,441 without buffers and ties), 76,311 placed with 10,265 buffers | f18 | met (corrected size) |
+| utilization on the L core | 52% at the start | 51.96% by the synthesis report, 60.77% after routing and ECO (east arm 53.9%, north arm 64.2%; floorplan check: cells 1,721,488 um2, macros 771,633 um2) | f18 | met |
+| outline | L, notch about a quarter of the box; die area at most 5,600,000 um2 | 2,359.68 x 2,358.72 um box (5,565,824 um2), 1,179.84 x 1,179.36 um notch (25.00%), L core 4,102,692 um2 | f18 | met |
+| bench on RTL | every run passes | 12 of 12 (and 12 of 12 at `P = 2` with `make bench-p2`), with the crossing cases folded into `config_midblock` and `ring_handshake` | `make bench`, sign-off on f18 | met |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (2 survivors, listed below; 1 in each draw proved equivalent) | f18 sign-off, in CI | met |
+| coverage | 90% lines and branches | 99.88% lines (1,715 of 1,717) and 99.84% branches (606 of 607) after the exclusions in signoff/coverage.toml; the `P == 1` branch of `abf_factor_store` (lines 51 and 52) is not reached | f18 sign-off, in CI | met |
 | restructured loop units against plain forms | identical port traces | identical in all 12 runs | `make trace-compare` | met |
-| scan chains | 9 chains, 8 on clk and 1 on ring_clk, each shifting | 9 chains: 1,466 and 1,467 flops on clk and 146 on ring_clk, each passing a pattern at 40 ns on the final netlist | `scripts/scan_shift.py` on f16 | met |
+| scan chains | 9 chains, 8 on clk and 1 on ring_clk, each shifting | 9 chains of 11,881 flops in all, each passing a pattern at 40 ns on the final netlist | `scripts/scan_shift.py` on f18 | met |
 | convergence against float RLS | stated figures | SINR 8.1 dB against 8.9 dB float and 9.0 dB optimum, 67.5 dB suppression | `python3 model/convergence.py` | recorded |
-| ECO revision: late change on the base's routed database | at most 1% of instances added or moved (937); SIGNOFF PASS in both modes at every corner | 564 cells added and 16 moved (580), 671 nets routed again with no violation; setup -0.049 ns (slow, func; diagonal loop), hold +0.053 ns fast, every other check passed | f17 | open (`signoff/pending`: `abf_eco:slack`) |
+| ECO revision: late change on the base's routed database | at most 1% of instances added or moved (937); SIGNOFF PASS in both modes at every corner | on f18: late stage 561 cells added, 0 moved, 668 nets routed again with no violation, setup -0.272 ns extracted before its ECO rounds, which had not finished; on f17's base: 580 of 937 and setup -0.049 ns after its rounds | f18, f17 | open (`signoff/pending`: `abf_eco:slack`) |
 
 Mutant survivors, each with the reason no test catches it: the boundary unit's `forget_enable` stuck at 1 (equivalent at the ports: the enable is low only in cycles whose held operand is zero) and a beam FIFO entry written while invalid (it changes `beam_data` only while `beam_valid` is low, which the interface leaves undefined). The first rests on reasoning and on identical port traces, since sign-off's prover gave no verdict within its limit.
 
