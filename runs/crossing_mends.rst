@@ -86,11 +86,11 @@ At f18's tree the boundary unit's storage clock gates arrived ahead of the regis
      - +0.17 ns (from the selects)
      - +0.43 ns (from the held value; selects +0.83 ns)
 
-The rest of the design paid for it: the tree's WNS went from -0.002 to -0.019 ns and the term loop from +0.329 to +0.301 ns. Routed, f19 read -0.209 ns, and its first ECO round, which claimed +0.164 ns on its own estimate, read -0.267 ns extracted. Since f18's sign-off already gives the diagonal loop +0.507 ns, the trial stays on its branch and f18 is the base.
+The rest of the design paid for it: the tree's WNS went from -0.002 to -0.019 ns and the term loop from +0.329 to +0.301 ns. Routed, f19 read -0.209 ns, its first ECO round, which claimed +0.164 ns on its own estimate, read -0.267 ns extracted, and its second -0.405 ns, so the trial was stopped there. Since f18's sign-off already gives the diagonal loop +0.507 ns, the trial stays on its branch and f18 is the base.
 
 Not run or open
 ---------------
 
 - The ECO revision's sign-off on f18 (its ECO rounds, fill, GDS, scan shift and ``signoff run`` with signoff/abf_eco.toml).
-- f19's second ECO round and sign-off.
+- Why f19's ECO rounds lost slack where f18's gained it (the worst paths after each round were not read).
 - The kit's extra DRC rules and the density check (sign-off's note).
