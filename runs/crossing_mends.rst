@@ -66,7 +66,17 @@ The worst path after the stage runs from ``held_value[25]`` through the rounding
     core.boundary.diagonal_round.gate_626/Y (sg13g2_o21ai_1)    0.08 pF   1.04 ns
     core.boundary.diagonal_round.gate_752/Y (sg13g2_nand3b_1)   0.11 pF   1.41 ns
 
-These are the sizing that the ECO rounds (sizing and pin swaps only) are for. The ECO rounds were still running when this record was written, so the ECO revision's sign-off on f18 is open.
+The ECO rounds on the late database size cells and swap pins only. Round 1 took the stage to -0.034 ns extracted: it sized up the held value's flop, the stage's fanout buffer and a nor2, but left both gates as they were, since the kit has one drive of ``sg13g2_o21ai`` and of ``sg13g2_nand3b``. Round 2 found nothing to change. The path after round 1::
+
+    core.boundary.held_value[25]/Q (sg13g2_sdfrbpq_2)              0.489   3.547
+    late_fanout_buffer_54/X (sg13g2_buf_4)                         0.323   3.870
+    core.boundary.diagonal_round.gate_626/Y (sg13g2_o21ai_1)       1.060   5.035   0.083 pF
+    core.boundary.diagonal_round.gate_752/Y (sg13g2_nand3b_1)      1.402   8.133   0.112 pF
+    core.boundary.diagonal_round.round_buffer_21/X (sg13g2_buf_4)  0.309   9.119
+    core.boundary.storage[3].term_diagonal[21]/D                           9.630
+    capture clock 2.766 ns, launch 3.058 ns                        -0.034   slack (VIOLATED)
+
+The 2.46 ns of those two gates is what is left to take. Either the correction is mapped without cells that have a single drive, so that the rounds can size all of it, or the stage buffers a correction net whose routed load is long; the placement's estimate did not see these loads.
 
 Trial f19: skew for the diagonal loop
 -------------------------------------

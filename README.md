@@ -10,7 +10,7 @@ The picture is the routed GDS of run f18 after its ECO rounds, drawn by `scripts
 
 **The base revision is signed off: run f18 ends SIGNOFF PASS** (29 checks passed) on the RTL with the configuration crossing's mends (specification, section "RTL freeze"), from an empty build folder: `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8` at commit `23c21c5` rebuilt every stage from committed files (synthesis, floorplan, placement, tree, global and detailed routing with its antenna rounds, the ECO stage, fill and GDS), then ran the floorplan check (9 of 9), the scan shift simulation of the final netlist (9 chains) and `signoff run --record`. The checkout was moved to `4c8daec` during detailed routing, so that sign-off's bench, coverage, mutant and gate-level checks ran the folded bench cases; that commit changes no file that a layout stage reads. The outline is the specification's: the notch takes 25.00% of a 2,359.68 x 2,358.72 um box (5,565,824 um2, under the 5,600,000 um2 goal). Setup keeps +0.068 ns at the slow corner after two ECO rounds, hold +0.035 ns at the fast corner, the term loop +0.206 ns, above the 0.15 ns kept for the late change, and the boundary unit's diagonal loop +0.507 ns. Sign-off's own notes say that the kit's extra DRC rules and the density check were not run at this size. Figures below come from run f18 unless a row names another run (runs/runs.csv; runs/signoff.csv holds f18's recorded figures; the record "Both revisions on the mended configuration crossing", runs/crossing_mends.rst, follows the run). The level is flat, so its timing is already flat.
 
-Open at this commit: **the late change (the ECO revision) is not signed off on f18's layout.** Its RTL, model and bench patches and their function checks pass in CI. The late stage (flow/late_change.tcl, with the feed fix of commit `21fa4d7`) ran on f18's final database: 561 cells added, 0 moved, 1 removed, 668 nets routed again with no violation, setup -0.272 ns extracted, the worst paths inside the rounding correction, whose two smallest gates drive 0.08 and 0.11 pF. Its ECO rounds of sizing and pin swaps, fill, GDS and `signoff run` with signoff/abf_eco.toml had not finished when this commit was made. On the earlier base (run f17) the same stage ended `SIGNOFF FAIL abf_eco (not signed off): 29 passed; failed: slack` at -0.049 ns on the diagonal loop, which that base kept at +0.178 ns against f18's +0.507 ns. So the ECO revision's sign-off, its hand-off views, `signoff run --release` on both configurations and release 1.0 are open, and `signoff/pending` keeps `abf_eco:slack`. The base's hand-off views (`make views`) have not been built from f18's database yet. Design review S28 is decided (rounding with `forget_shift` 1 to 3 only). The floorplan keeps one track pattern per layer since trial tracks-1 (design review S25).
+Open at this commit: **the late change (the ECO revision) is not signed off on f18's layout.** Its RTL, model and bench patches and their function checks pass in CI. The late stage (flow/late_change.tcl, with the feed fix of commit `21fa4d7`) ran on f18's final database: 561 cells added, 0 moved, 1 removed, 668 nets routed again with no violation, setup -0.272 ns extracted, the worst paths inside the rounding correction, whose two smallest gates drive 0.08 and 0.11 pF. Its first ECO round of sizing and pin swaps took that to -0.034 ns extracted, on one path through two of the correction's gates whose cells the kit has in one drive only (`sg13g2_o21ai_1` at 0.083 pF, 1.06 ns, and `sg13g2_nand3b_1` at 0.112 pF, 1.40 ns), and the second round found nothing to change; fill, GDS and `signoff run` with signoff/abf_eco.toml had not run when this commit was made. On the earlier base (run f17) the same stage ended `SIGNOFF FAIL abf_eco (not signed off): 29 passed; failed: slack` at -0.049 ns on the diagonal loop, which that base kept at +0.178 ns against f18's +0.507 ns. So the ECO revision's sign-off, its hand-off views, `signoff run --release` on both configurations and release 1.0 are open, and `signoff/pending` keeps `abf_eco:slack`. The base's hand-off views were built by `make views` from f18's final database, and the views check passed 18 of 18. Design review S28 is decided (rounding with `forget_shift` 1 to 3 only). The floorplan keeps one track pattern per layer since trial tracks-1 (design review S25).
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -51,7 +51,7 @@ The test command, which CI runs on every landing:
 
     bash .ci/run
 
-It runs the model's self-checks and the vector check, sign-off's lock, design, bench, coverage and mutant checks, the trace compare of the loop units against their plain forms (and its planted fault), the reset X-check (and a copy with a reset removed), the equivalence at `P = 1` of every module changed since the RTL freeze to its frozen version with the configuration crossing's mends applied (and a copy with a clock-gate enable inverted), the late change's function checks on its patched copy (its own function sign-off with bench, coverage and mutants, the trace compare and its fault, the port traces with bit 45 held clear against the base's and its fault, and five planted faults in the ECO RTL), the flow through global and detailed placement with timing repair, the four bad inputs of global placement, the floorplan check and its two bad inputs (a port on the wrong edge, and the earlier outline's 17.3% notch), the antenna report reader's bad input, the scan shift simulation of the placed netlist (and a damaged copy), and sign-off's early check on the placed database. The model's tests run first; then the base's function checks, the late change's function checks and the flow run as three lanes side by side, and the checks that need only the floorplan run beside placement. In a fresh clone with an empty HOME on an otherwise idle machine, at commit `e80ea55`, the run took 912 s (15.2 minutes, 25 passed, 0 failed); the longest lane is the base's function checks, whose equivalence fault check takes 386 s. At commit `8ff6f7e`, with the late change's checks still in the function lane, the same idle run took 1,638 s (27.3 minutes). At commit `221f221`, beside a views run on this machine, a fresh clone with an empty HOME passed 25 of 25 in about 19 minutes. It ends with a line `N passed, N failed`.
+It runs the model's self-checks and the vector check, sign-off's lock, design, bench, coverage and mutant checks, the trace compare of the loop units against their plain forms (and its planted fault), the reset X-check (and a copy with a reset removed), the equivalence at `P = 1` of every module changed since the RTL freeze to its frozen version with the configuration crossing's mends applied (and a copy with a clock-gate enable inverted), the late change's function checks on its patched copy (its own function sign-off with bench, coverage and mutants, the trace compare and its fault, the port traces with bit 45 held clear against the base's and its fault, and five planted faults in the ECO RTL), the flow through global and detailed placement with timing repair, the four bad inputs of global placement, the floorplan check and its two bad inputs (a port on the wrong edge, and the earlier outline's 17.3% notch), the antenna report reader's bad input, the scan shift simulation of the placed netlist (and a damaged copy), and sign-off's early check on the placed database. The model's tests run first; then the base's function checks, the late change's function checks and the flow run as three lanes side by side, and the checks that need only the floorplan run beside placement. In a fresh clone with an empty HOME on an otherwise idle machine, at commit `e80ea55`, the run took 912 s (15.2 minutes, 25 passed, 0 failed); the longest lane is the base's function checks, whose equivalence fault check takes 386 s. At commit `8ff6f7e`, with the late change's checks still in the function lane, the same idle run took 1,638 s (27.3 minutes). At commit `221f221`, beside a views run on this machine, a fresh clone with an empty HOME passed 25 of 25 in about 19 minutes, and at commit `ab740f2`, beside two layout runs, in 29 minutes. It ends with a line `N passed, N failed`.
 
 Other targets: `make bench`, `make bench-p2` (the bench on a copy at `P = 2`, which passes 12 of 12 runs since the tracker's `P = 2` schedule of commit `434166d`), `make trace-compare`, `make scan-shift`, `make vectors`, `make convergence`, `make synth`, `make floorplan`, `make place`, and for the back end `make cts`, `make route`, `make eco`, `make final`, `make gds` and `make signoff`, which runs the floorplan check, the scan shift simulation of the final netlist and the whole sign-off on the final database. `make signoff` puts the ECO stage between detailed routing and fill; `ECO=0` leaves it out, as run full-4 did. The ECO repairs on the kit's extraction scaled per corner, as sign-off extracts, with placement estimates for the nets that it changes (design review S18), and runs up to two rounds, stopping once setup keeps 0.15 ns and hold and capacitance are met; a failed second round leaves the first round's database, marked in the summary (run full-7: two rounds). `GRT_ALLOW_CONGESTION=1` lets a trial go on past global-route overflow, and `ROUTE_ALLOW_VIOLATIONS=1` lets it go on to GDS with routing violations on record.
 
