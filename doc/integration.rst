@@ -64,7 +64,7 @@ The block's supply pins are its TopMetal1 straps, VDD and VSS. They are 3.2 um w
 
 - The chip's TopMetal2 straps are expected at the same 75.6 um pitch, each net at the x offset of its own TopMetal1 straps. They join ours with TopMetal2 to TopMetal1 vias where straps of one net cross, for example by ``add_pdn_connect`` in a macro grid over the block.
 - The SRAMs' ``VDD!`` and ``VDDARRAY!`` are both on VDD inside the block. There is no second supply.
-- The block's static IR drop is held to 3% of the supply on each rail, taken at those crossings, and the chip's own drop comes on top of it. Run f16's sign-off read 0.104% on VDD and 0.101% on VSS on this outline.
+- The block's static IR drop is held to 3% of the supply on each rail, taken at those crossings, and the chip's own drop comes on top of it. Run f18's sign-off read 0.088% on VDD and 0.072% on VSS on this outline.
 
 Clocks, resets and modes
 ------------------------
@@ -104,7 +104,7 @@ Port budgets count from the mean clock arrival at the block's registers: 2.6 ns 
 Test
 ----
 
-The block has 9 scan chains, 8 on ``clk`` and 1 on ``ring_clk``, never mixed, so no lockup latch is needed. ``scan_in[7:0]`` and ``scan_out[7:0]`` are the ``clk`` chains, cut to equal lengths, and ``scan_in[8]`` and ``scan_out[8]`` the ring chain (1,466 and 1,467 flops on each ``clk`` chain and 146 on the ring chain in run f16). All scan ports are on the north edge. In shift mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 25 MHz. ``scan_mode`` bypasses the reset synchronizers, so the tester holds both resets.
+The block has 9 scan chains, 8 on ``clk`` and 1 on ``ring_clk``, never mixed, so no lockup latch is needed. ``scan_in[7:0]`` and ``scan_out[7:0]`` are the ``clk`` chains, cut to equal lengths, and ``scan_in[8]`` and ``scan_out[8]`` the ring chain (1,464 to 1,467 flops on each ``clk`` chain and 148 on the ring chain in run f18). All scan ports are on the north edge. In shift mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 25 MHz. ``scan_mode`` bypasses the reset synchronizers, so the tester holds both resets.
 
 Revisions
 ---------
@@ -134,7 +134,7 @@ To find the revision, software writes ``round_enable`` as 1 with an update, capt
 Views
 -----
 
-The hand-off views of a revision are built by make into ``build/views/<revision>/`` and are not committed. ``make views`` builds the base from ``build/flow/final.odb`` and its GDS, and ``make views-eco ECO_FLOW_DIR=<folder>`` builds the late change from the final database in that folder. ``FLOW_DIR``, ``REVISION`` and ``VIEWS_DIR`` can be set on the command line. The flow's outputs are read and never rebuilt by this target, and every step stops when its input is missing. The base views were built from the final database and GDS of run f16, the signed-off trimmed RTL (``make views`` in that run's checkout, 8 minutes on 4 threads, one OpenROAD session at a time), and the views check passed 18 of 18: the netlist's 303 ports, the abstract's size (2,359.68 x 2,358.72 um), pins, supply straps (31 VDD and 31 VSS on TopMetal1) and L obstructions, six Liberty models with 305 pins and 425 setup and hold arcs each, three SPEF files of 93,490 nets and the two SDC files. For the late change, ``make views-eco ECO_FLOW_DIR=build/flow_eco`` in run f17's checkout built the same set from f17's ECO revision database, and the views check passed 18 of 18; that layout misses setup by 0.049 ns in sign-off, so these views show the target working and are not for hand-off until the late change signs off.
+The hand-off views of a revision are built by make into ``build/views/<revision>/`` and are not committed. ``make views`` builds the base from ``build/flow/final.odb`` and its GDS, and ``make views-eco ECO_FLOW_DIR=<folder>`` builds the late change from the final database in that folder. ``FLOW_DIR``, ``REVISION`` and ``VIEWS_DIR`` can be set on the command line. The flow's outputs are read and never rebuilt by this target, and every step stops when its input is missing. The base views were built from the final database and GDS of run f18, the signed-off RTL with the configuration crossing's mends (``make views`` in that run's checkout), and the views check passed 18 of 18: the netlist's 303 ports, the abstract's size (2,359.68 x 2,358.72 um), pins, supply straps (31 VDD and 31 VSS on TopMetal1) and L obstructions, six Liberty models with 305 pins and 426 setup and hold arcs each, three SPEF files of 93,205 nets and the two SDC files. The late change's views are built the same way with ``make views-eco ECO_FLOW_DIR=build/flow_eco`` once its layout signs off; it does not on f18's layout yet.
 
 .. list-table::
    :header-rows: 1
