@@ -891,8 +891,11 @@ set sizing_passes [setting LATE_SIZING_PASSES 2]
 set stage_cells [llength $added]
 set sizing_cells 0
 set chained_total 0
-for {set pass 1} {$pass <= $sizing_passes} {incr pass} {
-  estimate_parasitics -placement
+# One sizing pass on the parasitics that the caller has estimated: the new cells are sized and
+# their new nets buffered to the setup margin given, then legalized.
+proc sizing_pass {pass setup_margin} {
+  global block new added before prefix reports repair_dont_use stage_cells sizing_cells chained_total
+  global rounding_slack_unsized
   set kept_instances {}
   foreach inst [$block getInsts] {
     if {![dict exists $new [$inst getName]] && ![$inst isDoNotTouch]} {
@@ -931,7 +934,7 @@ for {set pass 1} {$pass <= $sizing_passes} {incr pass} {
       lappend kept_nets $net
     }
   }
-  if {$pass == 1} {
+  if {$pass eq 1} {
     report_checks -through [get_pins $prefix.*/*] -path_delay max -digits 3 > $reports/late_rounding_unsized.rpt
     set rounding_slack_unsized [worst_slack -max -corner slow]
   }
@@ -983,12 +986,46 @@ for {set pass 1} {$pass <= $sizing_passes} {incr pass} {
     }
   }
   legalize_new
+}
+for {set pass 1} {$pass <= $sizing_passes} {incr pass} {
+  estimate_parasitics -placement
+  sizing_pass $pass $setup_margin
   estimate_parasitics -placement
   puts "late_change: sizing pass $pass: worst slack [format %.3f [worst_slack -max -corner slow]] ns on the estimate after legalization"
 }
 report_checks -through [get_pins $prefix.*/*] -path_delay max -digits 3 > $reports/late_rounding_sized.rpt
 elapsed "sizing: $sizing_cells cells added by repair in $sizing_passes passes ($chained_total chained ones removed), worst slack\
   [format %.3f [worst_slack -max -corner slow]] ns on the placement's estimate (before sizing [format %.3f $rounding_slack_unsized] ns)"
+
+# SIZING ON THE GLOBAL ROUTE
+# A new net among the held cells can detour far where the base's routing is full: in run f18's
+# late stage the correction's nand3b_1 drove a two-pin net whose pins lie 97 um apart (half
+# perimeter) over 508 um of routed wire (0.112 pF, 1.40 ns), and the stage's +0.138 ns by the
+# placement's estimate read -0.272 ns extracted. The ECO rounds that followed size and swap
+# pins only, and they stopped at -0.034 ns, since the kit has that gate and the o21ai_1 ahead
+# of it in one drive only. The global route of the changed nets shows such detours, so a last
+# pass sizes the new cells and buffers their new nets on the global route's estimate, to a setup
+# margin of LATE_ROUTE_SETUP_MARGIN, and the nets that it changes are routed globally again.
+set route_margin [setting LATE_ROUTE_SETUP_MARGIN 0.15]
+set route_slack_unsized ""
+set route_slack_sized ""
+if {$route} {
+  global_route -end_incremental -congestion_report_file $reports/late_congestion_sizing.rpt
+  estimate_parasitics -global_routing
+  set route_slack_unsized [worst_slack -max -corner slow]
+  report_checks -through [get_pins $prefix.*/*] -path_delay max -fields {capacitance fanout} -digits 3 \
+    > $reports/late_rounding_route_unsized.rpt
+  set cells_before_route [llength $added]
+  global_route -start_incremental
+  sizing_pass route $route_margin
+  global_route -end_incremental -congestion_report_file $reports/late_congestion.rpt
+  estimate_parasitics -global_routing
+  set route_slack_sized [worst_slack -max -corner slow]
+  report_checks -through [get_pins $prefix.*/*] -path_delay max -fields {capacitance fanout} -digits 3 \
+    > $reports/late_rounding_route_sized.rpt
+  elapsed "sizing on the global route: worst slack [format %.3f $route_slack_unsized] ns before,\
+    [format %.3f $route_slack_sized] ns after, [expr {[llength $added] - $cells_before_route}] cells added"
+}
 
 set moved 0
 dict for {name location} $before {
@@ -1025,7 +1062,8 @@ dict for {name loads} $touched {
 elapsed "placement, $moved cells moved, new cells up to [format %.1f $displacement] um from their targets"
 
 # ROUTING
-# Only the changed nets lose their wires, and the incremental route lays them again.
+# Only the changed nets lose their wires, and the detailed route lays them again on the global
+# route of the pass above.
 set antenna_round 0
 set violations 0
 set antennas 0
@@ -1036,7 +1074,6 @@ if {$route} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental -congestion_report_file $reports/late_congestion.rpt
   set route_options [list -output_drc $reports/late_drc.rpt -verbose 1]
   if {$route_end_iteration > 0} {
     lappend route_options -droute_end_iter $route_end_iteration
@@ -1121,6 +1158,10 @@ puts $stream "fanout_buffers $fanout_buffers"
 puts $stream "nets_changed [dict size $touched]"
 puts $stream "nets_rerouted [expr {$route ? [dict size $touched] : 0}]"
 puts $stream [format "displacement_um %.1f" $displacement]
+if {$route} {
+  puts $stream [format "route_estimate_unsized_ns %.3f" $route_slack_unsized]
+  puts $stream [format "route_estimate_sized_ns %.3f" $route_slack_sized]
+}
 puts $stream "drc_violations $violations"
 puts $stream "antenna_violations $antennas"
 puts $stream "antenna_rounds $antenna_round"
