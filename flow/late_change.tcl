@@ -998,14 +998,19 @@ elapsed "sizing: $sizing_cells cells added by repair in $sizing_passes passes ($
   [format %.3f [worst_slack -max -corner slow]] ns on the placement's estimate (before sizing [format %.3f $rounding_slack_unsized] ns)"
 
 # SIZING ON THE GLOBAL ROUTE
-# A new net among the held cells can detour far where the base's routing is full: in run f18's
-# late stage the correction's nand3b_1 drove a two-pin net whose pins lie 97 um apart (half
-# perimeter) over 508 um of routed wire (0.112 pF, 1.40 ns), and the stage's +0.138 ns by the
-# placement's estimate read -0.272 ns extracted. The ECO rounds that followed size and swap
-# pins only, and they stopped at -0.034 ns, since the kit has that gate and the o21ai_1 ahead
-# of it in one drive only. The global route of the changed nets shows such detours, so a last
-# pass sizes the new cells and buffers their new nets on the global route's estimate, to a setup
-# margin of LATE_ROUTE_SETUP_MARGIN, and the nets that it changes are routed globally again.
+# The changed nets are routed globally here, before their old wires are removed; the new cells
+# are sized and their new nets buffered on that route's estimate to a setup margin of
+# LATE_ROUTE_SETUP_MARGIN; the legalization that closes the pass lets the detailed placement
+# optimizer move the new cells among themselves once more, and the nets that moved are routed
+# globally again. Without this pass (f18's first late stage) 9 of the 546 nets that the stage
+# names routed over twice their half perimeter, one two-pin net of the correction 508 um for
+# 97 um (0.112 pF on a nand3b_1, 1.40 ns); the stage read -0.272 ns extracted, and the
+# sizing-only ECO rounds stopped at -0.034 ns, since the kit has that gate and the o21ai_1
+# ahead of it in one drive only. With it (f18's second late stage, e2) the route's estimate
+# read +0.906 ns, so its repair found no violation and changed nothing, no net routed over 1.75
+# times its half perimeter, and the stage read -0.116 ns extracted. On this database the
+# global route's estimate is thus 1 ns more hopeful than the extraction, and the pass's repair
+# is a guard only; what the pass gained there came from its route and its last legalization.
 set route_margin [setting LATE_ROUTE_SETUP_MARGIN 0.15]
 set route_slack_unsized ""
 set route_slack_sized ""
