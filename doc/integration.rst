@@ -134,7 +134,7 @@ To find the revision, software writes ``round_enable`` as 1 with an update, capt
 Views
 -----
 
-The hand-off views of a revision are built by make into ``build/views/<revision>/`` and are not committed. ``make views`` builds the base from ``build/flow/final.odb`` and its GDS, and ``make views-eco ECO_FLOW_DIR=<folder>`` builds the late change from the final database in that folder. ``FLOW_DIR``, ``REVISION`` and ``VIEWS_DIR`` can be set on the command line. The flow's outputs are read and never rebuilt by this target, and every step stops when its input is missing. The base views were built from the final database and GDS of run f18, the signed-off RTL with the configuration crossing's mends (``make views`` in that run's checkout), and the views check passed 18 of 18: the netlist's 303 ports, the abstract's size (2,359.68 x 2,358.72 um), pins, supply straps (31 VDD and 31 VSS on TopMetal1) and L obstructions, six Liberty models with 305 pins and 426 setup and hold arcs each, three SPEF files of 93,205 nets and the two SDC files. The late change's views are built the same way with ``make views-eco ECO_FLOW_DIR=build/flow_eco`` once its layout signs off; it does not on f18's layout yet.
+The hand-off views of a revision are built by make into ``build/views/<revision>/`` and are not committed. ``make views`` builds the base from ``build/flow/final.odb`` and its GDS, and ``make views-eco ECO_FLOW_DIR=<folder>`` builds the late change from the final database in that folder. ``FLOW_DIR``, ``REVISION`` and ``VIEWS_DIR`` can be set on the command line. The flow's outputs are read and never rebuilt by this target, and every step stops when its input is missing. The base views were built from the final database and GDS of run f18, the signed-off RTL with the configuration crossing's mends (``make views`` in that run's checkout), and the views check passed 18 of 18: the netlist's 303 ports, the abstract's size (2,359.68 x 2,358.72 um), pins, supply straps (31 VDD and 31 VSS on TopMetal1) and L obstructions, six Liberty models with 305 pins and 426 setup and hold arcs each, three SPEF files of 93,205 nets and the two SDC files. The late change's views were built with ``make views-eco ECO_FLOW_DIR=build/flow_eco`` from the final database and GDS of f18's second late stage (e2, commit ``bce564a``), and the views check passed 18 of 18 on them: the abstract is identical to the base's, byte for byte, and the netlist, the SPEF (93,765 nets) and the Liberty models are the late change's own.
 
 .. list-table::
    :header-rows: 1

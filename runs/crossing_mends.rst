@@ -76,7 +76,48 @@ The ECO rounds on the late database size cells and swap pins only. Round 1 took 
     core.boundary.storage[3].term_diagonal[21]/D                           9.630
     capture clock 2.766 ns, launch 3.058 ns                        -0.034   slack (VIOLATED)
 
-The 2.46 ns of those two gates is what is left to take. Either the correction is mapped without cells that have a single drive, so that the rounds can size all of it, or the stage buffers a correction net whose routed load is long; the placement's estimate did not see these loads.
+The 2.46 ns of those two gates was what was left to take. Both drive nets whose routes detour: the nand3b_1's two-pin net, 97 um between its pins (half perimeter), routed 508 um on Metal4 and Metal5, and 9 of the 546 nets that the stage names routed over twice their half perimeter (an OpenROAD session that walks each net's wires in the round-1 database).
+
+The late change on f18: second late stage (e2)
+----------------------------------------------
+
+Commit ``bce564a`` adds a last sizing pass to the late stage: the changed nets are routed globally before their old wires are removed, the new cells are sized and their new nets buffered on that route's estimate to a 0.15 ns margin, the new cells are legalized and moved among themselves once more, and the nets that moved are routed globally again before the detailed route. ``make signoff-eco SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`` ran it in f18's checkout, moved to ``bce564a``, on f18's final database (the base's stage stamps equal f18's, so no base stage ran), and went on through the ECO rounds, fill, GDS, the floorplan check, the scan shift simulation, the reset X-check and sign-off with signoff/abf_eco.toml.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup WNS (slow, extracted)
+     - term loop
+     - diagonal loop
+   * - base sign-off (f18)
+     - +0.068 ns
+     - +0.206 ns
+     - +0.507 ns
+   * - late stage (561 cells added, 0 moved, 1 removed; 668 nets routed again, 0 violations)
+     - -0.116 ns (placement's estimate +0.138 ns, global route's +0.906 ns)
+     - +0.097 ns
+     - +0.072 ns
+   * - ECO round 1 (8 cells sized, 4 pin swaps, 28 nets routed again)
+     - +0.124 ns
+     - +0.147 ns
+     - +0.260 ns
+   * - ECO round 2 (1 cell sized, 3 nets routed again)
+     - +0.101 ns
+     - +0.165 ns
+     - +0.260 ns
+   * - ECO sign-off (func, slow)
+     - +0.101 ns
+     - +0.165 ns
+     - +0.260 ns
+
+The loop figures of the stage and the rounds come from an OpenROAD session on each database with its extracted slow SPEF; at sign-off they are the worst of sign-off's own endpoint slacks (its timing table, func, slow) over the term registers' and the diagonal registers' data pins. The global route's estimate read +0.906 ns where the extraction of the same database read -0.116 ns, so the pass's repair found no violation and sized nothing. What changed against the first late stage is the route: no net that the stage names routed over 1.75 times its half perimeter (9 over twice before), and the nand3b_1's net (``core.boundary.diagonal_round.net_337``) routed 116 um between the same two pins, where the first stage's route took 508 um. The stage's worst path after routing ran from ``held_value[11]`` through the base's sum, the bit's XOR and buffer and the base's saturation logic into ``core.boundary.saturation`` (-0.116 ns), whose last buffer, a base ``buf_2`` at 0.13 pF, the first ECO round could size. The second round lost 0.023 ns against the first and still met setup, so it stands, as the flow keeps the later round unless it fails.
+
+Sign-off with signoff/abf_eco.toml passed every check and every timing item: setup +0.101 ns (func, slow, ``snapshot_buffer.scan_subband[0]`` to ``snapshot_buffer.half_a_0.macro``, the base's own path), hold +0.035 ns (fast), 114.91 mW, equivalence of the late netlist to the ECO synthesis, the frozen pins, outline and clock tree (with the one new sink), LVS and DRC, and the goals ``cells_added`` 561 and ``cells_moved`` 5 (566 of the 937 allowed). Its last line was::
+
+    SIGNOFF FAIL abf_eco (not signed off): 29 passed; failed: slack; not applicable: rebuilt, levels, faults, record
+
+since signoff/pending still held the row ``abf_eco:slack``, under which nothing failed any more (``nothing fails under the pending row abf_eco:slack: remove the row``). The run recorded the ECO revision's figures in runs/signoff.csv, and the row was removed. The floorplan check passed 9 of 9 on the ECO database, the scan shift simulation passed on all 9 chains (chain 3, which takes ``round_enable``, 1,468 flops against the base's 1,467), and the reset X-check passed on the ECO RTL. ``make views-eco ECO_FLOW_DIR=build/flow_eco`` built the ECO revision's views and their check passed 18 of 18.
 
 Trial f19: skew for the diagonal loop
 -------------------------------------
@@ -101,6 +142,6 @@ The rest of the design paid for it: the tree's WNS went from -0.002 to -0.019 ns
 Not run or open
 ---------------
 
-- The ECO revision's sign-off on f18 (its ECO rounds, fill, GDS, scan shift and ``signoff run`` with signoff/abf_eco.toml).
+- Why the first late stage's global route detoured where e2's did not: the two differ in the pass's order (e2 routes the changed nets globally before their old wires are removed, and once more after its last legalization), and no trial split the two.
 - Why f19's ECO rounds lost slack where f18's gained it (the worst paths after each round were not read).
 - The kit's extra DRC rules and the density check (sign-off's note).

@@ -1,7 +1,7 @@
 The term loop from placement to sign-off, in both revisions
 ===========================================================
 
-This record follows the internal unit's term loop, the one-cycle update of a stored term (specification, section "Term loop"), and beside it the boundary unit's diagonal loop, which the specification builds the same way, through the base revision's runs f16 and f17 and the late change's trials and run f17. Timing is setup at the slow corner (func mode), extracted as sign-off extracts (the kit's OpenRCX rules, capacitance scaled by 1.12), unless a line names the placement's estimate. "Slack" is the worst over the 1,728 data pins of the term registers (``core.internal_0.storage[N].term_real`` and ``term_imag``), or over the 208 of the diagonal registers (``core.boundary.storage[N].term_diagonal``).
+This record follows the internal unit's term loop, the one-cycle update of a stored term (specification, section "Term loop"), and beside it the boundary unit's diagonal loop, which the specification builds the same way, through the base revision's runs f16, f17 and f18 and the late change's trials and its layouts on f17 and f18. Timing is setup at the slow corner (func mode), extracted as sign-off extracts (the kit's OpenRCX rules, capacitance scaled by 1.12), unless a line names the placement's estimate. "Slack" is the worst over the 1,728 data pins of the term registers (``core.internal_0.storage[N].term_real`` and ``term_imag``), or over the 208 of the diagonal registers (``core.boundary.storage[N].term_diagonal``).
 
 How the loop was closed
 -----------------------
@@ -125,6 +125,41 @@ The term loop keeps its margin: the late change took 0.069 ns of it at the stage
 
 A third sizing round by hand on f17's ECO database (trial eco-f17c, flow/eco.tcl on a copy) read -0.174 ns after its routing, worse than its start, so more rounds of the same kind are no cure. Trials late-14 and late-15 (runs/runs.csv) moved the correction's loads off the held values' own nets and read -0.592 and -0.683 ns after the stage, the latter with the correction's own prefix now the worst (a nor3 at 0.07 pF, 1.24 ns). What is left is about 0.05 ns after two rounds, against the 0.4 ns that the XOR and its buffer add to a loop that kept 0.178 ns.
 
+Both revisions on run f18
+-------------------------
+
+Run f18 laid the base out again on the RTL with the configuration crossing's mends (runs/crossing_mends.rst), from an empty build folder, with the flow of f16 and f17. Its sign-off gave the term loop +0.206 ns and the diagonal loop +0.507 ns: the boundary unit's placement differs from f16's, and its loop's worst paths start at the held value rather than the shift selects. The late stage ran on f18's final database twice. The first time (commit ``21fa4d7``) it read -0.272 ns extracted, and its sizing rounds stopped at -0.034 ns on two single-drive gates of the rounding correction whose nets had detoured in routing. The second time (e2, commit ``bce564a``), with a last pass that routes the changed nets globally before their detailed route, it read -0.116 ns, and the ECO rounds took that to +0.101 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - term loop
+     - diagonal loop
+     - source
+   * - base sign-off (f18)
+     - +0.206 ns
+     - +0.507 ns
+     - an OpenROAD session on sign-off's database and slow SPEF
+   * - late stage (e2), extracted
+     - +0.097 ns
+     - +0.072 ns
+     - an OpenROAD session on the stage's database and its extraction
+   * - ECO round 1 (sizing, pin swaps)
+     - +0.147 ns
+     - +0.260 ns
+     - the same on the round's database
+   * - ECO round 2
+     - +0.165 ns
+     - +0.260 ns
+     - the same
+   * - ECO sign-off (e2)
+     - +0.165 ns (``core.internal_0.control_copy[1].control_register.q[3]`` to ``storage[20].term_real[0]``)
+     - +0.260 ns (``core.boundary.held_value[11]`` to ``storage[3].term_diagonal[24]``)
+     - sign-off's endpoint slacks, func, slow, extracted
+
+The late change took 0.109 ns of the term loop at the stage and 0.435 ns of the diagonal loop; the ECO rounds, which size base cells too, gave 0.068 and 0.188 ns back. The stage's worst path (-0.116 ns) ended in neither loop: it ran from ``held_value[11]`` through the base's sum, bit 24's XOR and buffer (0.46 ns) and the base's saturation logic into ``core.boundary.saturation``, and the first ECO round sized its last buffer.
+
 Before and after
 ----------------
 
@@ -134,12 +169,18 @@ Before and after
    * - loop
      - base (f16, f17)
      - ECO revision (f17)
-     - taken by the late change
+     - base (f18)
+     - ECO revision (f18, e2)
+     - taken by the late change on f18
    * - term loop (sign-off)
      - +0.151 ns
      - +0.206 ns
-     - none at sign-off (0.069 ns at the stage, before the ECO rounds)
+     - +0.206 ns
+     - +0.165 ns
+     - 0.041 ns (0.109 ns at the stage, before the ECO rounds)
    * - diagonal loop (sign-off)
      - +0.178 ns
      - -0.049 ns
-     - 0.227 ns
+     - +0.507 ns
+     - +0.260 ns
+     - 0.247 ns
