@@ -21,8 +21,9 @@ keep = ["pins", "outline", "clock_tree"]
 except = ["core.sequencer.round_enable"]
 reason = "the late change adds one clk flop, core.sequencer.round_enable, as a new sink on an existing leaf of the configuration registers; no clock-tree cell or place changes"
 
-# The specification allows at most 1% of the base's instances added or moved in all: 937 of
-# the 93,709 of run f16's final database, fill aside (the late stage's base_instances).
+# The specification allows at most 1% of the base's instances added or moved in all: 934 of
+# the 93,426 of run f18's final database, fill aside (the late stage's base_instances, which
+# the stage itself holds to the same 1%).
 [[goal]]
 figure = "cells_added"
 
@@ -32,4 +33,4 @@ figure = "cells_moved"
 [[goal]]
 figure = "cells_changed"
 value = "cells_added + cells_moved"
-max = 937
+max = 934

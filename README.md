@@ -12,7 +12,7 @@ The picture is the routed GDS of run f18 after its ECO rounds, drawn by `scripts
 
 **Base revision: run f18 ends SIGNOFF PASS** (29 checks passed) on the RTL with the configuration crossing's mends (specification, section "RTL freeze"), from an empty build folder: `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8` at commit `23c21c5` rebuilt every stage from committed files (synthesis, floorplan, placement, tree, global and detailed routing with its antenna rounds, the ECO stage, fill and GDS), then ran the floorplan check (9 of 9), the scan shift simulation of the final netlist (9 chains) and `signoff run --record`. The checkout was moved to `4c8daec` during detailed routing, so that sign-off's bench, coverage, mutant and gate-level checks ran the folded bench cases; that commit changes no file that a layout stage reads. The outline is the specification's: the notch takes 25.00% of a 2,359.68 x 2,358.72 um box (5,565,824 um2, under the 5,600,000 um2 goal). Setup keeps +0.068 ns at the slow corner after two ECO rounds, hold +0.035 ns at the fast corner, the term loop +0.206 ns, above the 0.15 ns kept for the late change, and the boundary unit's diagonal loop +0.507 ns. Sign-off's own notes say that the kit's extra DRC rules and the density check were not run at this size. Figures below come from run f18 unless a row names another run (runs/runs.csv; runs/signoff.csv holds f18's recorded figures; the record "Both revisions on the mended configuration crossing", runs/crossing_mends.rst, follows the run). The level is flat, so its timing is already flat.
 
-**ECO revision (the late change): run f18-e2 passes every check of signoff/abf_eco.toml.** `make signoff-eco SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8` ran in f18's checkout, moved to commit `bce564a`, on f18's final database (no base stage ran, since every base stamp equals f18's): the late stage (flow/late_change.tcl) added 561 cells, moved none and removed one, routed 668 nets again with no routing or antenna violation, and read -0.116 ns extracted; two ECO rounds of sizing and pin swaps took that to +0.124 and +0.101 ns; then fill, GDS, the floorplan check (9 of 9), the scan shift simulation (9 chains, chain 3 one flop longer with `round_enable`), the reset X-check and sign-off. Sign-off gives setup +0.101 ns (slow), hold +0.035 ns (fast), the term loop +0.165 ns and the diagonal loop +0.260 ns, 114.91 mW, and the late change's goals `cells_added` 561 and `cells_moved` 5 (566 of the 937 allowed); its equivalence, frozen (pins, outline, clock tree with the one new sink), LVS and DRC checks pass. Its verdict line read `SIGNOFF FAIL abf_eco (not signed off): 29 passed; failed: slack` only because `signoff/pending` still held the row `abf_eco:slack`, under which nothing failed any more; the run recorded the ECO figures in runs/signoff.csv and the row was removed. Commit `bce564a` gave the late stage a last pass that routes the changed nets globally before their detailed route: the first late stage on f18 (commit `21fa4d7`) had 9 of its nets routed over twice their half perimeter, two of them on single-drive gates of the rounding correction, and its sizing rounds stopped at -0.034 ns (runs/crossing_mends.rst). `make views-eco ECO_FLOW_DIR=build/flow_eco` built the ECO revision's views from e2 and their check passed 18 of 18; `make views` built the base's from f18 (18 of 18). Design review S28 is decided (rounding with `forget_shift` 1 to 3 only). The floorplan keeps one track pattern per layer since trial tracks-1 (design review S25).
+**ECO revision (the late change): run f18-e2 passes every check of signoff/abf_eco.toml.** `make signoff-eco SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8` ran in f18's checkout, moved to commit `bce564a`, on f18's final database (no base stage ran, since every base stamp equals f18's): the late stage (flow/late_change.tcl) added 561 cells, moved none and removed one, routed 668 nets again with no routing or antenna violation, and read -0.116 ns extracted; two ECO rounds of sizing and pin swaps took that to +0.124 and +0.101 ns; then fill, GDS, the floorplan check (9 of 9), the scan shift simulation (9 chains, chain 3 one flop longer with `round_enable`), the reset X-check and sign-off. Sign-off gives setup +0.101 ns (slow), hold +0.035 ns (fast), the term loop +0.165 ns and the diagonal loop +0.260 ns, 114.91 mW, and the late change's goals `cells_added` 561 and `cells_moved` 5 (566 of the 934 allowed); its equivalence, frozen (pins, outline, clock tree with the one new sink), LVS and DRC checks pass. Its verdict line read `SIGNOFF FAIL abf_eco (not signed off): 29 passed; failed: slack` only because `signoff/pending` still held the row `abf_eco:slack`, under which nothing failed any more; the run recorded the ECO figures in runs/signoff.csv and the row was removed. Commit `bce564a` gave the late stage a last pass that routes the changed nets globally before their detailed route: the first late stage on f18 (commit `21fa4d7`) had 9 of its nets routed over twice their half perimeter, two of them on single-drive gates of the rounding correction, and its sizing rounds stopped at -0.034 ns (runs/crossing_mends.rst). `make views-eco ECO_FLOW_DIR=build/flow_eco` built the ECO revision's views from e2 and their check passed 18 of 18; `make views` built the base's from f18 (18 of 18). Design review S28 is decided (rounding with `forget_shift` 1 to 3 only). The floorplan keeps one track pattern per layer since trial tracks-1 (design review S25).
 
 Not done: no single `make signoff` from a clean checkout has run at the release commit; the base half ran from an empty build folder at `23c21c5` (f18) and the ECO half at `bce564a` (e2), and the commits since change no file that a layout stage reads but comments of flow/late_change.tcl. The kit's extra DRC rules and the density check were not run on either revision (sign-off's note).
 
@@ -41,7 +41,7 @@ Not done: no single `make signoff` from a clean checkout has run at the release 
 | restructured loop units against plain forms | identical port traces | identical in all 12 runs | `make trace-compare` | met |
 | scan chains | 9 chains, 8 on clk and 1 on ring_clk, each shifting | 9 chains of 11,881 flops in all, each passing a pattern at 40 ns on the final netlist | `scripts/scan_shift.py` on f18 | met |
 | convergence against float RLS | stated figures | SINR 8.1 dB against 8.9 dB float and 9.0 dB optimum, 67.5 dB suppression | `python3 model/convergence.py` | recorded |
-| ECO revision: late change on the base's routed database | at most 1% of instances added or moved (937); SIGNOFF PASS in both modes at every corner | on f18 (e2): late stage 561 cells added, 0 moved, 1 removed, 668 nets routed again with no violation, -0.116 ns extracted; ECO rounds +0.124 and +0.101 ns; sign-off: setup +0.101 ns (slow), hold +0.035 ns (fast), every check passed, `cells_added` 561 and `cells_moved` 5 (566 of 937) | f18-e2 | met |
+| ECO revision: late change on the base's routed database | at most 1% of instances added or moved (934 on f18's 93,426); SIGNOFF PASS in both modes at every corner | on f18 (e2): late stage 561 cells added, 0 moved, 1 removed, 668 nets routed again with no violation, -0.116 ns extracted; ECO rounds +0.124 and +0.101 ns; sign-off: setup +0.101 ns (slow), hold +0.035 ns (fast), every check passed, `cells_added` 561 and `cells_moved` 5 (566 of 934) | f18-e2 | met |
 
 Mutant survivors, each with the reason no test catches it: the boundary unit's `forget_enable` stuck at 1 (equivalent at the ports: the enable is low only in cycles whose held operand is zero) and a beam FIFO entry written while invalid (it changes `beam_data` only while `beam_valid` is low, which the interface leaves undefined). The first rests on reasoning and on identical port traces, since sign-off's prover gave no verdict within its limit.
 
