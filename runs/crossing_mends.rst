@@ -119,6 +119,16 @@ Sign-off with signoff/abf_eco.toml passed every check and every timing item: set
 
 since signoff/pending still held the row ``abf_eco:slack``, under which nothing failed any more (``nothing fails under the pending row abf_eco:slack: remove the row``). The run recorded the ECO revision's figures in runs/signoff.csv, and the row was removed. The floorplan check passed 9 of 9 on the ECO database, the scan shift simulation passed on all 9 chains (chain 3, which takes ``round_enable``, 1,468 flops against the base's 1,467), and the reset X-check passed on the ECO RTL. ``make views-eco ECO_FLOW_DIR=build/flow_eco`` built the ECO revision's views and their check passed 18 of 18.
 
+Release runs
+------------
+
+With the row removed and the ECO configuration's bound set to f18's count (934 of 93,426 instances, commit ``6c8f716``), ``signoff run --release`` ran on f18's build folder for both configurations side by side (7 jobs each)::
+
+    SIGNOFF PASS abf_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS abf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The base's release run started at ``e77ca7f`` and its checkout moved to ``6c8f716`` during it; an earlier release run of the base at ``bce564a`` ended with the same line. Both compared their figures with runs/signoff.csv (record 20 of 20 and 21 of 21). The ECO release's figures: IR drop 0.090% on the worst rail (1.08 mV), mutants 28 of 30 and 20 of 20 in control, lines 99.88%, port skew 0.416 ns, clock slew 82.0 ps.
+
 Trial f19: skew for the diagonal loop
 -------------------------------------
 

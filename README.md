@@ -8,7 +8,7 @@ The picture is the routed GDS of run f18 after its ECO rounds, drawn by `scripts
 
 ## Status
 
-**Both revisions are signed off on run f18's layout.** `signoff run signoff/abf.toml --release` on f18's build at commit `bce564a` ended `SIGNOFF PASS abf: 30 passed; not applicable: frozen, rebuilt, levels, faults`; the release run of signoff/abf_eco.toml had not run when this commit was made, so release 1.0 is not yet declared.
+**Release 1.0: both revisions are signed off on run f18's layout, and `signoff run --release` passes on both configurations with nothing open.** At commit `6c8f716`, on f18's build folder: `signoff run signoff/abf_eco.toml --release` ended `SIGNOFF PASS abf_eco: 31 passed; not applicable: rebuilt, levels, faults`, and `signoff run signoff/abf.toml --release`, started at `e77ca7f` (the checkout moved to `6c8f716`, which changes only the ECO configuration's bound and records, during it), ended `SIGNOFF PASS abf: 30 passed; not applicable: frozen, rebuilt, levels, faults`; both release runs compared their figures with runs/signoff.csv (record 20 of 20 and 21 of 21). Release 1.0 is this commit; its layout, tests and configurations are those of `6c8f716`, and it adds only text.
 
 **Base revision: run f18 ends SIGNOFF PASS** (29 checks passed) on the RTL with the configuration crossing's mends (specification, section "RTL freeze"), from an empty build folder: `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8` at commit `23c21c5` rebuilt every stage from committed files (synthesis, floorplan, placement, tree, global and detailed routing with its antenna rounds, the ECO stage, fill and GDS), then ran the floorplan check (9 of 9), the scan shift simulation of the final netlist (9 chains) and `signoff run --record`. The checkout was moved to `4c8daec` during detailed routing, so that sign-off's bench, coverage, mutant and gate-level checks ran the folded bench cases; that commit changes no file that a layout stage reads. The outline is the specification's: the notch takes 25.00% of a 2,359.68 x 2,358.72 um box (5,565,824 um2, under the 5,600,000 um2 goal). Setup keeps +0.068 ns at the slow corner after two ECO rounds, hold +0.035 ns at the fast corner, the term loop +0.206 ns, above the 0.15 ns kept for the late change, and the boundary unit's diagonal loop +0.507 ns. Sign-off's own notes say that the kit's extra DRC rules and the density check were not run at this size. Figures below come from run f18 unless a row names another run (runs/runs.csv; runs/signoff.csv holds f18's recorded figures; the record "Both revisions on the mended configuration crossing", runs/crossing_mends.rst, follows the run). The level is flat, so its timing is already flat.
 
