@@ -55,7 +55,7 @@ The test command, which CI runs on every landing:
 
     bash .ci/run
 
-It runs the model's self-checks and the vector check, sign-off's lock, design, bench, coverage and mutant checks, the trace compare of the loop units against their plain forms (and its planted fault), the reset X-check (and a copy with a reset removed), the equivalence at `P = 1` of every module changed since the RTL freeze to its frozen version with the configuration crossing's mends applied (and a copy with a clock-gate enable inverted), the late change's function checks on its patched copy (its own function sign-off with bench, coverage and mutants, the trace compare and its fault, the port traces with bit 45 held clear against the base's and its fault, and five planted faults in the ECO RTL), the flow through global and detailed placement with timing repair, the four bad inputs of global placement, the floorplan check and its two bad inputs (a port on the wrong edge, and the earlier outline's 17.3% notch), the antenna report reader's bad input, the scan shift simulation of the placed netlist (and a damaged copy), and sign-off's early check on the placed database. The model's tests run first; then the base's function checks, the late change's function checks and the flow run as three lanes side by side, and the checks that need only the floorplan run beside placement. In a fresh clone with an empty HOME on an otherwise idle machine, at commit `e80ea55`, the run took 912 s (15.2 minutes, 25 passed, 0 failed); the longest lane is the base's function checks, whose equivalence fault check takes 386 s. At commit `8ff6f7e`, with the late change's checks still in the function lane, the same idle run took 1,638 s (27.3 minutes). At commit `221f221`, beside a views run on this machine, a fresh clone with an empty HOME passed 25 of 25 in about 19 minutes, and at commit `ab740f2`, beside two layout runs, in 29 minutes. It ends with a line `N passed, N failed`.
+It runs the model's self-checks and the vector check, sign-off's lock, design, bench, coverage and mutant checks, the trace compare of the loop units against their plain forms (and its planted fault), the reset X-check (and a copy with a reset removed), the equivalence at `P = 1` of every module changed since the RTL freeze to its frozen version with the configuration crossing's mends applied (and a copy with a clock-gate enable inverted), the late change's function checks on its patched copy (its own function sign-off with bench, coverage and mutants, the trace compare and its fault, the port traces with bit 45 held clear against the base's and its fault, and five planted faults in the ECO RTL), the flow through global and detailed placement with timing repair, the four bad inputs of global placement, the floorplan check and its two bad inputs (a port on the wrong edge, and the earlier outline's 17.3% notch), the antenna report reader's bad input, the scan shift simulation of the placed netlist (and a damaged copy), and sign-off's early check on the placed database. The model's tests run first; then the base's function checks, the late change's function checks and the flow run as three lanes side by side, and the checks that need only the floorplan run beside placement. In a fresh clone with an empty HOME on an otherwise idle machine, at commit `e80ea55`, the run took 912 s (15.2 minutes, 25 passed, 0 failed); the longest lane is the base's function checks, whose equivalence fault check takes 386 s. At commit `8ff6f7e`, with the late change's checks still in the function lane, the same idle run took 1,638 s (27.3 minutes). At commit `221f221`, beside a views run on this machine, a fresh clone with an empty HOME passed 25 of 25 in about 19 minutes, at commit `ab740f2`, beside two layout runs, in 29 minutes, and at commit `6c8f716`, on a machine with no other run, in 28 minutes (1,684 s). It ends with a line `N passed, N failed`.
 
 Other targets: `make bench`, `make bench-p2` (the bench on a copy at `P = 2`, which passes 12 of 12 runs since the tracker's `P = 2` schedule of commit `434166d`), `make trace-compare`, `make scan-shift`, `make vectors`, `make convergence`, `make synth`, `make floorplan`, `make place`, and for the back end `make cts`, `make route`, `make eco`, `make final`, `make gds` and `make signoff`, which runs the floorplan check, the scan shift simulation of the final netlist and the whole sign-off on the final database. `make signoff` puts the ECO stage between detailed routing and fill; `ECO=0` leaves it out, as run full-4 did. The ECO repairs on the kit's extraction scaled per corner, as sign-off extracts, with placement estimates for the nets that it changes (design review S18), and runs up to two rounds, stopping once setup keeps 0.15 ns and hold and capacitance are met; a failed second round leaves the first round's database, marked in the summary (run full-7: two rounds). `GRT_ALLOW_CONGESTION=1` lets a trial go on past global-route overflow, and `ROUTE_ALLOW_VIOLATIONS=1` lets it go on to GDS with routing violations on record.
 
