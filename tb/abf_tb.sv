@@ -28,6 +28,7 @@ module abf_tb;
   localparam logic [7:0] OP_RESET_RELEASE = 8'd6;
   localparam logic [7:0] OP_READ_ALL = 8'd7;
   localparam logic [7:0] OP_RACE_WRITE = 8'd8;
+  localparam logic [7:0] OP_RELEASE_UPDATE = 8'd9;
 
   // CONFIGURATION RACE
   localparam int RACE_WAIT_UPDATE = 73;       // ring_clk edge of the waiting word's update
@@ -132,6 +133,7 @@ module abf_tb;
   int marker_number [SNAP_DEPTH];
   int marker_total;
   int main_reset_ops;
+  int hold_groups;                          // holds before traffic, each starting a repetition
 
   // SHARED STATE
   longint cycle = 0;
@@ -148,6 +150,7 @@ module abf_tb;
   int     repetition = 0;
   bit     main_reset_held = 1'b0;
   bit     cleared_at_end = 1'b0;            // a held main reset ended the traffic
+  int     update_edge = 0;                  // of the update at the last release, 0 for none
 
   // SNAPSHOT DRIVER
   int  snap_index = 0;
@@ -348,9 +351,16 @@ module abf_tb;
     end
     main_reset_ops = 0;
     race_writes = 0;
+    hold_groups = 0;
     for (int i = 0; i < ring_count; i++) begin
       case (ring_mem[i][79:72])
-        OP_WRITE, OP_READ, OP_RING_RESET, OP_RESET_HOLD, OP_RESET_RELEASE, OP_READ_ALL: ;
+        OP_WRITE, OP_READ, OP_RING_RESET, OP_RESET_RELEASE, OP_READ_ALL: ;
+        OP_RESET_HOLD:
+          if (ring_mem[i][111:80] == 0)
+            hold_groups++;
+        OP_RELEASE_UPDATE:
+          if (ring_mem[i][111:80] != 0 || ring_mem[i][71:64] == 0 || ring_mem[i][71:64] > 71)
+            fail($sformatf("ring line %0d: a release with an update comes before traffic, on edge 1 to 71", i));
         OP_MAIN_RESET: main_reset_ops++;
         OP_RACE_WRITE: race_writes++;
         default: fail($sformatf("ring line %0d has unknown kind %0d", i, ring_mem[i][79:72]));
@@ -549,6 +559,8 @@ module abf_tb;
       label = " before the reset";
     if (race_writes > 0)
       label = $sformatf(" in race %0d (offset %0d)", race_total, race_offset);
+    if (update_edge > 0)
+      label = $sformatf("%s after an update on ring_clk edge %0d of the release", label, update_edge);
     if (race_branch != 0)
       label = $sformatf("%s with the racing word from block %0d", label, race_block + 2 - race_branch);
     return label;
@@ -797,6 +809,48 @@ module abf_tb;
     release_cycle = cycle;
   endtask
 
+  // A release with an update lets rst_n rise at these offsets after a ring_clk edge, one for
+  // each repetition, all clear of the ring_clk edges
+  real release_offsets [4] = '{4.7, 14.2, 25.9, 35.3};
+
+  // The word is shifted in across the release, so that its last bit is sampled on the edge
+  // before the update. Edge 1 is the first rising edge after rst_n rises.
+  task automatic release_with_update(input logic [71:0] word, input real offset_ns);
+    int bit_index;
+    string outcome;
+    if (!main_reset_held)
+      fail("release with an update while rst_n is high");
+    update_edge = int'(word[71:64]);
+    for (int edge_number = update_edge - 72; edge_number <= update_edge; edge_number++) begin
+      bit_index = edge_number - update_edge + 72;
+      @(negedge ring_clk);
+      ring_capture = 1'b0;
+      ring_update = edge_number == update_edge;
+      ring_si = bit_index < 48 ? word[bit_index] : 1'b0;
+      if (edge_number == 0)
+        fork
+          release_after_edge(offset_ns);
+        join_none
+    end
+    @(posedge ring_clk);
+    if (word[48])
+      shadow_expected = word[47:0];
+    outcome = word[48] ? "taken" : "ignored";
+    $display("main reset released %0.1f ns after a ring_clk edge, update on edge %0d %s",
+             offset_ns, update_edge, outcome);
+    @(negedge ring_clk);
+    ring_update = 1'b0;
+    repeat (8) @(negedge ring_clk);
+  endtask
+
+  task automatic release_after_edge(input real offset_ns);
+    @(posedge ring_clk);
+    #(offset_ns);
+    rst_n = 1'b1;
+    main_reset_held = 1'b0;
+    release_cycle = cycle;
+  endtask
+
   // An update followed at once by a ring reset is repeated at these clk offsets
   int quick_offsets [5] = '{0, 1, 2, 4, 6};
 
@@ -886,9 +940,12 @@ module abf_tb;
       OP_READ_ALL: begin
         ring_read(readback);
         if (readback !== word)
-          fail($sformatf("ring read %0d: configuration %012h status %06h, expected %012h status %06h",
-                         index, readback[47:0], readback[71:48], word[47:0], word[71:48]));
+          fail($sformatf("ring read %0d%s: configuration %012h status %06h, expected %012h status %06h",
+                         index, segment_label(), readback[47:0], readback[71:48], word[47:0],
+                         word[71:48]));
       end
+      OP_RELEASE_UPDATE:
+        release_with_update(word, release_offsets[repetition % $size(release_offsets)]);
       default: ;
     endcase
     last_progress = cycle;
@@ -926,7 +983,7 @@ module abf_tb;
     // Cases folded into a run follow its own, each in a folder inside the run's folder
     case (test_name)
       "config_midblock": case_folders = '{"", "race"};
-      "ring_handshake": case_folders = '{"", "held_update", "held_status"};
+      "ring_handshake": case_folders = '{"", "held_update", "held_status", "update_window"};
       default: case_folders = '{""};
     endcase
 
@@ -961,8 +1018,10 @@ module abf_tb;
       ring_capture = 1'b0;
     end
     clear_record();
-    repetitions = case_label == "ring_handshake/held_status" ? $size(hold_offsets) : 1;
     load_case();
+    repetitions = case_label == "ring_handshake/held_status" ? $size(hold_offsets) : 1;
+    if (hold_groups > 1)
+      repetitions = hold_groups;
     cycle_limit = cycle + 64'd200000 + longint'(race_writes > 0 ? MAX_RACES : repetitions) *
                   (64'd60 * snap_count + 64'd8000 * ring_count);
 
@@ -999,6 +1058,7 @@ module abf_tb;
     repetition = 0;
     main_reset_held = 1'b0;
     cleared_at_end = 1'b0;
+    update_edge = 0;
 
     snap_index = 0;
     idle_left = 0;
@@ -1043,17 +1103,26 @@ module abf_tb;
     beam_base = beam_total;
   endtask
 
-  // Operations before traffic, then time for the last transfer to reach clk
+  // Operations before traffic, then time for the last transfer to reach clk. With several
+  // holds before traffic, a repetition plays the lines from its own hold up to the next.
   task automatic play_case();
     int op;
     int used;
+    int holds;
     if (repetition > 0) begin
       wait (snap_index >= snap_count && (cleared_at_end ||
             (beam_index >= beam_count && phase_index >= phase_count)));
       start_repetition();
     end
     op = 0;
+    holds = 0;
     while (op < ring_count && ring_mem[op][111:80] == 0) begin
+      if (ring_mem[op][79:72] == OP_RESET_HOLD)
+        holds++;
+      if (hold_groups > 1 && (holds > 0 ? holds - 1 : 0) != repetition) begin
+        op++;
+        continue;
+      end
       ring_operation(op, used);
       op += used;
     end
