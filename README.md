@@ -14,7 +14,7 @@ The picture is the routed GDS of run f18 after its ECO rounds, drawn by `scripts
 
 **ECO revision (the late change): run f18-e2 passes every check of signoff/abf_eco.toml.** `make signoff-eco SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8` ran in f18's checkout, moved to commit `bce564a`, on f18's final database (no base stage ran, since every base stamp equals f18's): the late stage (flow/late_change.tcl) added 561 cells, moved none and removed one, routed 668 nets again with no routing or antenna violation, and read -0.116 ns extracted; two ECO rounds of sizing and pin swaps took that to +0.124 and +0.101 ns; then fill, GDS, the floorplan check (9 of 9), the scan shift simulation (9 chains, chain 3 one flop longer with `round_enable`), the reset X-check and sign-off. Sign-off gives setup +0.101 ns (slow), hold +0.035 ns (fast), the term loop +0.165 ns and the diagonal loop +0.260 ns, 114.91 mW, and the late change's goals `cells_added` 561 and `cells_moved` 5 (566 of the 934 allowed); its equivalence, frozen (pins, outline, clock tree with the one new sink), LVS and DRC checks pass. Its verdict line read `SIGNOFF FAIL abf_eco (not signed off): 29 passed; failed: slack` only because `signoff/pending` still held the row `abf_eco:slack`, under which nothing failed any more; the run recorded the ECO figures in runs/signoff.csv and the row was removed. Commit `bce564a` gave the late stage a last pass that routes the changed nets globally before their detailed route: the first late stage on f18 (commit `21fa4d7`) had 9 of its nets routed over twice their half perimeter, two of them on single-drive gates of the rounding correction, and its sizing rounds stopped at -0.034 ns (runs/crossing_mends.rst). `make views-eco ECO_FLOW_DIR=build/flow_eco` built the ECO revision's views from e2 and their check passed 18 of 18; `make views` built the base's from f18 (18 of 18). Design review S28 is decided (rounding with `forget_shift` 1 to 3 only). The floorplan keeps one track pattern per layer since trial tracks-1 (design review S25).
 
-Not done: no single `make signoff` from a clean checkout has run at the release commit; the base half ran from an empty build folder at `23c21c5` (f18) and the ECO half at `bce564a` (e2), and the commits since change no file that a layout stage reads but comments of flow/late_change.tcl. The kit's extra DRC rules and the density check were not run on either revision (sign-off's note). Weaknesses on record: the configuration race test aims from the ports at one distance from reset and covers one word pair and one raced block; no test sends a ring update on the 3rd to 7th ring_clk edge after a main reset's release (the window that the interface specification, section "Register ring", gives); the late stage's global-route pass repairs on an estimate that read 1 ns more hopeful than the extraction on f18, so its repair is a guard only, and no trial split which part of the pass gave e2 its shorter routes; each ECO round spends about 20 minutes in the detailed router's pin access even with few nets to route.
+Not done: no single `make signoff` from a clean checkout has run at the release commit; the base half ran from an empty build folder at `23c21c5` (f18) and the ECO half at `bce564a` (e2), and the commits since change no file that a layout stage reads but comments of flow/late_change.tcl. The kit's extra DRC rules and the density check were not run on either revision (sign-off's note). Weaknesses on record: the configuration race test aims from the ports at one distance from reset and covers one word pair and one raced block; the late stage's global-route pass repairs on an estimate that read 1 ns more hopeful than the extraction on f18, so its repair is a guard only, and no trial split which part of the pass gave e2 its shorter routes; each ECO round spends about 20 minutes in the detailed router's pin access even with few nets to route. A further weakness at the release, that no test sent a ring update on the 3rd to 7th ring_clk edge after a main reset's release (the window that the interface specification, section "Register ring", gives), is covered since by the case `ring_handshake/update_window`, which updates on edges 1 to 9 and passes on both revisions and at P = 2. Only the bench, the case generator, the cases and the ECO revision's model and bench patches changed for it, and no layout stage reads them. Sign-off's lock, design, bench, coverage and mutant checks pass again on both configurations; its gate-level simulations, which repeat the bench on the netlists, have not been run with the new case.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
