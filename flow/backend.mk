@@ -80,3 +80,10 @@ signoff-base: $(FLOW_DIR)/final.gds
 	python3 scripts/scan_shift.py --db $(FLOW_DIR)/final.odb --simulator verilator --out $(BUILD)/scan/final || status=1; \
 	signoff run signoff/abf.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) -D flow=$(FLOW_DIR) || status=1; \
 	exit $$status
+
+# The kit's extra DRC rules and its density deck, which sign-off leaves out at this size. The
+# density rules fail on the block alone, since fill is left to the chip.
+.PHONY: drc-full
+drc-full: $(FLOW_DIR)/final.gds
+	signoff run signoff/abf_drc_full.toml --only drc --out $(BUILD)/signoff/abf_drc_full -j $(SIGNOFF_JOBS) \
+	  -D flow=$(FLOW_DIR)

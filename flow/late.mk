@@ -93,6 +93,12 @@ signoff-eco: late-gds eco-synth $(ECO_DIR)/signoff/design.json
 	  -D flow=$(FLOW_DIR) -D flow_eco=$(LATE_DIR) || status=1; \
 	exit $$status
 
+# The kit's extra DRC rules and its density deck on the ECO revision's GDS
+.PHONY: drc-full-eco
+drc-full-eco: late-gds
+	signoff run signoff/abf_drc_full.toml --only drc --out $(BUILD)/signoff/abf_drc_full_eco -j $(SIGNOFF_JOBS) \
+	  -D flow=$(LATE_DIR)
+
 # The stage must stop on a clone of the imag adder's bit-0 gate
 late-change-fault: $(LATE_DIR)/late_rounding.tcl
 	@mkdir -p $(LATE_DIR)/fault

@@ -10,3 +10,7 @@ synth = "$flow/synth.v"
 odb = "$flow/final.odb"
 gds = "$flow/final.gds"
 
+# The main and extra rules together take over an hour on this die, and a release leaves the
+# extra rules out at this size as well. signoff/abf_drc_full.toml runs them.
+[decks]
+extra_rules = false

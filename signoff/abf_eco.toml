@@ -34,3 +34,8 @@ figure = "cells_moved"
 figure = "cells_changed"
 value = "cells_added + cells_moved"
 max = 934
+
+# The main and extra rules together take over an hour on this die, and a release leaves the
+# extra rules out at this size as well. signoff/abf_drc_full.toml runs them.
+[decks]
+extra_rules = false
