@@ -66,6 +66,47 @@ The block's supply pins are its TopMetal1 straps, VDD and VSS. They are 3.2 um w
 - The SRAMs' ``VDD!`` and ``VDDARRAY!`` are both on VDD inside the block. There is no second supply.
 - The block's static IR drop is held to 3% of the supply on each rail, taken at those crossings, and the chip's own drop comes on top of it. Run f18's sign-off read 0.088% on VDD and 0.072% on VSS on this outline.
 
+Fill and density
+----------------
+
+The GDS holds filler cells in every free site of the rows but no Activ, GatPoly or metal fill, so the chip's fill must cover the block. We leave fill to the chip because the kit's density rules are set over the whole chip and over 800 x 800 um windows that cross the block's edge. Alone, the block is below the kit's minimum density on every layer but GatPoly and above no maximum, so fill alone can meet the rules. The kit's density deck on the base's GDS (``make drc-full``, run drc-full-f18) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - density in the block
+     - kit's range
+   * - Activ
+     - 26.82%
+     - 35% to 55%
+   * - GatPoly
+     - 17.66%
+     - at least 15%
+   * - Metal1
+     - 21.56%
+     - 35% to 60%
+   * - Metal2
+     - 11.05%
+     - 35% to 60%
+   * - Metal3
+     - 13.37%
+     - 35% to 60%
+   * - Metal4
+     - 11.25%
+     - 35% to 60%
+   * - Metal5
+     - 6.45%
+     - 35% to 60%
+   * - TopMetal1
+     - 6.26%
+     - 25% to 70%
+   * - TopMetal2
+     - 0%
+     - 25% to 70%
+
+The rules on 800 x 800 um windows fail too (AFil.g2 in 8 windows, M1Fil.h in 10, and M2Fil.h to M5Fil.h in 25 each), so the fill must reach inside the L and not only around it. The slit rules pass, and so do the kit's extra rules, which the same runs include. The late change's GDS (run drc-full-e2) differs from the base's by at most 0.04 points on any layer and fails the same rules in as many windows. Fill adds coupling capacitance that the block's SPEF and timing models leave out. The margin against it is the slow corner's setup slack, +0.068 ns (+0.101 ns in the late change), so the chip's timing should be extracted with the fill in place.
+
 Clocks, resets and modes
 ------------------------
 
@@ -144,7 +185,7 @@ The hand-off views of a revision are built by make into ``build/views/<revision>
      - content
    * - layout
      - ``abf.gds``
-     - the flow's final GDS, with fill
+     - the flow's final GDS, with filler cells and no density fill
    * - abstract
      - ``abf.lef``
      - L outline, pins, TopMetal1 supply pins, obstructions on Metal1 to TopMetal1 over the L
