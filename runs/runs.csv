@@ -84,7 +84,10 @@ late-14,late-11 with new loads on the copy whose base loads have the most slack 
 late-15,late-14 with every group of new loads behind a new buffer of its own on the nearest copy with room (commit ccea316),late stage (trial),-0.683,,0.053,0,0,,,"596 cells added (92 fanout buffers), 0 moved, 1 removed; +0.102 ns by the placement's estimate; one antenna round, no violation; extracted -0.683 ns, now through the correction itself: held_value[25] through two fanout buffers to an or4 (0.68 ns) and a nor3 at 0.07 pF (1.24 ns, 1.41 ns slew) of the flip term's prefix, then the XOR and its buffer, into storage[1].term_diagonal[23]; the base's diagonal sum no longer the worst"
 f17,trimmed RTL and the late change (make signoff from an empty build folder; checkout 676e62f moved to 687540b before the ECO stage and to a820bac before the late stage),sign-off (base SIGNOFF PASS; ECO revision SIGNOFF FAIL on slack),-0.049,-0.095,0.053,0,0,1734460,67906,"base half: final DEF identical to f16's, SIGNOFF PASS abf (29 passed), term loop +0.151, diagonal loop +0.178; ECO half: late stage 564 cells added, 0 moved, 1 removed, 671 nets routed again, one antenna round, no violation, -0.649 ns extracted; ECO rounds (sizing and pin swaps) -0.105 and -0.049 ns; fill and GDS; floorplan check and scan shift of every chain passed; SIGNOFF FAIL abf_eco: 29 passed, failed slack (setup -0.049 ns, shift_copy[0].select_register.q[0] to storage[1].term_diagonal[22], 4 of 24,552 endpoints, 0.095 ns in all); equiv, frozen and goals passed (cells_added 564, cells_moved 16, 580 of 937); term loop +0.206 ns; hold +0.053 ns fast; 114.54 mW; std-cell area and cells are the ECO revision's"
 eco-f17c,one more ECO round of sizing and pin swaps by hand on f17's ECO database (flow/eco.tcl of a820bac with ECO_SIZING_ONLY=1 on a copy),ECO round (trial),-0.174,,0.053,0,0,,,"5 cells resized or moved and 10 nets routed again; -0.049 ns before, -0.174 ns after its routing; not kept"
-f18,RTL with the configuration crossing's mends (make signoff from an empty build folder at 23c21c5; checkout moved to 4c8daec during detailed routing; the ECO half started beside the base sign-off),sign-off (base SIGNOFF PASS; ECO half after its ECO rounds, not signed off),0.068,0.000,0.035,0,0,1721488,64441,"placement +0.142 (ideal clocks), 76,311 cells with 10,265 buffers; tree 30 min, mean 2.859 ns, -0.002, hold +0.100 fast, term loop +0.329; global route overflow 0, -0.093/-0.660, hold +0.050 fast, term loop -0.000; detailed route 0 violations after 2 antenna rounds (98 min), -0.119; ECO round 1 +0.060, round 2 +0.068; floorplan check 9 of 9, scan shift 9 chains; SIGNOFF PASS abf: 29 passed; term loop +0.206, diagonal loop +0.507; port skew 0.416 ns; 114.64 mW; late stage of 4c8daec stopped (move_pin on an empty list: forget_enable ran out of loads to hand); with 21fa4d7: 561 cells added, 0 moved, 1 removed, 668 nets routed again, no violation, +0.138 on the estimate, -0.272 extracted (rounding correction: o21ai_1 at 0.08 pF 1.04 ns, nand3b_1 at 0.11 pF 1.41 ns); ECO round 1 (sizing and pin swaps) -0.034, round 2 no change (the kit has one drive of o21ai and nand3b); base views check 18 of 18"
+f18,RTL with the configuration crossing's mends (make signoff from an empty build folder at 23c21c5; checkout moved to 4c8daec during detailed routing; the ECO half started beside the base sign-off),sign-off (base SIGNOFF PASS; ECO half after its ECO rounds and not signed off),0.068,0.000,0.035,0,0,1721488,64441,"placement +0.142 (ideal clocks), 76,311 cells with 10,265 buffers; tree 30 min, mean 2.859 ns, -0.002, hold +0.100 fast, term loop +0.329; global route overflow 0, -0.093/-0.660, hold +0.050 fast, term loop -0.000; detailed route 0 violations after 2 antenna rounds (98 min), -0.119; ECO round 1 +0.060, round 2 +0.068; floorplan check 9 of 9, scan shift 9 chains; SIGNOFF PASS abf: 29 passed; term loop +0.206, diagonal loop +0.507; port skew 0.416 ns; 114.64 mW; late stage of 4c8daec stopped (move_pin on an empty list: forget_enable ran out of loads to hand); with 21fa4d7: 561 cells added, 0 moved, 1 removed, 668 nets routed again, no violation, +0.138 on the estimate, -0.272 extracted (rounding correction: o21ai_1 at 0.08 pF 1.04 ns, nand3b_1 at 0.11 pF 1.41 ns); ECO round 1 (sizing and pin swaps) -0.034, round 2 no change (the kit has one drive of o21ai and nand3b); base views check 18 of 18"
 f19,f18 with the boundary unit's term clock gates at the term capture lag and its shift selects on the term launch side (flow/cts.tcl change not on main; stages to placement from f18's build folder),ECO round 2 (trial),-0.405,,0.053,0,0,,,"tree 44 min, -0.019, term loop +0.301, diagonal loop +0.94 by the estimate (f18: +0.550, from the selects); global route overflow 0, -0.088, term loop +0.022, diagonal loop +0.43 (f18: +0.17); detailed route 0 violations, -0.209; ECO round 1 claimed +0.164 on its estimate and read -0.267 extracted, round 2 -0.405; stopped; not adopted, since f18's sign-off gives the diagonal loop +0.507"
 f18-e2,late change on f18's final database again with the global-route pass of bce564a (make signoff-eco SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8 in f18's checkout moved to bce564a; no base stage ran),sign-off (ECO revision; every check passed; verdict FAIL on the stale pending row abf_eco:slack alone),0.101,0.000,0.035,0,0,1728070,67920,"late stage 561 cells added, 0 moved, 1 removed, 668 nets routed again, 0 violations, displacement 212.3 um; +0.138 on the placement's estimate, +0.906 on the global route's (its repair changed nothing), -0.116 extracted (held_value[11] to core.boundary.saturation through bit 24's XOR and buffer); no stage net over 1.75 times its half perimeter (first late stage: 9 over twice); term loop +0.097, diagonal loop +0.072; ECO round 1 (8 sized, 4 pin swaps, 28 nets) +0.124, round 2 (1 sized, 3 nets) +0.101; floorplan check 9 of 9, scan shift 9 chains (chain 3 1,468 flops), reset X-check passed; sign-off: setup +0.101 slow, hold +0.035 fast, term loop +0.165, diagonal loop +0.260, 114.91 mW, cells_added 561, cells_moved 5 (566 of 934, 1% of f18's 93,426), LVS and DRC clean; views-eco check 18 of 18; std-cell area and cells are the ECO revision's"
 release-1.0,signoff run --release on f18 (base) and f18-e2 (ECO revision) at 6c8f716 (base run started at e77ca7f),release sign-off of both configurations,0.068,0.000,0.035,0,0,,,"SIGNOFF PASS abf: 30 passed (record 20 of 20); SIGNOFF PASS abf_eco: 31 passed (record 21 of 21); ECO setup +0.101 slow, hold +0.035 fast, IR 0.090%, 114.91 mW; setup and hold in this row are the base's"
+release-1.1,signoff run --release on f18 (base) and f18-e2 (ECO revision) at b1cd784 with the bench case ring_handshake/update_window (6 jobs each),release sign-off of both configurations,0.068,0.000,0.035,0,0,,,"SIGNOFF PASS abf: 30 passed (record 20 of 20); SIGNOFF PASS abf_eco: 31 passed (record 21 of 21); gate simulation 24 of 24 on each; mutants 28 of 30 and 20 of 20 with the same two survivors; setup and hold in this row are the base's"
+drc-full-f18,f18's GDS with the kit's extra DRC rules and density deck (signoff/abf_drc_full.toml --only drc at b1cd784),DRC with extra rules and density,,,,,14,,,"862 rules, 110 min; extra rules clean; only the 14 density items fail (no fill in the block): Activ 26.82%, GatPoly 17.66%, Metal1 21.56%, Metal2 11.05%, Metal3 13.37%, Metal4 11.25%, Metal5 6.45%, TopMetal1 6.26%, TopMetal2 0%; runs/release_1_1.rst"
+drc-full-e2,e2's GDS with the kit's extra DRC rules and density deck (signoff/abf_drc_full.toml --only drc -D flow=build/flow_eco at b1cd784),DRC with extra rules and density,,,,,14,,,"862 rules, 106 min; extra rules clean; only the 14 density items fail, as on f18 (within 0.04 points per layer); runs/release_1_1.rst"
