@@ -15,12 +15,14 @@ Release runs
     SIGNOFF PASS abf: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS abf_eco: 31 passed; not applicable: rebuilt, levels, faults
 
+The same pair ran again at ``da5ceb9``, after signoff/pending had gained the density rows of signoff/abf_drc_full.toml (below), with the same two lines and the same figures, in about 51 minutes beside a CI run.
+
 The ECO tree was built again first (``make build/eco/signoff/design.json``), so that the ECO configuration's bench, coverage, mutants and gate simulations ran the new case too. Every figure is release 1.0's: setup +0.068 ns and +0.101 ns (slow), hold +0.035 ns (fast), 114.64 and 114.91 mW, record 20 of 20 and 21 of 21. Gate simulation passed 24 of 24 on each revision, and the mutants left the same two survivors as before (``forget_enable`` stuck at 1 and a beam FIFO entry written while invalid).
 
 Extra rules and density
 -----------------------
 
-Sign-off's DRC check runs the kit's main rules on a release of this size and leaves out the extra rules and the density deck. signoff/abf_drc_full.toml runs the same check with both, on f18's GDS (run drc-full-f18, ``signoff run signoff/abf_drc_full.toml --only drc -j 6 -D flow=build/flow``, the command of ``make drc-full``) and on e2's (run drc-full-e2, ``-D flow=build/flow_eco``, the command of ``make drc-full-eco``), side by side at ``b1cd784``. Each took 862 KLayout rules against sign-off's 590, and 110 and 106 minutes, most of it in one of the extra decks. The GDS matched the database in both (no shape missing, no cell different). The extra rules found nothing. Only the density rules failed, the same 14 items in both::
+Sign-off's DRC check runs the kit's main rules on a release of this size and leaves out the extra rules and the density deck. signoff/abf_drc_full.toml runs the same check with both, on f18's GDS (run drc-full-f18, ``signoff run signoff/abf_drc_full.toml --only drc -j 6 -D flow=build/flow``, the command of ``make drc-full``) and on e2's (run drc-full-e2, ``-D flow=build/flow_eco``, the command of ``make drc-full-eco``), side by side at ``b1cd784``. Each ran 862 KLayout rules against sign-off's 590, in 110 and 106 minutes, most of it in one of the extra decks. The GDS matched the database in both (no shape missing, no cell different). The extra rules found nothing. Only the density rules failed, the same 14 items in both::
 
     FAIL  drc          3 of 17 items passed, 6608 s
             fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.' at (1179.84, 1179.36) in abf

@@ -88,6 +88,6 @@ f18,RTL with the configuration crossing's mends (make signoff from an empty buil
 f19,f18 with the boundary unit's term clock gates at the term capture lag and its shift selects on the term launch side (flow/cts.tcl change not on main; stages to placement from f18's build folder),ECO round 2 (trial),-0.405,,0.053,0,0,,,"tree 44 min, -0.019, term loop +0.301, diagonal loop +0.94 by the estimate (f18: +0.550, from the selects); global route overflow 0, -0.088, term loop +0.022, diagonal loop +0.43 (f18: +0.17); detailed route 0 violations, -0.209; ECO round 1 claimed +0.164 on its estimate and read -0.267 extracted, round 2 -0.405; stopped; not adopted, since f18's sign-off gives the diagonal loop +0.507"
 f18-e2,late change on f18's final database again with the global-route pass of bce564a (make signoff-eco SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8 in f18's checkout moved to bce564a; no base stage ran),sign-off (ECO revision; every check passed; verdict FAIL on the stale pending row abf_eco:slack alone),0.101,0.000,0.035,0,0,1728070,67920,"late stage 561 cells added, 0 moved, 1 removed, 668 nets routed again, 0 violations, displacement 212.3 um; +0.138 on the placement's estimate, +0.906 on the global route's (its repair changed nothing), -0.116 extracted (held_value[11] to core.boundary.saturation through bit 24's XOR and buffer); no stage net over 1.75 times its half perimeter (first late stage: 9 over twice); term loop +0.097, diagonal loop +0.072; ECO round 1 (8 sized, 4 pin swaps, 28 nets) +0.124, round 2 (1 sized, 3 nets) +0.101; floorplan check 9 of 9, scan shift 9 chains (chain 3 1,468 flops), reset X-check passed; sign-off: setup +0.101 slow, hold +0.035 fast, term loop +0.165, diagonal loop +0.260, 114.91 mW, cells_added 561, cells_moved 5 (566 of 934, 1% of f18's 93,426), LVS and DRC clean; views-eco check 18 of 18; std-cell area and cells are the ECO revision's"
 release-1.0,signoff run --release on f18 (base) and f18-e2 (ECO revision) at 6c8f716 (base run started at e77ca7f),release sign-off of both configurations,0.068,0.000,0.035,0,0,,,"SIGNOFF PASS abf: 30 passed (record 20 of 20); SIGNOFF PASS abf_eco: 31 passed (record 21 of 21); ECO setup +0.101 slow, hold +0.035 fast, IR 0.090%, 114.91 mW; setup and hold in this row are the base's"
-release-1.1,signoff run --release on f18 (base) and f18-e2 (ECO revision) at b1cd784 with the bench case ring_handshake/update_window (6 jobs each),release sign-off of both configurations,0.068,0.000,0.035,0,0,,,"SIGNOFF PASS abf: 30 passed (record 20 of 20); SIGNOFF PASS abf_eco: 31 passed (record 21 of 21); gate simulation 24 of 24 on each; mutants 28 of 30 and 20 of 20 with the same two survivors; setup and hold in this row are the base's"
+release-1.1,signoff run --release on f18 (base) and f18-e2 (ECO revision) at b1cd784 and again at da5ceb9 with the bench case ring_handshake/update_window (6 jobs each),release sign-off of both configurations,0.068,0.000,0.035,0,0,,,"SIGNOFF PASS abf: 30 passed (record 20 of 20); SIGNOFF PASS abf_eco: 31 passed (record 21 of 21); gate simulation 24 of 24 on each; mutants 28 of 30 and 20 of 20 with the same two survivors; setup and hold in this row are the base's"
 drc-full-f18,f18's GDS with the kit's extra DRC rules and density deck (signoff/abf_drc_full.toml --only drc at b1cd784),DRC with extra rules and density,,,,,14,,,"862 rules, 110 min; extra rules clean; only the 14 density items fail (no fill in the block): Activ 26.82%, GatPoly 17.66%, Metal1 21.56%, Metal2 11.05%, Metal3 13.37%, Metal4 11.25%, Metal5 6.45%, TopMetal1 6.26%, TopMetal2 0%; runs/release_1_1.rst"
 drc-full-e2,e2's GDS with the kit's extra DRC rules and density deck (signoff/abf_drc_full.toml --only drc -D flow=build/flow_eco at b1cd784),DRC with extra rules and density,,,,,14,,,"862 rules, 106 min; extra rules clean; only the 14 density items fail, as on f18 (within 0.04 points per layer); runs/release_1_1.rst"

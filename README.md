@@ -8,7 +8,7 @@ The picture is the routed GDS of run f18 after its ECO rounds, drawn by `scripts
 
 ## Status
 
-**Release 1.1: both revisions are signed off on run f18's layout, and `signoff run --release` passes on both configurations with nothing open.** At commit `b1cd784`, on f18's build folder, side by side: `signoff run signoff/abf.toml --release` ended `SIGNOFF PASS abf: 30 passed; not applicable: frozen, rebuilt, levels, faults` and `signoff run signoff/abf_eco.toml --release` ended `SIGNOFF PASS abf_eco: 31 passed; not applicable: rebuilt, levels, faults`, each with its figures within the record (20 of 20 and 21 of 21; run release-1.1). Against release 1.0 (tag `v1.0`, release runs at `6c8f716`), the bench plays one more case, `ring_handshake/update_window`, on the RTL and on both revisions' netlists; the interface specification states what a capture returns in the first ten ring_clk edges after a ring reset; and the kit's extra DRC rules and its density deck have a configuration of their own (below). No file that a layout stage reads has changed since f18 and e2 were built.
+**Release 1.1: both revisions are signed off on run f18's layout, and `signoff run --release` passes on both configurations with nothing open.** At commit `da5ceb9` (and before at `b1cd784`, which lacks only the density rows of signoff/pending and text), on f18's build folder, side by side: `signoff run signoff/abf.toml --release` ended `SIGNOFF PASS abf: 30 passed; not applicable: frozen, rebuilt, levels, faults` and `signoff run signoff/abf_eco.toml --release` ended `SIGNOFF PASS abf_eco: 31 passed; not applicable: rebuilt, levels, faults`, each with its figures within the record (20 of 20 and 21 of 21; run release-1.1). Against release 1.0 (tag `v1.0`, release runs at `6c8f716`), the bench plays one more case, `ring_handshake/update_window`, on the RTL and on both revisions' netlists; the interface specification states what a capture returns in the first ten ring_clk edges after a ring reset; and the kit's extra DRC rules and its density deck have a configuration of their own (below). No file that a layout stage reads has changed since f18 and e2 were built. Release 1.1 is this commit; its layout, tests and configurations are those of `da5ceb9`, and it adds only text.
 
 **Base revision: run f18 ends SIGNOFF PASS** (29 checks passed) on the RTL with the configuration crossing's mends (specification, section "RTL freeze"), from an empty build folder: `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8` at commit `23c21c5` rebuilt every stage from committed files (synthesis, floorplan, placement, tree, global and detailed routing with its antenna rounds, the ECO stage, fill and GDS), then ran the floorplan check (9 of 9), the scan shift simulation of the final netlist (9 chains) and `signoff run --record`. The checkout was moved to `4c8daec` during detailed routing, so that sign-off's bench, coverage, mutant and gate-level checks ran the folded bench cases; that commit changes no file that a layout stage reads. The outline is the specification's: the notch takes 25.00% of a 2,359.68 x 2,358.72 um box (5,565,824 um2, under the 5,600,000 um2 goal). Setup keeps +0.068 ns at the slow corner after two ECO rounds, hold +0.035 ns at the fast corner, the term loop +0.206 ns, above the 0.15 ns kept for the late change, and the boundary unit's diagonal loop +0.507 ns. Sign-off's own notes say that the kit's extra DRC rules and the density check were not run at this size. Figures below come from run f18 unless a row names another run (runs/runs.csv; runs/signoff.csv holds f18's recorded figures; the record "Both revisions on the mended configuration crossing", runs/crossing_mends.rst, follows the run). The level is flat, so its timing is already flat.
 
@@ -55,7 +55,7 @@ The test command, which CI runs on every landing:
 
     bash .ci/run
 
-It runs the model's self-checks and the vector check, sign-off's lock, design, bench, coverage and mutant checks, the trace compare of the loop units against their plain forms (and its planted fault), the reset X-check (and a copy with a reset removed), the equivalence at `P = 1` of every module changed since the RTL freeze to its frozen version with the configuration crossing's mends applied (and a copy with a clock-gate enable inverted), the late change's function checks on its patched copy (its own function sign-off with bench, coverage and mutants, the trace compare and its fault, the port traces with bit 45 held clear against the base's and its fault, and five planted faults in the ECO RTL), the flow through global and detailed placement with timing repair, the four bad inputs of global placement, the floorplan check and its two bad inputs (a port on the wrong edge, and the earlier outline's 17.3% notch), the antenna report reader's bad input, the scan shift simulation of the placed netlist (and a damaged copy), and sign-off's early check on the placed database. The model's tests run first; then the base's function checks, the late change's function checks and the flow run as three lanes side by side, and the checks that need only the floorplan run beside placement. In a fresh clone with an empty HOME on an otherwise idle machine, at commit `e80ea55`, the run took 912 s (15.2 minutes, 25 passed, 0 failed); the longest lane is the base's function checks, whose equivalence fault check takes 386 s. At commit `8ff6f7e`, with the late change's checks still in the function lane, the same idle run took 1,638 s (27.3 minutes). At commit `221f221`, beside a views run on this machine, a fresh clone with an empty HOME passed 25 of 25 in about 19 minutes, at commit `ab740f2`, beside two layout runs, in 29 minutes, and at commit `6c8f716`, on a machine with no other run, in 28 minutes (1,684 s). It ends with a line `N passed, N failed`.
+It runs the model's self-checks and the vector check, sign-off's lock, design, bench, coverage and mutant checks, the trace compare of the loop units against their plain forms (and its planted fault), the reset X-check (and a copy with a reset removed), the equivalence at `P = 1` of every module changed since the RTL freeze to its frozen version with the configuration crossing's mends applied (and a copy with a clock-gate enable inverted), the late change's function checks on its patched copy (its own function sign-off with bench, coverage and mutants, the trace compare and its fault, the port traces with bit 45 held clear against the base's and its fault, and five planted faults in the ECO RTL), the flow through global and detailed placement with timing repair, the four bad inputs of global placement, the floorplan check and its two bad inputs (a port on the wrong edge, and the earlier outline's 17.3% notch), the antenna report reader's bad input, the scan shift simulation of the placed netlist (and a damaged copy), and sign-off's early check on the placed database. The model's tests run first; then the base's function checks, the late change's function checks and the flow run as three lanes side by side, and the checks that need only the floorplan run beside placement. In a fresh clone with an empty HOME on an otherwise idle machine, at commit `e80ea55`, the run took 912 s (15.2 minutes, 25 passed, 0 failed); the longest lane is the base's function checks, whose equivalence fault check takes 386 s. At commit `8ff6f7e`, with the late change's checks still in the function lane, the same idle run took 1,638 s (27.3 minutes). At commit `221f221`, beside a views run on this machine, a fresh clone with an empty HOME passed 25 of 25 in about 19 minutes, at commit `ab740f2`, beside two layout runs, in 29 minutes, at commit `6c8f716`, on a machine with no other run, in 28 minutes (1,684 s), and at commit `da5ceb9`, beside two release runs, in 35 minutes (2,106 s). It ends with a line `N passed, N failed`.
 
 Other targets: `make bench`, `make bench-p2` (the bench on a copy at `P = 2`, which passes 12 of 12 runs since the tracker's `P = 2` schedule of commit `434166d`), `make trace-compare`, `make scan-shift`, `make vectors`, `make convergence`, `make synth`, `make floorplan`, `make place`, and for the back end `make cts`, `make route`, `make eco`, `make final`, `make gds` and `make signoff`, which runs the floorplan check, the scan shift simulation of the final netlist and the whole sign-off on the final database. `make signoff` puts the ECO stage between detailed routing and fill; `ECO=0` leaves it out, as run full-4 did. The ECO repairs on the kit's extraction scaled per corner, as sign-off extracts, with placement estimates for the nets that it changes (design review S18), and runs up to two rounds, stopping once setup keeps 0.15 ns and hold and capacitance are met; a failed second round leaves the first round's database, marked in the summary (run full-7: two rounds). `GRT_ALLOW_CONGESTION=1` lets a trial go on past global-route overflow, and `ROUTE_ALLOW_VIOLATIONS=1` lets it go on to GDS with routing violations on record. `make drc-full` and `make drc-full-eco` run sign-off's DRC check with the kit's extra rules and its density deck (signoff/abf_drc_full.toml), which sign-off leaves out at this size; the density rules fail on the block alone, since fill is left to the chip (integration notes, section "Fill and density").
 
