@@ -305,7 +305,7 @@ Resets
    * - ``ring_rst_n`` low, any time
      - the ring, the shadow and the status copy return to their defaults; ``ring_so`` is 0; the ``clk`` domain keeps running on its held configuration and, except in the case below, never captures the defaults or a partial word; ``ring_rst_n`` must stay low for at least 2 ``clk`` cycles, and ``clk`` must run
    * - ``ring_rst_n`` rises
-     - the ring leaves reset on the third ``ring_clk`` rising edge after; pin values sampled before that edge are ignored, and those sampled on it and after are taken (and act one edge later, as every ring access does); a capture sampled on the third or fourth edge returns status 0; one sampled on the fifth to tenth edge returns the status that ``clk`` sampled after the fourth ``ring_clk`` edge before ``ring_rst_n`` fell and no later than the fourth ``clk`` edge after the fall, because the ``clk`` side of the status handshake has no ring reset and holds that sample until the ring side, out of reset, has loaded it; one sampled on the eleventh edge or later follows the rule of section "Register ring"
+     - the ring leaves reset on the third ``ring_clk`` rising edge after; pin values sampled before that edge are ignored, and those sampled on it and after are taken (and act one edge later, as every ring access does); a capture sampled on the third or fourth edge returns status 0; one sampled on the fifth to tenth edge returns the status that ``clk`` sampled after the fourth ``ring_clk`` edge before ``ring_rst_n`` fell and no later than the fourth ``clk`` edge after the fall (where ``ring_rst_n`` fell again before ``clk`` saw the status acknowledge that the ring side sets on the fifth ``ring_clk`` edge after the previous rise, which it does no later than one ``clk`` cycle and the acknowledge's flop delay after that edge, the fall that counts is the earlier one, back through any run of such falls), because the ``clk`` side of the status handshake has no ring reset and holds that sample until the ring side, out of reset, has loaded it; one sampled on the eleventh edge or later follows the rule of section "Register ring"
    * - ``ring_rst_n`` low before the capture that the release of ``rst_n`` asks for has arrived
      - the ``clk`` domain takes, whole, either the word that the shadow held or the defaults; ``snap_ready`` rises once that capture has arrived, before the sixth ``ring_clk`` edge after ``ring_rst_n`` rises
    * - ``ring_rst_n`` falls less than 2 ``clk`` cycles after the ``ring_clk`` edge on which an update acts

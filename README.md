@@ -8,7 +8,7 @@ The picture is the routed GDS of run f18 after its ECO rounds, drawn by `scripts
 
 ## Status
 
-**Release 1.1: both revisions are signed off on run f18's layout, and `signoff run --release` passes on both configurations with nothing open.** At commit `da5ceb9` (and before at `b1cd784`, which lacks only the density rows of signoff/pending and text), on f18's build folder, side by side: `signoff run signoff/abf.toml --release` ended `SIGNOFF PASS abf: 30 passed; not applicable: frozen, rebuilt, levels, faults` and `signoff run signoff/abf_eco.toml --release` ended `SIGNOFF PASS abf_eco: 31 passed; not applicable: rebuilt, levels, faults`, each with its figures within the record (20 of 20 and 21 of 21; run release-1.1). Against release 1.0 (tag `v1.0`, release runs at `6c8f716`), the bench plays one more case, `ring_handshake/update_window`, on the RTL and on both revisions' netlists; the interface specification states what a capture returns in the first ten ring_clk edges after a ring reset; and the kit's extra DRC rules and its density deck have a configuration of their own (below). No file that a layout stage reads has changed since f18 and e2 were built. Release 1.1 is this commit; its layout, tests and configurations are those of `da5ceb9`, and it adds only text.
+**Release 1.1: both revisions are signed off on run f18's layout, and `signoff run --release` passes on both configurations with nothing open.** At commit `da5ceb9` (and before at `b1cd784`, which lacks only the density rows of signoff/pending and text), on f18's build folder, side by side: `signoff run signoff/abf.toml --release` ended `SIGNOFF PASS abf: 30 passed; not applicable: frozen, rebuilt, levels, faults` and `signoff run signoff/abf_eco.toml --release` ended `SIGNOFF PASS abf_eco: 31 passed; not applicable: rebuilt, levels, faults`, each with its figures within the record (20 of 20 and 21 of 21; run release-1.1). Against release 1.0 (tag `v1.0`, release runs at `6c8f716`), the bench plays one more case, `ring_handshake/update_window`, on the RTL and on both revisions' netlists; the interface specification states what a capture returns in the first ten ring_clk edges after a ring reset; and the kit's extra DRC rules and its density deck have a configuration of their own (below). No file that a layout stage reads has changed since f18 and e2 were built. Release 1.1 is commit `8f87d7f` (tag `v1.1`); its layout, tests and configurations are those of `da5ceb9`, and it adds only text. The commits after it change only the interface specification's text: which ring reset's status a capture returns when `ring_rst_n` falls again soon after a release (section "Resets").
 
 **Base revision: run f18 ends SIGNOFF PASS** (29 checks passed) on the RTL with the configuration crossing's mends (specification, section "RTL freeze"), from an empty build folder: `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8` at commit `23c21c5` rebuilt every stage from committed files (synthesis, floorplan, placement, tree, global and detailed routing with its antenna rounds, the ECO stage, fill and GDS), then ran the floorplan check (9 of 9), the scan shift simulation of the final netlist (9 chains) and `signoff run --record`. The checkout was moved to `4c8daec` during detailed routing, so that sign-off's bench, coverage, mutant and gate-level checks ran the folded bench cases; that commit changes no file that a layout stage reads. The outline is the specification's: the notch takes 25.00% of a 2,359.68 x 2,358.72 um box (5,565,824 um2, under the 5,600,000 um2 goal). Setup keeps +0.068 ns at the slow corner after two ECO rounds, hold +0.035 ns at the fast corner, the term loop +0.206 ns, above the 0.15 ns kept for the late change, and the boundary unit's diagonal loop +0.507 ns. Sign-off's own notes say that the kit's extra DRC rules and the density check were not run at this size. Figures below come from run f18 unless a row names another run (runs/runs.csv; runs/signoff.csv holds f18's recorded figures; the record "Both revisions on the mended configuration crossing", runs/crossing_mends.rst, follows the run). The level is flat, so its timing is already flat.
 
