@@ -171,10 +171,10 @@ index 1f98f4a..8065576 100644
      ]
      for name, value in figures:
 diff --git a/model/gen_vectors.py b/model/gen_vectors.py
-index 6828287..46ae9d0 100644
+index 844ee2c..63d6302 100644
 --- a/model/gen_vectors.py
 +++ b/model/gen_vectors.py
-@@ -25,13 +25,14 @@ RESET_HOLD, RESET_RELEASE, READ_ALL, RACE_WRITE, RELEASE_UPDATE = 5, 6, 7, 8, 9
+@@ -27,13 +27,14 @@ RESET_HOLD, RESET_RELEASE, READ_ALL, RACE_WRITE, RELEASE_UPDATE = 5, 6, 7, 8, 9
  MARKER_GAP = 0xFFFF
  WRITE_MARGIN = 32                           # beam samples between a write and the block end
  PROCESSING_FIELDS = ('forget_shift', 'input_shift', 'pilot_mask', 'kp_shift', 'ki_shift',
@@ -190,7 +190,7 @@ index 6828287..46ae9d0 100644
  
  # An update sampled on these ring_clk edges after rst_n rises meets the release's capture in
  # flight and is ignored
-@@ -97,7 +98,7 @@ def step_triggers(result, starts):
+@@ -103,7 +104,7 @@ def step_triggers(result, starts):
  
  def status_word(result, sticky_bits):
      lock = result.phases[-1][1] if result.phases else 0
@@ -199,7 +199,7 @@ index 6828287..46ae9d0 100644
  
  
  def hex_file(words, digits):
-@@ -130,7 +131,8 @@ def run_with_events(snapshots, configs):
+@@ -136,7 +137,8 @@ def run_with_events(snapshots, configs):
          beams.extend(block_beams)
          phases.extend(block_phases)
      saturations = [n for n, entry in enumerate(processor.trace) if entry[3].saturated]
@@ -209,7 +209,7 @@ index 6828287..46ae9d0 100644
      return result, saturations, starts, doubled_fills(snapshots)
  
  
-@@ -204,6 +206,9 @@ class Case:
+@@ -210,6 +212,9 @@ class Case:
      because the first read of the next block has already happened (this needs
      the next half to be full, so such writes are used with saturated input only).
  
@@ -219,7 +219,7 @@ index 6828287..46ae9d0 100644
      A main reset may also be held low across ring operations. Held before any
      traffic, it leaves the configuration to the writes at 0. Held after the
      traffic, it ends the run and clears the status. A case with several holds
-@@ -218,6 +223,7 @@ class Case:
+@@ -224,6 +229,7 @@ class Case:
          self.configs = {0: CONFIG_DEFAULT}
          self.segments = [[]]
          self.notes = []
@@ -227,7 +227,7 @@ index 6828287..46ae9d0 100644
          self.race_block = None
          self.released_at = None
          self.repeated = []
-@@ -283,6 +289,7 @@ class Case:
+@@ -295,6 +301,7 @@ class Case:
      def main_reset(self, after):
          self.ops.append((after, MAIN_RESET, None))
          self.reset_at = after
@@ -235,7 +235,7 @@ index 6828287..46ae9d0 100644
          self.before_configs = self.configs
          self.configs = {0: self.shadow}
          self.segments.append([])
-@@ -295,14 +302,19 @@ class Case:
+@@ -307,14 +314,19 @@ class Case:
              self.before = None
              self.result, *events = run_with_events(self.segments[0], self.configs)
              self.starts = events[1]
@@ -256,7 +256,7 @@ index 6828287..46ae9d0 100644
          if self.race_block is not None:
              self.run_early()
          sticky = Sticky(self.name, *events)
-@@ -317,6 +329,46 @@ class Case:
+@@ -329,6 +341,46 @@ class Case:
              self.final_status = 0
          return self
  
@@ -302,8 +302,8 @@ index 6828287..46ae9d0 100644
 +
      def run_early(self):
          """Outputs with the racing word applied one block early. Both runs must have the
-         same samples and loop steps, and must part at the first sample of the raced block."""
-@@ -350,8 +402,11 @@ class Case:
+         same samples and loop steps, and must part in the raced block. A raced block that
+@@ -377,8 +429,11 @@ class Case:
                  if cfg.clear_sticky:
                      sticky.apart(after, start + length + 2, 'clear')
                      cleared = start + length + 2
@@ -316,7 +316,7 @@ index 6828287..46ae9d0 100644
              elif kind == READ_ALL:
                  word = cfg.to_word() | self.full_status(after, start, sticky, cleared, held) << 48
              elif kind == RELEASE_UPDATE:
-@@ -396,6 +451,15 @@ class Case:
+@@ -426,6 +481,15 @@ class Case:
              out['beam_before.hex'] = hex_file([beam_word(b) for b in before.beams], 10)
              out['phase_before.hex'] = hex_file([phase_word(v, l) for v, l in before.phases], 9)
              out['counts_before.hex'] = hex_file([len(before.beams), len(before.phases)], 8)
@@ -332,7 +332,7 @@ index 6828287..46ae9d0 100644
          return out
  
  
-@@ -466,27 +530,32 @@ def case_backpressure():
+@@ -496,27 +560,32 @@ def case_backpressure():
      return case.run()
  
  
@@ -372,7 +372,7 @@ index 6828287..46ae9d0 100644
  
  
  def case_interferer():
-@@ -654,13 +723,44 @@ def case_zero_input():
+@@ -706,13 +775,44 @@ def case_zero_input():
      return case
  
  
@@ -422,7 +422,7 @@ index 6828287..46ae9d0 100644
  
  
  LANE_TURNS = (1, 1, 1j, -1, -1j, 1, 1j, -1)   # antenna m carries the symbol times LANE_TURNS[m]
-@@ -681,7 +781,7 @@ def lane_snapshot(rng, level, subband, frame_start=True):
+@@ -733,7 +833,7 @@ def lane_snapshot(rng, level, subband, frame_start=True):
  
  def case_saturation():
      case = Case('saturation')
@@ -431,7 +431,7 @@ index 6828287..46ae9d0 100644
      case.write(0, held)
      rng = random.Random(91)
      levels = [2] + [2000] * 5 + [2] * 4                # peak input of each block in LSB
-@@ -697,9 +797,9 @@ def case_saturation():
+@@ -749,9 +849,9 @@ def case_saturation():
      snapshots.append(lane_snapshot(rng, 2, 14))
      case.send(snapshots)
  
@@ -443,19 +443,18 @@ index 6828287..46ae9d0 100644
      assert case.write(6 * 2 * FRAMES + 10, spare) is None
      case.read(6 * 2 * FRAMES + 12)
      case.run()
-@@ -709,10 +809,11 @@ def case_saturation():
+@@ -761,11 +861,11 @@ def case_saturation():
      return case
  
  
 -CASES = [case_workload, case_backpressure, case_reset_main, case_reset_ring, case_interferer,
--         case_phase_step, case_config_midblock, case_config_midblock_race, case_snapshot_faults,
--         case_ring_handshake, case_ring_handshake_held_update, case_ring_handshake_held_status,
--         case_ring_handshake_update_window, case_zero_input, case_revision, case_saturation]
+-         case_phase_step, case_config_midblock, case_config_midblock_race,
 +CASES = [case_workload, case_backpressure, case_round_reset_main, case_round_reset_ring,
 +         case_interferer, case_phase_step, case_config_midblock, case_config_midblock_race,
-+         case_snapshot_faults, case_ring_handshake, case_ring_handshake_held_update,
-+         case_ring_handshake_held_status, case_ring_handshake_update_window, case_zero_input,
-+         case_round_midblock, case_saturation]
+          case_config_midblock_race_late, case_snapshot_faults, case_ring_handshake,
+          case_ring_handshake_held_update, case_ring_handshake_held_status,
+-         case_ring_handshake_update_window, case_zero_input, case_revision, case_saturation]
++         case_ring_handshake_update_window, case_zero_input, case_round_midblock, case_saturation]
  
  
  # MAIN

@@ -2,12 +2,14 @@
 import argparse
 import cmath
 import filecmp
+import itertools
 import math
 import os
 import random
 import sys
 import tempfile
 import time
+from collections import namedtuple
 from dataclasses import replace
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -36,6 +38,10 @@ FILL_LEAD = 8                               # a half starts filling before the o
 # An update sampled on these ring_clk edges after rst_n rises meets the release's capture in
 # flight and is ignored
 CAPTURE_BUSY_EDGES = range(3, 8)
+
+# Race timing, in ring_clk edges from the edge on which the testbench lowers rst_n and in
+# clk cycles from the release to the traffic
+RaceTiming = namedtuple('RaceTiming', 'release_edge settle wait_edge')
 
 
 # FILE FORMATS
@@ -268,13 +274,19 @@ class Case:
             self.shadow = cfg
             self.configs = {0: cfg}
 
-    def race(self, block, waiting, racing):
+    def race(self, block, waiting, racing, timing):
         """Two writes that the testbench times against the first read of a block. The
         waiting word applies from that block, and the racing word from that block or
-        the next, so the run has two sets of expected outputs."""
+        the next, so the run has two sets of expected outputs. Whether the waiting word's
+        update falls in the block before depends on the testbench's timing, which the
+        generator does not model."""
+        assert timing.wait_edge > 72 and 0 < timing.release_edge < timing.wait_edge, timing
+        assert max(timing) < 1 << 16 and block > 0, timing
         self.ops += [(0, RACE_WRITE, waiting), (0, RACE_WRITE, racing)]
         self.shadow = racing
         self.race_block = block
+        self.race_words = (waiting, racing)
+        self.race_timing = timing
         self.early_configs = dict(self.configs)
         self.early_configs[block] = racing
         self.configs[block] = waiting
@@ -319,7 +331,8 @@ class Case:
 
     def run_early(self):
         """Outputs with the racing word applied one block early. Both runs must have the
-        same samples and loop steps, and must part at the first sample of the raced block."""
+        same samples and loop steps, and must part in the raced block. A raced block that
+        runs on fields of both words must match neither run."""
         assert len(self.segments) == 1
         self.early = run_with_events(self.segments[0], self.early_configs)[0]
         late, early = self.result, self.early
@@ -327,9 +340,23 @@ class Case:
         assert step_triggers(early, self.starts) == step_triggers(late, self.starts)
         assert not (late.sat_seen or early.sat_seen or late.dup_seen), self.name
         assert status_word(late, 0) == status_word(early, 0), self.name
+        block = self.race_block
         parted = next(n for n, (a, b) in enumerate(zip(late.beams, early.beams)) if a != b)
-        assert parted == self.starts[self.race_block], (self.name, parted)
-        assert late.phases[:FRAMES * self.race_block] == early.phases[:FRAMES * self.race_block]
+        assert self.starts[block] <= parted < self.starts[block + 1], (self.name, parted)
+        assert late.phases[:FRAMES * block] == early.phases[:FRAMES * block]
+
+        # Every split of the changed fields between the two words
+        waiting, racing = self.race_words
+        changed = [f for f in PROCESSING_FIELDS if getattr(waiting, f) != getattr(racing, f)]
+        for count in range(1, len(changed)):
+            for taken in itertools.combinations(changed, count):
+                configs = dict(self.early_configs)
+                configs[block] = replace(racing, **{f: getattr(waiting, f) for f in taken})
+                mixed = run_with_events(self.segments[0], configs)[0]
+                for result in (late, early):
+                    assert (mixed.beams, mixed.phases) != (result.beams, result.phases), \
+                        '%s: a block with %s of the waiting word is not told apart' % (
+                            self.name, ', '.join(taken))
 
     def ring_lines(self, sticky):
         """Fill ring.hex, where a read carries the sticky bits that it must find, and
@@ -391,6 +418,9 @@ class Case:
         if self.race_block is not None:
             out['beam_early.hex'] = hex_file([beam_word(b) for b in self.early.beams], 10)
             out['phase_early.hex'] = hex_file([phase_word(v, l) for v, l in self.early.phases], 9)
+            out['race.hex'] = hex_file([self.race_block << 48 | self.race_timing.release_edge << 32
+                                        | self.race_timing.settle << 16
+                                        | self.race_timing.wait_edge], 16)
         if self.before is not None:
             before = self.before
             out['beam_before.hex'] = hex_file([beam_word(b) for b in before.beams], 10)
@@ -536,7 +566,29 @@ def case_config_midblock_race():
     case.write(0, held)
     scenario = Scenario(101, snr_db=10.0, interferers=(), pilot_mask=0x0088)
     case.send(short_blocks(scenario, 5, (3, 8)))
-    case.race(1, replace(held, input_shift=2, kp_shift=4), replace(held, input_shift=3, kp_shift=6))
+    case.race(1, replace(held, input_shift=2, kp_shift=4), replace(held, input_shift=3, kp_shift=6),
+              RaceTiming(release_edge=33, settle=64, wait_edge=73))
+    return case.run()
+
+
+RACE_LATE_GAP = 48                          # idle clk cycles before each snapshot
+
+
+def case_config_midblock_race_late():
+    case = Case('config_midblock/race_late')
+    held = Config(pilot_mask=0x1020)
+    case.write(0, held)
+
+    # The stream is slower than a block's processing at P = 1, so that every block's first
+    # read waits for the frame start that completes its half, at the same time for any P
+    scenario = Scenario(102, snr_db=10.0, interferers=(), pilot_mask=0x1020)
+    case.send([replace(s, gap=RACE_LATE_GAP) for s in short_blocks(scenario, 5, (5, 12))])
+
+    # The waiting word's threshold rejects some correlations of block 3, the racing word's
+    # none, so that corr_threshold alone also tells the two words apart
+    waiting = replace(held, forget_shift=1, ki_shift=4, corr_threshold=90)
+    racing = replace(held, forget_shift=3, ki_shift=7, corr_threshold=30)
+    case.race(3, waiting, racing, RaceTiming(release_edge=20, settle=100, wait_edge=950))
     return case.run()
 
 
@@ -710,8 +762,9 @@ def case_saturation():
 
 
 CASES = [case_workload, case_backpressure, case_reset_main, case_reset_ring, case_interferer,
-         case_phase_step, case_config_midblock, case_config_midblock_race, case_snapshot_faults,
-         case_ring_handshake, case_ring_handshake_held_update, case_ring_handshake_held_status,
+         case_phase_step, case_config_midblock, case_config_midblock_race,
+         case_config_midblock_race_late, case_snapshot_faults, case_ring_handshake,
+         case_ring_handshake_held_update, case_ring_handshake_held_status,
          case_ring_handshake_update_window, case_zero_input, case_revision, case_saturation]
 
 
