@@ -31,12 +31,11 @@ module abf_tb;
   localparam logic [7:0] OP_RELEASE_UPDATE = 8'd9;
 
   // CONFIGURATION RACE
-  localparam int RACE_WAIT_UPDATE = 73;       // ring_clk edge of the waiting word's update
-  localparam int RACE_TRAFFIC_EDGE = 33;      // ring_clk edge of the main reset release
-  localparam int RACE_SETTLE = 64;            // clk cycles from the release to the traffic
   localparam int RACE_SWEEP = 3;              // races on each side of the change of outcome
   localparam int MAX_RACES = 32;
   localparam real RACE_PHASE = 0.25;          // of the racing update's edge in the clk period
+  // A block's boundary comes at least this many clk cycles before its first beam sample
+  localparam int BOUNDARY_LEAD = abf_pkg::P > 1 ? 143 : 126;
   localparam int HOLD_RING_CYCLES = 30;
 
   // PORTS
@@ -121,6 +120,7 @@ module abf_tb;
   int           step_limit [PHASE_DEPTH];
   logic [32:0]  count_mem [4];
   logic [24:0]  status_mem [1];
+  logic [64:0]  race_mem [2];
   int snap_count;
   int ring_count;
   int beam_count;
@@ -195,10 +195,19 @@ module abf_tb;
   // block, or beam_early.hex, where it applies from the raced block
   int     race_branch = 0;                  // 0 open, 1 a block later, 2 in the raced block
   int     race_block = 0;
+  int     race_release_edge = 0;            // ring_clk edges from the fall of rst_n
+  int     race_settle = 0;                  // clk cycles from the release to the traffic
+  int     race_wait_edge = 0;               // ring_clk edge of the waiting word's update
+  longint race_step_cycle = 0;              // last loop step of the block before the raced one
+  longint race_frame_start_cycle = 0;       // frame start that completes the raced block's half
+  int     halves_started = 0;
+  longint race_arrival = 0;                 // third clk edge after the racing update acts
   longint first_snapshot_cycle = 0;
   int     race_total = 0;
   int     race_offset = 0;
   bit     race_tried [int];
+  int     race_before_beam [int];           // by offset, arrival to the raced block's first beam
+  int     race_after_boundary [int];        // by offset, its earliest boundary to arrival
   real    ring_stretch_ns = 0.0;
 
   // RING HOST RECORD
@@ -236,6 +245,7 @@ module abf_tb;
 
   // CASE LOADING
   // The two race writes follow the writes before traffic, and the bench does the main resets
+  // at the timing in race.hex
   task automatic load_race();
     int first;
     int early_beams;
@@ -262,6 +272,21 @@ module abf_tb;
     if (early_beams != beam_count || early_phases != phase_count)
       fail($sformatf("beam_early.hex and phase_early.hex have %0d and %0d lines, beam.hex and phase.hex %0d and %0d",
                      early_beams, early_phases, beam_count, phase_count));
+
+    require_file("race.hex");
+    race_mem[0] = {1'b1, 64'd0};
+    race_mem[1] = {1'b1, 64'd0};
+    $readmemh({case_dir, "race.hex"}, race_mem);
+    if (race_mem[0][64] || !race_mem[1][64])
+      fail("race.hex must hold exactly one line");
+    race_block = int'(race_mem[0][63:48]);
+    race_release_edge = int'(race_mem[0][47:32]);
+    race_settle = int'(race_mem[0][31:16]);
+    race_wait_edge = int'(race_mem[0][15:0]);
+    if (race_block < 1 || race_block * 16 >= phase_count || race_release_edge < 1 ||
+        race_wait_edge <= 72 || race_wait_edge <= race_release_edge)
+      fail($sformatf("race.hex: raced block %0d, release on edge %0d, waiting update on edge %0d",
+                     race_block, race_release_edge, race_wait_edge));
   endtask
 
   task automatic require_file(input string name);
@@ -417,6 +442,7 @@ module abf_tb;
     beam_stalled = 1'b0;
     phase_held = '0;
     filling = 1'b0;
+    halves_started = 0;
     dup_expected = 1'b0;
     block_total = 0;
     phase_total = 0;
@@ -438,6 +464,9 @@ module abf_tb;
     subband = entry[195:192];
     if (entry[196]) begin
       if (!filling || fill_frame == 15) begin
+        if (race_writes > 0 && halves_started == race_block + 1)
+          race_frame_start_cycle = cycle;
+        halves_started++;
         half_start_cycle = cycle;
         filling = 1'b1;
         fill_frame = 0;
@@ -595,7 +624,6 @@ module abf_tb;
                        beam_index, beam_subband, beam_frame, beam_data));
       want = beam_mem[beam_index];
       if (race_writes > 0 && race_branch == 0 && beam_early_mem[beam_index] != want) begin
-        race_block = block_total;
         choose_branch(got == want[39:0], got == beam_early_mem[beam_index][39:0],
                       $sformatf("beam sample %0d", beam_index),
                       $sformatf("subband %0d frame %0d data %08h", beam_subband, beam_frame, beam_data),
@@ -668,7 +696,6 @@ module abf_tb;
                        phase_value));
       want = phase_mem[phase_index];
       if (race_writes > 0 && race_branch == 0 && phase_early_mem[phase_index] != want) begin
-        race_block = block_total - 1;
         choose_branch({phase_lock, phase_value} === want[32:0],
                       {phase_lock, phase_value} === phase_early_mem[phase_index][32:0],
                       $sformatf("phase step %0d", phase_index),
@@ -685,6 +712,8 @@ module abf_tb;
                      phase_index, segment_label(), phase_lock, phase_value, want[32], want[31:0]));
     if (after_main_reset && step_limit[phase_index] - beam_index < step_slack)
       step_slack = step_limit[phase_index] - beam_index;
+    if (race_writes > 0 && phase_index == 16 * race_block - 1)
+      race_step_cycle = cycle;
     phase_index++;
     phase_held = {phase_lock, phase_value};
     last_progress = cycle;
@@ -982,7 +1011,7 @@ module abf_tb;
 
     // Cases folded into a run follow its own, each in a folder inside the run's folder
     case (test_name)
-      "config_midblock": case_folders = '{"", "race"};
+      "config_midblock": case_folders = '{"", "race", "race_late"};
       "ring_handshake": case_folders = '{"", "held_update", "held_status", "update_window"};
       default: case_folders = '{""};
     endcase
@@ -1083,10 +1112,16 @@ module abf_tb;
 
     race_branch = 0;
     race_block = 0;
+    race_step_cycle = 0;
+    race_frame_start_cycle = 0;
+    halves_started = 0;
+    race_arrival = 0;
     first_snapshot_cycle = 0;
     race_total = 0;
     race_offset = 0;
     race_tried.delete();
+    race_before_beam.delete();
+    race_after_boundary.delete();
     ring_stretch_ns = 0.0;
 
     shadow_expected = SHADOW_DEFAULT;
@@ -1139,7 +1174,8 @@ module abf_tb;
 
   // RACE OF A WRITE AGAINST A BLOCK START
   // The search looks for the offset at which the racing word stops reaching the raced block,
-  // then runs every offset within RACE_SWEEP cycles of that change
+  // then runs every offset within RACE_SWEEP cycles of that change, which must keep the
+  // outcome of its side
   task automatic race_search();
     int early_offset;
     int late_offset;
@@ -1148,7 +1184,7 @@ module abf_tb;
     int first_beam;
 
     // The earliest offset shifts the racing word in right after the waiting word's update
-    early_offset = pair_cycles() * ((RACE_WAIT_UPDATE + 74 - RACE_TRAFFIC_EDGE) / 2);
+    early_offset = pair_cycles() * ((race_wait_edge + 74 - race_release_edge) / 2);
     race_trial(early_offset, branch, first_beam);
     if (branch != 2)
       fail($sformatf("the racing word, updated about %0d cycles before block %0d's first beam sample, waited a block",
@@ -1169,10 +1205,17 @@ module abf_tb;
     end
 
     for (offset = early_offset - RACE_SWEEP + 1; offset < late_offset + RACE_SWEEP; offset++)
-      if (!race_tried.exists(offset))
+      if (!race_tried.exists(offset)) begin
         race_trial(offset, branch, first_beam);
+        if (branch != (offset <= early_offset ? 2 : 1))
+          fail($sformatf("the racing word applied from block %0d at an offset of %0d cycles, against the change between %0d and %0d",
+                         race_block + 2 - branch, offset, early_offset, late_offset));
+      end
     $display("racing word in block %0d up to an offset of %0d cycles, in block %0d from %0d, %0d races",
              race_block, early_offset, race_block + 1, late_offset, race_total);
+    $display("at the change it reached clk %0d and %0d cycles before block %0d's first beam sample, %0d and %0d cycles after the block's earliest boundary",
+             race_before_beam[early_offset], race_before_beam[late_offset], race_block,
+             race_after_boundary[early_offset], race_after_boundary[late_offset]);
   endtask
 
   // The main reset release sets the phase of the block schedule, so the traffic follows it
@@ -1188,6 +1231,7 @@ module abf_tb;
     int update_edge;
     real stretch;
     longint update_cycle;
+    longint boundary;
     logic [71:0] waiting;
     logic [71:0] racing;
 
@@ -1208,8 +1252,8 @@ module abf_tb;
 
     pairs = (offset + pair_cycles() - 1) / pair_cycles();
     delay = pairs * pair_cycles() - offset;
-    update_edge = RACE_TRAFFIC_EDGE + 2 * pairs;
-    if (update_edge - 72 <= RACE_WAIT_UPDATE)
+    update_edge = race_release_edge + 2 * pairs;
+    if (update_edge - 72 <= race_wait_edge)
       fail($sformatf("an offset of %0d cycles leaves no room to shift the racing word in after the waiting one", offset));
 
     // Consecutive ring_clk edges lie half a clk period apart in phase, so every edge from
@@ -1228,14 +1272,14 @@ module abf_tb;
     for (int edge_number = 1; edge_number <= update_edge; edge_number++) begin
       @(negedge ring_clk);
       ring_capture = 1'b0;
-      ring_update = edge_number == RACE_WAIT_UPDATE || edge_number == update_edge;
-      if (edge_number <= 72)
-        ring_si = waiting[edge_number - 1];
+      ring_update = edge_number == race_wait_edge || edge_number == update_edge;
+      if (edge_number >= race_wait_edge - 72 && edge_number < race_wait_edge)
+        ring_si = waiting[edge_number - race_wait_edge + 72];
       else if (edge_number > update_edge - 73 && edge_number < update_edge)
         ring_si = racing[edge_number - update_edge + 72];
       else
         ring_si = 1'b0;
-      if (edge_number == RACE_TRAFFIC_EDGE)
+      if (edge_number == race_release_edge)
         fork
           start_race_traffic(delay);
         join_none
@@ -1246,15 +1290,37 @@ module abf_tb;
     @(negedge ring_clk);
     ring_update = 1'b0;
     ring_si = 1'b0;
+
+    // The update acts on the next ring_clk edge, a quarter period before a clk rising edge,
+    // so the synchronizer never resolves late here. The cycle counter moves on the falling
+    // edge, so a rising edge takes the count that follows it.
+    @(posedge ring_clk);
+    repeat (3) @(posedge clk);
+    race_arrival = cycle + 1;
     repeat (8) @(negedge ring_clk);
     last_progress = cycle;
 
     wait (beam_index >= beam_count && phase_index >= phase_count);
     branch = race_branch;
     first_beam = int'(block_start[race_block] - update_cycle) + offset;
+
+    // The earliest boundary follows the old block's last loop step and comes 4 cycles after
+    // the transfer of the frame start, which is one cycle after the bench offers it
+    boundary = race_step_cycle + 1 > race_frame_start_cycle + 5 ?
+               race_step_cycle + 1 : race_frame_start_cycle + 5;
+    race_before_beam[offset] = int'(block_start[race_block] + 1 - race_arrival);
+    race_after_boundary[offset] = int'(race_arrival - boundary);
     $display("race %0d: offset %0d, update %0d cycles after the first snapshot and %0d before block %0d's first beam sample, racing word in block %0d",
              race_total, offset, update_cycle - first_snapshot_cycle, block_start[race_block] - update_cycle,
              race_block, race_block + 2 - branch);
+
+    // Where the interface specification fixes the outcome, the race must follow it
+    if (race_arrival < boundary && branch != 2)
+      fail($sformatf("the racing word reached clk on cycle %0d, before block %0d's earliest boundary on cycle %0d, and waited a block",
+                     race_arrival, race_block, boundary));
+    if (race_before_beam[offset] <= BOUNDARY_LEAD && branch != 1)
+      fail($sformatf("the racing word reached clk %0d cycles before block %0d's first beam sample and applied from that block",
+                     race_before_beam[offset], race_block));
   endtask
 
   task automatic start_race_traffic(input int delay);
@@ -1264,10 +1330,10 @@ module abf_tb;
     rst_n = 1'b1;
     main_reset_held = 1'b0;
     release_cycle = cycle;
-    repeat (RACE_SETTLE) @(posedge clk);
+    repeat (race_settle) @(posedge clk);
     #(0.25 * period_ns);
     if (snap_ready !== 1'b1)
-      fail($sformatf("snap_ready still low %0d cycles after the main reset release", RACE_SETTLE));
+      fail($sformatf("snap_ready still low %0d cycles after the main reset release", race_settle));
     traffic_on = 1'b1;
   endtask
 
