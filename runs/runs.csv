@@ -91,3 +91,4 @@ release-1.0,signoff run --release on f18 (base) and f18-e2 (ECO revision) at 6c8
 release-1.1,signoff run --release on f18 (base) and f18-e2 (ECO revision) at b1cd784 and again at da5ceb9 with the bench case ring_handshake/update_window (6 jobs each),release sign-off of both configurations,0.068,0.000,0.035,0,0,,,"SIGNOFF PASS abf: 30 passed (record 20 of 20); SIGNOFF PASS abf_eco: 31 passed (record 21 of 21); gate simulation 24 of 24 on each; mutants 28 of 30 and 20 of 20 with the same two survivors; setup and hold in this row are the base's"
 drc-full-f18,f18's GDS with the kit's extra DRC rules and density deck (signoff/abf_drc_full.toml --only drc at b1cd784),DRC with extra rules and density,,,,,14,,,"862 rules, 110 min; extra rules clean; only the 14 density items fail (no fill in the block): Activ 26.82%, GatPoly 17.66%, Metal1 21.56%, Metal2 11.05%, Metal3 13.37%, Metal4 11.25%, Metal5 6.45%, TopMetal1 6.26%, TopMetal2 0%; runs/release_1_1.rst"
 drc-full-e2,e2's GDS with the kit's extra DRC rules and density deck (signoff/abf_drc_full.toml --only drc -D flow=build/flow_eco at b1cd784),DRC with extra rules and density,,,,,14,,,"862 rules, 106 min; extra rules clean; only the 14 density items fail, as on f18 (within 0.04 points per layer); runs/release_1_1.rst"
+release-1.2,signoff run --release on f18 (base) and f18-e2 (ECO revision) at 569f448 with the bench case config_midblock/race_late and the race window checks (3 jobs each beside a layout run),release sign-off of both configurations,0.068,0.000,0.035,0,0,,,"SIGNOFF PASS abf: 30 passed (record 20 of 20); SIGNOFF PASS abf_eco: 31 passed (record 21 of 21); 87 min; gate simulation 24 of 24 on each; mutants with the same two survivors; coverage 99.88% lines; races at P = 1: race 15 (change 1416/1417), race_late 14 (6225/6226); setup and hold in this row are the base's"

@@ -8,13 +8,19 @@ The picture is the routed GDS of run f18 after its ECO rounds, drawn by `scripts
 
 ## Status
 
-**Release 1.1: both revisions are signed off on run f18's layout, and `signoff run --release` passes on both configurations with nothing open.** At commit `da5ceb9` (and before at `b1cd784`, which lacks only the density rows of signoff/pending and text), on f18's build folder, side by side: `signoff run signoff/abf.toml --release` ended `SIGNOFF PASS abf: 30 passed; not applicable: frozen, rebuilt, levels, faults` and `signoff run signoff/abf_eco.toml --release` ended `SIGNOFF PASS abf_eco: 31 passed; not applicable: rebuilt, levels, faults`, each with its figures within the record (20 of 20 and 21 of 21; run release-1.1). Against release 1.0 (tag `v1.0`, release runs at `6c8f716`), the bench plays one more case, `ring_handshake/update_window`, on the RTL and on both revisions' netlists; the interface specification states what a capture returns in the first ten ring_clk edges after a ring reset; and the kit's extra DRC rules and its density deck have a configuration of their own (below). No file that a layout stage reads has changed since f18 and e2 were built. Release 1.1 is commit `8f87d7f` (tag `v1.1`); its layout, tests and configurations are those of `da5ceb9`, and it adds only text. The commits after it change only the interface specification's text: which ring reset's status a capture returns when `ring_rst_n` falls again soon after a release (section "Resets").
+**Release 1.2: both revisions are signed off on run f18's layout, and `signoff run --release` passes on both configurations with nothing open.** At commit `569f448`, on f18's build folder, side by side: `signoff run signoff/abf.toml --release` ended `SIGNOFF PASS abf: 30 passed; not applicable: frozen, rebuilt, levels, faults` and `signoff run signoff/abf_eco.toml --release` ended `SIGNOFF PASS abf_eco: 31 passed; not applicable: rebuilt, levels, faults`, each with its figures within the record (20 of 20 and 21 of 21; run release-1.2, record runs/release_1_2.rst). Against release 1.1 (tag `v1.1`), the bench plays a second race case, `config_midblock/race_late` (block 3, another word pair, another distance from reset), holds every race to the window that the interface specification fixes, and fails a block run on fields of both words; the interface specification names the fall whose status a capture returns when `ring_rst_n` falls again soon after a release (section "Resets"). No file that a layout stage reads has changed since f18 and e2 were built. The commits after `569f448` change only README and runs/ text.
 
 **Base revision: run f18 ends SIGNOFF PASS** (29 checks passed) on the RTL with the configuration crossing's mends (specification, section "RTL freeze"), from an empty build folder: `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8` at commit `23c21c5` rebuilt every stage from committed files (synthesis, floorplan, placement, tree, global and detailed routing with its antenna rounds, the ECO stage, fill and GDS), then ran the floorplan check (9 of 9), the scan shift simulation of the final netlist (9 chains) and `signoff run --record`. The checkout was moved to `4c8daec` during detailed routing, so that sign-off's bench, coverage, mutant and gate-level checks ran the folded bench cases; that commit changes no file that a layout stage reads. The outline is the specification's: the notch takes 25.00% of a 2,359.68 x 2,358.72 um box (5,565,824 um2, under the 5,600,000 um2 goal). Setup keeps +0.068 ns at the slow corner after two ECO rounds, hold +0.035 ns at the fast corner, the term loop +0.206 ns, above the 0.15 ns kept for the late change, and the boundary unit's diagonal loop +0.507 ns. Sign-off's own notes say that the kit's extra DRC rules and the density check were not run at this size. Figures below come from run f18 unless a row names another run (runs/runs.csv; runs/signoff.csv holds f18's recorded figures; the record "Both revisions on the mended configuration crossing", runs/crossing_mends.rst, follows the run). The level is flat, so its timing is already flat.
 
 **ECO revision (the late change): run f18-e2 passes every check of signoff/abf_eco.toml.** `make signoff-eco SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8` ran in f18's checkout, moved to commit `bce564a`, on f18's final database (no base stage ran, since every base stamp equals f18's): the late stage (flow/late_change.tcl) added 561 cells, moved none and removed one, routed 668 nets again with no routing or antenna violation, and read -0.116 ns extracted; two ECO rounds of sizing and pin swaps took that to +0.124 and +0.101 ns; then fill, GDS, the floorplan check (9 of 9), the scan shift simulation (9 chains, chain 3 one flop longer with `round_enable`), the reset X-check and sign-off. Sign-off gives setup +0.101 ns (slow), hold +0.035 ns (fast), the term loop +0.165 ns and the diagonal loop +0.260 ns, 114.91 mW, and the late change's goals `cells_added` 561 and `cells_moved` 5 (566 of the 934 allowed); its equivalence, frozen (pins, outline, clock tree with the one new sink), LVS and DRC checks pass. Its verdict line read `SIGNOFF FAIL abf_eco (not signed off): 29 passed; failed: slack` only because `signoff/pending` still held the row `abf_eco:slack`, under which nothing failed any more; the run recorded the ECO figures in runs/signoff.csv and the row was removed. Commit `bce564a` gave the late stage a last pass that routes the changed nets globally before their detailed route: the first late stage on f18 (commit `21fa4d7`) had 9 of its nets routed over twice their half perimeter, two of them on single-drive gates of the rounding correction, and its sizing rounds stopped at -0.034 ns (runs/crossing_mends.rst). `make views-eco ECO_FLOW_DIR=build/flow_eco` built the ECO revision's views from e2 and their check passed 18 of 18; `make views` built the base's from f18 (18 of 18). Design review S28 is decided (rounding with `forget_shift` 1 to 3 only). The floorplan keeps one track pattern per layer since trial tracks-1 (design review S25).
 
-Not done: no single `make signoff` from a clean checkout has run at the release commit; the base half ran from an empty build folder at `23c21c5` (f18) and the ECO half at `bce564a` (e2), and the commits since change no file that a layout stage reads but comments of flow/late_change.tcl. The block's GDS has no density fill: the kit's density deck finds every layer but GatPoly below its minimum on both revisions (runs drc-full-f18 and drc-full-e2), and the chip's fill must cover the block; signoff/pending lists those rules for signoff/abf_drc_full.toml. Weaknesses on record: the configuration race test aims from the ports at one distance from reset and covers one word pair and one raced block; the late stage's global-route pass repairs on an estimate that read 1 ns more hopeful than the extraction on f18, so its repair is a guard only, and no trial split which part of the pass gave e2 its shorter routes; each ECO round spends about 20 minutes in the detailed router's pin access even with few nets to route.
+Not done: no single `make signoff` from a clean checkout has run at the release commit; the base half ran from an empty build folder at `23c21c5` (f18) and the ECO half at `bce564a` (e2), and the commits since change no file that a layout stage reads but comments of flow/late_change.tcl. The block's GDS has no density fill: the kit's density deck finds every layer but GatPoly below its minimum on both revisions (runs drc-full-f18 and drc-full-e2), and the chip's fill must cover the block; signoff/pending lists those rules for signoff/abf_drc_full.toml. Weaknesses on record:
+
+- The configuration race test races two blocks (1 and 3) with two word pairs from two distances from reset, and checks every race against the window that the interface specification fixes (section "Register ring"). The RTL's change of outcome lies 3 cycles (`race`) and 5 cycles (`race_late`) inside that window, so a capture delayed by 3 cycles or less would pass both cases.
+- The boundary that waits for the old block to drain is raced at block 1 only, since no one timing races it at a later block at both `P = 1` and `P = 2`. At `P = 2` the boundary of `race_late`'s raced block falls between 145 and 144 cycles before its first beam sample, one or two cycles ahead of the latest point (143 cycles) that the specification allows.
+- The window check takes the racing word to reach `clk` on the third `clk` edge after its update acts. That holds in simulation, where the bench puts the `ring_clk` edge a quarter period from the `clk` edges, but a synchronizer in silicon may resolve a cycle late.
+- The late stage's global-route pass repairs on an estimate that read 1 ns more hopeful than the extraction on f18, so its repair is a guard only, and no trial split which part of the pass gave e2 its shorter routes.
+- Each ECO round spends about 20 minutes in the detailed router's pin access even with few nets to route.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -35,7 +41,7 @@ Not done: no single `make signoff` from a clean checkout has run at the release 
 | cells at P = 1 | corrected to the frozen synthesis (specification, section "Planned size"), against about 30,000 planned; locked `cells` 60,000, synthesized at most 1.5 times that | 64,476 cells synthesized without buffers (68,114 with them; sign-off counts 64,441 without buffers and ties), 76,311 placed with 10,265 buffers | f18 | met (corrected size) |
 | utilization on the L core | 52% at the start | 51.96% by the synthesis report, 60.77% after routing and ECO (east arm 53.9%, north arm 64.2%; floorplan check: cells 1,721,488 um2, macros 771,633 um2) | f18 | met |
 | outline | L, notch about a quarter of the box; die area at most 5,600,000 um2 | 2,359.68 x 2,358.72 um box (5,565,824 um2), 1,179.84 x 1,179.36 um notch (25.00%), L core 4,102,692 um2 | f18 | met |
-| bench on RTL | every run passes | 12 of 12 (and 12 of 12 at `P = 2` with `make bench-p2`), with the crossing cases folded into `config_midblock` and `ring_handshake` (whose `update_window` case sends a ring update on each of the first nine ring_clk edges after a main reset's release) | `make bench`, release-1.1 | met |
+| bench on RTL | every run passes | 12 of 12 (and 12 of 12 at `P = 2` with `make bench-p2`), with the crossing cases folded into `config_midblock` (whose `race` and `race_late` cases race a word against the first read of blocks 1 and 3, each race held to the specified window) and `ring_handshake` (whose `update_window` case sends a ring update on each of the first nine ring_clk edges after a main reset's release) | `make bench` at `569f448`, release-1.2 | met |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (2 survivors, listed below; 1 in each draw proved equivalent) | f18 sign-off, in CI | met |
 | coverage | 90% lines and branches | 99.88% lines (1,715 of 1,717) and 99.84% branches (606 of 607) after the exclusions in signoff/coverage.toml; the `P == 1` branch of `abf_factor_store` (lines 51 and 52) is not reached | f18 sign-off, in CI | met |
 | restructured loop units against plain forms | identical port traces | identical in all 12 runs | `make trace-compare` | met |
