@@ -64,6 +64,18 @@ Release runs
 
 Every figure is release 1.1's: setup +0.068 ns and +0.101 ns (slow), hold +0.035 ns (fast), 114.64 and 114.91 mW, record 20 of 20 and 21 of 21. Gate simulation passed 24 of 24 on each revision, and the mutants left the same two survivors (``forget_enable`` stuck at 1 and a beam FIFO entry written while invalid).
 
+Rebuild from an empty build folder
+----------------------------------
+
+Run f18-r ran ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`` in a clean checkout of ``43266d7`` with an empty build folder, beside the release runs above. Its checkout moved to ``107f55d`` during the ECO rounds, before the sign-off began, since no file that a layout stage reads changed between them. Synthesis to GDS took 4.2 hours (detailed routing 105 minutes), and the base half ended::
+
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS abf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The runs/signoff.csv that it wrote equals the committed one byte for byte. Every report in build/flow/reports, from synthesis to the second ECO round, equals f18's, the final netlist equals f18's, and the GDS equals f18's but for the dates in its library and structure headers. The ECO half was stopped in the late stage, so it has not run at this commit.
+
+CI on fresh clones with an empty HOME, beside the layout run: 25 passed, 0 failed at ``43266d7`` (about 29 minutes) and at ``107f55d`` (about 31 minutes).
+
 Not checked
 -----------
 
@@ -71,3 +83,4 @@ Not checked
 - The boundary that waits for the old block to drain is raced at block 1 only, since no one timing races it at a later block at both ``P = 1`` and ``P = 2``.
 - The window check takes the racing word to reach ``clk`` on the third ``clk`` edge after its update acts, which holds in simulation only because the bench puts the ring_clk edge a quarter period from the ``clk`` edges.
 - The statement on quick ring resets rests on the handshake's logic and on a standalone simulation of abf_config_sync (6,000 pairs of resets), which the repository does not keep.
+- The ECO half of run f18-r did not finish, so no single ``make signoff`` has built both revisions at one commit.

@@ -92,3 +92,4 @@ release-1.1,signoff run --release on f18 (base) and f18-e2 (ECO revision) at b1c
 drc-full-f18,f18's GDS with the kit's extra DRC rules and density deck (signoff/abf_drc_full.toml --only drc at b1cd784),DRC with extra rules and density,,,,,14,,,"862 rules, 110 min; extra rules clean; only the 14 density items fail (no fill in the block): Activ 26.82%, GatPoly 17.66%, Metal1 21.56%, Metal2 11.05%, Metal3 13.37%, Metal4 11.25%, Metal5 6.45%, TopMetal1 6.26%, TopMetal2 0%; runs/release_1_1.rst"
 drc-full-e2,e2's GDS with the kit's extra DRC rules and density deck (signoff/abf_drc_full.toml --only drc -D flow=build/flow_eco at b1cd784),DRC with extra rules and density,,,,,14,,,"862 rules, 106 min; extra rules clean; only the 14 density items fail, as on f18 (within 0.04 points per layer); runs/release_1_1.rst"
 release-1.2,signoff run --release on f18 (base) and f18-e2 (ECO revision) at 569f448 with the bench case config_midblock/race_late and the race window checks (3 jobs each beside a layout run),release sign-off of both configurations,0.068,0.000,0.035,0,0,,,"SIGNOFF PASS abf: 30 passed (record 20 of 20); SIGNOFF PASS abf_eco: 31 passed (record 21 of 21); 87 min; gate simulation 24 of 24 on each; mutants with the same two survivors; coverage 99.88% lines; races at P = 1: race 15 (change 1416/1417), race_late 14 (6225/6226); setup and hold in this row are the base's"
+f18-r,make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8 from an empty build folder at 43266d7 (checkout moved to 107f55d during the ECO rounds; base half only),sign-off (base SIGNOFF PASS; ECO half stopped in the late stage),0.068,0.000,0.035,0,0,1721488,64441,"synthesis to GDS 4.2 h (02:11 to 06:23; detailed route 105 min), base sign-off 45 min; SIGNOFF PASS abf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record; runs/signoff.csv written equal to the committed one; every stage report (synthesis to ECO round 2) equal to f18's; final netlist equal; GDS equal but for header dates; gatesim 24 of 24; mutants same two survivors"

@@ -14,7 +14,7 @@ The picture is the routed GDS of run f18 after its ECO rounds, drawn by `scripts
 
 **ECO revision (the late change): run f18-e2 passes every check of signoff/abf_eco.toml.** `make signoff-eco SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8` ran in f18's checkout, moved to commit `bce564a`, on f18's final database (no base stage ran, since every base stamp equals f18's): the late stage (flow/late_change.tcl) added 561 cells, moved none and removed one, routed 668 nets again with no routing or antenna violation, and read -0.116 ns extracted; two ECO rounds of sizing and pin swaps took that to +0.124 and +0.101 ns; then fill, GDS, the floorplan check (9 of 9), the scan shift simulation (9 chains, chain 3 one flop longer with `round_enable`), the reset X-check and sign-off. Sign-off gives setup +0.101 ns (slow), hold +0.035 ns (fast), the term loop +0.165 ns and the diagonal loop +0.260 ns, 114.91 mW, and the late change's goals `cells_added` 561 and `cells_moved` 5 (566 of the 934 allowed); its equivalence, frozen (pins, outline, clock tree with the one new sink), LVS and DRC checks pass. Its verdict line read `SIGNOFF FAIL abf_eco (not signed off): 29 passed; failed: slack` only because `signoff/pending` still held the row `abf_eco:slack`, under which nothing failed any more; the run recorded the ECO figures in runs/signoff.csv and the row was removed. Commit `bce564a` gave the late stage a last pass that routes the changed nets globally before their detailed route: the first late stage on f18 (commit `21fa4d7`) had 9 of its nets routed over twice their half perimeter, two of them on single-drive gates of the rounding correction, and its sizing rounds stopped at -0.034 ns (runs/crossing_mends.rst). `make views-eco ECO_FLOW_DIR=build/flow_eco` built the ECO revision's views from e2 and their check passed 18 of 18; `make views` built the base's from f18 (18 of 18). Design review S28 is decided (rounding with `forget_shift` 1 to 3 only). The floorplan keeps one track pattern per layer since trial tracks-1 (design review S25).
 
-Not done: no single `make signoff` from a clean checkout has run at the release commit; the base half ran from an empty build folder at `23c21c5` (f18) and the ECO half at `bce564a` (e2), and the commits since change no file that a layout stage reads but comments of flow/late_change.tcl. The block's GDS has no density fill: the kit's density deck finds every layer but GatPoly below its minimum on both revisions (runs drc-full-f18 and drc-full-e2), and the chip's fill must cover the block; signoff/pending lists those rules for signoff/abf_drc_full.toml. Weaknesses on record:
+Not done: no single `make signoff` from a clean checkout has finished at the release commit. Run f18-r, `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8` from an empty build folder at `43266d7` (checkout moved to `107f55d` during the ECO rounds, before its sign-off, as the layout stages read no file that changed), rebuilt every base stage in 4.2 hours and ended its base half with `SIGNOFF PASS abf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` (record written, not compared). Its runs/signoff.csv came out byte for byte equal to the committed one, every stage report equal to f18's, the final netlist equal and the GDS equal but for the dates in its headers. Its ECO half was stopped in the late stage, so it did not finish. The ECO half last ran in full at `bce564a` (e2), and the commits since change no file that a layout stage reads but comments of flow/late_change.tcl. The block's GDS has no density fill: the kit's density deck finds every layer but GatPoly below its minimum on both revisions (runs drc-full-f18 and drc-full-e2), and the chip's fill must cover the block; signoff/pending lists those rules for signoff/abf_drc_full.toml. Weaknesses on record:
 
 - The configuration race test races two blocks (1 and 3) with two word pairs from two distances from reset, and checks every race against the window that the interface specification fixes (section "Register ring"). The RTL's change of outcome lies 3 cycles (`race`) and 5 cycles (`race_late`) inside that window, so a capture delayed by 3 cycles or less would pass both cases.
 - The boundary that waits for the old block to drain is raced at block 1 only, since no one timing races it at a later block at both `P = 1` and `P = 2`. At `P = 2` the boundary of `race_late`'s raced block falls between 145 and 144 cycles before its first beam sample, one or two cycles ahead of the latest point (143 cycles) that the specification allows.
